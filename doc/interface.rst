@@ -1,0 +1,369 @@
+Interface
+=========
+
+Bradingo-DBF takes reconstructed sample segments and mode records of one decoder core, and sends deblocked segments to the SAO stage.
+Every transfer uses a valid/ready handshake in ``clk_core``, and the register port uses a request/acknowledge handshake in ``clk_reg``.
+A transfer happens on a rising clock edge at which both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.41 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - ``clk_core``
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 200 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - ``clk_reg``
+     - register reset, active low
+   * - ``smp_in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - sample segment valid
+   * - ``smp_in_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - sample segment accepted
+   * - ``smp_in_data``
+     - in
+     - 256
+     - ``clk_core``
+     - one 4x8 segment of one component
+   * - ``smp_in_tag``
+     - in
+     - 16
+     - ``clk_core``
+     - place of the segment (see below)
+   * - ``mode_in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - mode record valid
+   * - ``mode_in_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - mode record accepted
+   * - ``mode_in_data``
+     - in
+     - 64
+     - ``clk_core``
+     - mode record of one 4x4 luma block
+   * - ``smp_out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - filtered segment valid
+   * - ``smp_out_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - SAO accepts the segment
+   * - ``smp_out_data``
+     - out
+     - 256
+     - ``clk_core``
+     - filtered segment
+   * - ``smp_out_tag``
+     - out
+     - 32
+     - ``clk_core``
+     - shape and place of the segment (see below)
+   * - ``csr_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - register request
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - register acknowledge
+   * - ``csr_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write
+   * - ``csr_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - byte address, a multiple of 4
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``csr_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode: resets from the ports, clock gates open
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs
+
+Every input is registered before it is used, and every output comes from a register.
+The handshake outputs ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid`` and ``csr_ack`` are the AND of a register and the domain's registered reset, so they change only on their own clock edge.
+Chains 0 to 13 hold ``clk_core`` flops and chains 14 and 15 hold ``clk_reg`` flops.
+
+Sample words
+------------
+
+A segment word holds 4 rows of 8 samples of one component.
+Sample (row r, column c) is in bits ``8*(8r+c)+7`` to ``8*(8r+c)``, so sample (0, 0) is in bits 7 to 0.
+Samples are 8-bit unsigned.
+
+Picture sizes are multiples of 8 luma samples, at most 7,680 by 4,320.
+In 4:2:0 a chroma component is half as wide and half as tall, so its words can reach past the picture's right or bottom edge.
+The samples of a word that lie outside the picture are free on input and undefined on output.
+
+Input order
+-----------
+
+A picture is sent CTU by CTU in raster order.
+Within a CTU the sample words arrive component by component (Y, Cb, Cr).
+Within a component they arrive strip by strip from the top, where a strip is 4 rows, and from left to right within a strip.
+A partial CTU at the right or bottom edge of the picture sends only the words that start inside the picture.
+The working store holds one CTU, so this order is an integration requirement on the reconstruction stage.
+
+.. list-table:: Input tag ``smp_in_tag``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - picture start
+     - 1 on the first word of a picture
+   * - 14:13
+     - picture number
+     - picture count modulo 4, valid with picture start
+   * - 12:11
+     - component
+     - 0 Y, 1 Cb, 2 Cr
+   * - 10:6
+     - strip
+     - row of the word within the CTU component, in units of 4 rows
+   * - 5:2
+     - column
+     - column of the word within the CTU component, in units of 8 samples
+   * - 1:0
+     - reserved
+     - 0
+
+The block checks each tag against the position that it expects next.
+A word with an unexpected tag is dropped, sets ``STATUS.sample_order``, and the sample input then drops words until the next picture start.
+
+Mode records
+------------
+
+One 64-bit record describes one 4x4 luma block and the chroma blocks at the same place.
+Records of a CTU arrive in raster order of its 4x4 blocks, 32 a row in a 128 CTU and 16 in a 64 CTU.
+A partial CTU sends only the blocks inside the picture.
+The first record of a picture carries the picture start bit.
+
+.. list-table:: Mode record ``mode_in_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - picture start
+     - 1 on the first record of a picture
+   * - 2:1
+     - picture number
+     - picture count modulo 4, valid with picture start
+   * - 4:3
+     - prediction mode
+     - 0 intra, 1 inter, 2 intra block copy, 3 palette
+   * - 5
+     - BDPCM luma
+     - luma coded with BDPCM
+   * - 6
+     - BDPCM chroma
+     - chroma coded with BDPCM
+   * - 9:7
+     - transform skip
+     - per component, bit 7 for Y, 8 for Cb, 9 for Cr
+   * - 12:10
+     - coded
+     - nonzero coefficients per component, bit 10 for Y
+   * - 13
+     - lossless
+     - lossless bypass: the block's samples are never modified
+   * - 19:14
+     - QP
+     - luma QP of the block, 0 to 63
+   * - 24:20
+     - beta offset
+     - slice_beta_offset_div2 of the block's slice, signed
+   * - 29:25
+     - tC offset
+     - slice_tc_offset_div2 of the block's slice, signed
+   * - 30
+     - transform edge left
+     - the block's left side is a transform block edge
+   * - 31
+     - transform edge top
+     - the block's top side is a transform block edge
+   * - 32
+     - prediction edge left
+     - the block's left side is a coding or prediction block edge
+   * - 33
+     - prediction edge top
+     - the block's top side is a coding or prediction block edge
+   * - 35:34
+     - transform width
+     - width of the block's transform block: 0 is 4, 1 is 8, 2 is 16, 3 is 32 or more luma samples
+   * - 37:36
+     - transform height
+     - height, coded as the width
+   * - 41:38
+     - reference
+     - reference picture identifier of an inter block
+   * - 52:42
+     - vector x
+     - motion or block vector, 1/16 sample, low 11 bits
+   * - 63:53
+     - vector y
+     - as vector x
+
+Vector differences are taken modulo 2^11, so two vectors that differ by a multiple of 128 samples compare as equal.
+Bi-prediction is not described by the record: the reconstruction stage sends one vector and one reference per block.
+
+Output
+------
+
+Output words are 4x8 segments in the sample word layout, except chroma rows H-4 and H-3 of each CTU, where H is the CTU's chroma height, which leave as words of 2 rows by 16 samples.
+Chroma rows H-2 and H-1 wait for the CTU below and also leave as 2x16 words.
+In those words sample (r, c) is in bits ``8*(16r+c)+7`` to ``8*(16r+c)``.
+Every sample of the picture leaves exactly once.
+The order of output words is free within a picture, and the tag gives each word's place.
+Every word of a picture leaves before any word of the next picture.
+
+.. list-table:: Output tag ``smp_out_tag``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - picture start
+     - 1 on the first word of a picture
+   * - 30
+     - picture end
+     - 1 on the last word of a picture
+   * - 29:28
+     - picture number
+     - as received with the picture's start
+   * - 27:26
+     - component
+     - 0 Y, 1 Cb, 2 Cr
+   * - 25
+     - shape
+     - 0 for 4x8, 1 for 2x16
+   * - 24:13
+     - row
+     - first row of the word in the component, in units of 2 rows
+   * - 12:3
+     - column
+     - first column of the word in the component, in units of 8 samples
+   * - 2:0
+     - reserved
+     - 0
+
+Registers
+---------
+
+The register port takes one request at a time.
+The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until ``csr_ack`` rises.
+It then lowers ``csr_req``, and the block lowers ``csr_ack`` in the next cycle.
+A read returns ``csr_rdata`` while ``csr_ack`` is high.
+Addresses not in the table read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - read
+     - [7:0] version 1, [11:8] rows per cycle R
+   * - 0x0004
+     - ``PICTURE_SIZE``
+     - read, write
+     - [12:0] width, [28:16] height, luma samples
+   * - 0x0008
+     - ``PICTURE_FORMAT``
+     - read, write
+     - [0] 4:2:0, [1] 64x64 CTU, [2] HEVC-SCC rules
+   * - 0x000C
+     - ``CHROMA_OFFSETS``
+     - read, write
+     - [4:0] Cb QP offset, [9:5] Cr QP offset, [14:10] Cb beta offset, [19:15] Cb tC offset, [24:20] Cr beta offset, [29:25] Cr tC offset, all signed, offsets div 2
+   * - 0x0010
+     - ``CONTROL``
+     - read, write
+     - [0] enable: the core takes pictures
+   * - 0x0014
+     - ``STATUS``
+     - read, write 1 to clear bits 1 and 2
+     - [0] core busy, [1] sample_order, [2] record_order, [3] core in reset
+   * - 0x0020
+     - ``BIST_CONTROL``
+     - read, write
+     - [0] start, cleared by the block when the test begins
+   * - 0x0024
+     - ``BIST_STATUS``
+     - read
+     - [0] done, [1] pass
+   * - 0x0028
+     - ``BIST_FAIL``
+     - read
+     - [23:0] one bit a macro, in the order of the memory table of the specification
+
+The reset values are 0, except ``PICTURE_SIZE``, which resets to 7,680 by 4,320.
