@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan.
+Each finding below has a failing case, worked step by step through the plan.
+A second review of the plan gave the cases S1 to S3.
+No requirement was eased by any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In 4:4:4 128 CTUs the left-column store overflows: the old Y, Cb and Cr columns and the deferred parameters fill all 128 words when edge x = 120 produces 32 new Y words.
+     - serious
+     - Columns 120 to 127 stay in their working-store words and move to the left-column store after that component's horizontal pass has read the old ones. The next CTU's words for those addresses enter after the move.
+     - bench runs ``workload`` (4 by 2 CTUs) and ``partial``, bit-exact
+   * - R2
+     - A 4:2:0 chroma segment decided as one 4-row unit filters flat rows 0 and 1 with the decision of textured rows 2 and 3. The standard decides per 2-row half.
+     - serious
+     - Every segment parameter is given per half, with its own bS, tC and decision.
+     - bench run ``scc`` (4:2:0 halves that differ), ``format420``
+   * - R3
+     - VVC luma edges on the 4-sample grid are never filtered, so two 4x8 intra CUs side by side keep their x = 4 edge.
+     - serious
+     - One-sample lanes filter the 4-grid edge inside the near-side word in the same segment as the 8-grid edge after it, from the same samples (doc/filtering.rst).
+     - bench run ``scc`` (4-wide and 4-tall CUs)
+   * - R4
+     - With samples interleaved by component in coding-unit order the single-CTU working store takes 3,850 to 4,310 cycles a CTU.
+     - serious
+     - The input order is fixed (Y, Cb, Cr, each strip by strip), checked by tag, and stated as an integration requirement.
+     - bench run ``workload`` (``ctu_cycles``), ``pictures`` (out-of-order tag)
+   * - R5
+     - The bypass taken from the result register gives the wrong strip's word, because two cycles after S6 it holds strips s+1 and s+2.
+     - minor
+     - One near-word register per slot, loaded from S6.
+     - every bit-exact run
+   * - R6
+     - A loop freeze loses a read word, because the macro's output is X after a cycle with ``ce_in`` low.
+     - serious
+     - The read-data register always loads after a read, a skid register per read port holds it during a freeze, and the boundary-strength unit reads only with FIFO room.
+     - bench run ``stalls``, with the project's macro models
+   * - R7
+     - Root clock gates stay shut during reset, so the flops behind them never reset.
+     - serious
+     - Each domain's reset forces its root gates open, and the minimum reset length covers the synchronizer, the gate enable and two edges.
+     - bench run ``resets`` from random start states; the four-state simulation after reset
+   * - R8
+     - A handshake output is still high at the edge where a reset takes effect, so the source counts a transfer that the block drops.
+     - serious
+     - The handshake outputs pass an AND with the domain's registered reset.
+     - bench run ``resets`` (port assertions)
+   * - R9
+     - One latched configuration serves the last CTU of one picture and the first CTU of the next, which has another format, CTU size or codec.
+     - serious
+     - A picture drains before the next picture's configuration is latched, and the inputs stall meanwhile.
+     - bench run ``pictures``
+   * - R10
+     - After a core reset alone the core loses its place in the stream.
+     - serious
+     - Picture-start marks in the sample tag and the mode record, and each input discards until its next mark.
+     - bench run ``resets``
+   * - R11
+     - The kit's SRAM models OR a write into the old word, and the 64x256 has no model.
+     - minor
+     - One project model per macro type: a write replaces the word, and the output is X after a cycle with ``ce_in`` low.
+     - bench run ``bist``, RTL and final netlist
+   * - R12
+     - With 4x8 output words four chroma rows per component would wait for the CTU below, 2,880 words against 2,048.
+     - serious
+     - Chroma rows at a CTU row boundary leave as 2x16 words, so only two chroma rows wait.
+     - bench runs ``workload`` and ``format420``, with the output shapes checked
+   * - R13
+     - Alternating bumps with one feed point each cannot hold the drop to 2.4% when the macros alone draw about 110 mW.
+     - serious
+     - Each bump pad's footprint on wide M8 and M9 straps is a feed point, and the grid is proved by an IR run on the floorplan before placement.
+     - flow stage ``ir-floorplan``; sign-off check ir
+   * - R14
+     - A quarter-rate run at one CTU per 4 x 3,840 cycles is below a quarter of the measured full-load rate.
+     - minor
+     - One CTU per four times the workload's measured ``ctu_cycles``.
+     - bench run ``quarter``
+   * - R15
+     - The requirements keep BDPCM sides unfiltered, while VVC sets bS 0 only when both sides are BDPCM.
+     - note
+     - The requirement stands. doc/filtering.rst states the rule and its difference from the standard, and the model follows it.
+     - bench run ``scc`` (BDPCM beside intra)
+   * - S1
+     - Mode records run ahead of samples. A core reset clears the input register that holds the next picture's first record, so the mode input restarts one picture later than the sample input and stays one picture apart.
+     - serious
+     - Both start marks carry a 2-bit picture number. After a reset each input holds at its next start mark, and both begin only when the numbers match. An input that is behind discards to its next mark.
+     - bench run ``resets`` (records ahead of samples)
+   * - S2
+     - A reset synchronizer with asynchronous assertion gates the handshake outputs directly, so they fall between clock edges into neighbours that are not in reset.
+     - serious
+     - The reset synchronizer is synchronous in assertion as well as release, and the handshake AND gates use that registered reset.
+     - bench run ``resets``; timing of the handshake outputs as ordinary register outputs
+   * - S3
+     - The record has no block edges or sizes, so one 16x16 block and four 8x8 blocks give identical records and the filter lengths cannot be chosen.
+     - serious
+     - The record carries transform and prediction edge flags for the left and top sides and the transform block width and height classes.
+     - bench runs ``scc`` and ``workload`` (random partitions)
