@@ -318,7 +318,8 @@ Registers
 
 The register port takes one request at a time.
 The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until ``csr_ack`` rises.
-It then lowers ``csr_req``, and the block lowers ``csr_ack`` in the next cycle.
+It then lowers ``csr_req``.
+Because ``csr_req`` is registered first, ``csr_ack`` rises at the second ``clk_reg`` edge after ``csr_req`` rises and falls at the second edge after ``csr_req`` falls.
 A read returns ``csr_rdata`` while ``csr_ack`` is high.
 Addresses not in the table read as 0 and ignore writes.
 
@@ -367,3 +368,12 @@ Addresses not in the table read as 0 and ignore writes.
      - [23:0] one bit a macro, in the order of the memory table of the specification
 
 The reset values are 0, except ``PICTURE_SIZE``, which resets to 7,680 by 4,320.
+
+The core acknowledges a configuration request only while ``CONTROL.enable`` is 1.
+With enable at 0 the core waits at the next picture start, and a picture in flight is never stopped.
+``STATUS`` bits 0 and 3 are live through a synchronizer and lag the core by two or three ``clk_reg`` cycles.
+For ``STATUS`` bits 1 and 2 a new event wins over a write of 1 in the same cycle.
+A write of 1 to ``BIST_CONTROL.start`` requests a test, and start reads 1 until the test begins.
+A write while a test runs is ignored.
+``BIST_STATUS.done`` clears when a test begins, and pass is 1 only if the test ran to its end with no fail flag.
+A core reset during the test gives done 1 and pass 0.

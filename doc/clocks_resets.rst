@@ -1,0 +1,210 @@
+Clocks, resets and crossings
+============================
+
+The block has two clock domains. ``clk_core`` runs the filter, its stores and the memory BIST, and ``clk_reg`` runs the register unit.
+The two clocks are asynchronous, and every signal that passes between them goes through one of the crossings listed below.
+Each domain has its own reset port, its own reset synchronizer and its own root clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Root gates (instance)
+     - Units behind them
+   * - ``clk_core``
+     - 0.709 ns
+     - ``u_store_clock_gate``, ``u_bs_clock_gate``, ``u_decision_clock_gate``, ``u_filter_clock_gate``, ``u_bist_clock_gate``
+     - ``u_store``, ``u_bs``, ``u_decision``, ``u_filter``, ``u_bist``
+   * - ``clk_reg``
+     - 5.0 ns
+     - ``u_csr_clock_gate``
+     - ``u_csr``
+
+A few registers stay on the ungated clocks in the top: the reset synchronizers, the crossing synchronizers, the core's latched configuration and the core half of the status handshakes.
+They are about 100 flops, against a goal of at least 95% of all flops behind gates.
+
+Clock gating
+------------
+
+Every root gate is a ``dbf_clock_gate``, which holds one ASAP7 integrated gating cell (``ICGx2_ASAP7_75t_R``).
+Its ``test_enable`` is ``test_mode``, so every gate is open in test mode.
+The SRAM wrappers sit inside the unit whose registers address them, so a macro's clock pin hangs below the same root gate as its interface registers.
+
+The enables come from a small ungated wake controller in the top.
+Each enable is an OR of the terms below and of the domain's registered reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable terms
+   * - store
+     - ``smp_in_valid``, busy of the store, decision or filter unit, busy of the boundary-strength unit, BIST busy
+   * - boundary strength
+     - ``mode_in_valid``, its own busy, ``req_valid`` from the store, busy of the store, decision or filter unit, BIST busy
+   * - decision, filter
+     - busy of the store, decision or filter unit
+   * - BIST
+     - synchronized BIST start, BIST busy
+   * - register unit
+     - ``csr_req``, busy of the register unit
+
+An idle unit may keep its ready high behind a shut gate.
+Each port valid therefore goes straight to its unit's gate enable, so the gate is open at every edge at which a transfer can happen, and the first word after an idle period is taken without delay.
+The same holds for ``req_valid``, because the boundary-strength unit keeps ``req_ready`` high while idle.
+A unit's busy must cover every cycle in which it drives a valid or expects an answer, and it must come from the unit's registers.
+
+The port valids reach the gating cells through one or two gates, which leaves over 300 ps of the 709 ps cycle after the input delay of 320 or 355 ps.
+The handshake outputs are then plain register outputs behind one AND gate with the inverted registered reset.
+They must not be qualified with the gate enable, because the busy terms would put several hundred picoseconds of logic in front of the output ports.
+
+With no CTU in flight and the register port quiet every root gate is shut, and only the ungated registers above and the clock tree up to the gates toggle.
+
+Resets
+------
+
+Both reset ports are active low and asynchronous to the clocks.
+Each port goes straight into a ``dbf_sync`` (two flops without reset) on its own ungated clock, so assertion and release are both synchronized.
+The synchronizer's output is the domain's registered reset (``core_reset``, ``reg_reset``), and it drives:
+
+* the ``rst`` input of every unit of the domain, which resets synchronously,
+* every root gate enable of the domain, which it forces open (design review R7),
+* the AND gates on the handshake outputs of the domain (design review R8 and S2).
+
+The handshake outputs therefore fall at the same clock edge at which the domain's logic starts to see its reset, and they change only on their own clock.
+While a domain is in reset its ports accept nothing: ``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid`` are low in a core reset, and ``csr_ack`` is low in a register reset.
+
+The clocks must run while a reset is asserted, because no flop of the block has an asynchronous reset.
+At power-up the handshake outputs are undefined until the reset has passed the synchronizer, which takes up to three edges of the domain's clock.
+In test mode (``test_mode`` high) each registered reset is taken from its port through a multiplexer after the synchronizer, so the tester controls the reset directly in shift and capture.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must cover the synchronizer, the gate enable and two edges at every flop that it clears.
+
+* The synchronizer output follows the port after at most three edges of its clock, one of them lost when the first flop resolves late.
+* The gate enable is latched in the low phase after that edge, so the next edge is the first that the units see in reset.
+* Every unit must be fully reset after two consecutive edges with ``rst`` high.
+
+A core reset also has to be seen by the register side, which reads it as ``STATUS`` bit 3 and through which the crossings learn that the core side has restarted.
+The flag ``core_in_reset_q`` follows the port within four core cycles at both ends, and a two-flop synchronizer on ``clk_reg`` is certain to capture a level only if it is high across two ``clk_reg`` edges.
+That asks for about two ``clk_reg`` periods plus four core cycles, and we round it up to three ``clk_reg`` periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own clock
+     - Other clock
+     - At the nominal clocks
+   * - ``rst_core_n``
+     - at least 6 ``clk_core`` cycles
+     - at least 3 ``clk_reg`` cycles
+     - 15 ns, which is 22 ``clk_core`` cycles and 3 ``clk_reg`` cycles
+   * - ``rst_reg_n``
+     - at least 6 ``clk_reg`` cycles
+     - none
+     - 30 ns, which is 43 ``clk_core`` cycles and 6 ``clk_reg`` cycles
+
+Both conditions of a row must hold, so with the nominal clocks the ``clk_reg`` figure sets the core reset.
+The register reset clears nothing in ``clk_core``, because the core side of every crossing recovers on its own.
+The two resets may overlap in any way, and each must then meet its own row.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the pipelines and drops the picture in flight.
+After it each input discards words until its next picture-start mark, as the boundary-strength and store notes describe.
+The core's latched configuration returns to the register defaults, and the core requests the configuration again at the next picture start.
+The register values survive.
+A BIST run in progress stops, and the register side then reports ``BIST_STATUS`` done with pass low.
+An order error that the core had not yet passed to the register side is lost.
+
+A register reset alone restores the register defaults, including ``CONTROL`` enable at 0.
+The core keeps the configuration that it latched at picture start and finishes the picture in flight.
+At the next picture start it waits until software sets ``CONTROL`` enable again.
+A BIST run in progress goes on, and its result appears in ``BIST_STATUS`` and ``BIST_FAIL`` when it ends.
+An order error that the core raises during the reset is reported once the reset has ended.
+
+Crossings
+---------
+
+Every crossing is either a two-flop synchronizer (``dbf_sync``) on a single register output, or a held word that is captured only while a synchronized handshake signal says it is stable.
+The core-side synchronizers are in ``u_core_sync`` and the register-side ones in ``u_reg_sync``, both in the top and on the ungated clocks, so that a synchronized request can open a shut gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal (source register)
+     - Direction
+     - Scheme
+   * - ``rst_core_n``, ``rst_reg_n`` (ports)
+     - into each domain
+     - synchronizer ``u_core_reset_sync``, ``u_reg_reset_sync``
+   * - ``config_request_q``
+     - core to register
+     - synchronizer, four-phase request
+   * - ``u_csr.config_ack``
+     - register to core
+     - synchronizer, four-phase acknowledge
+   * - ``u_csr.config_shadow`` (59 bits)
+     - register to core
+     - held word, loaded into ``picture_config_q`` when the synchronized acknowledge is high
+   * - ``u_csr.bist_start_q``
+     - register to core
+     - synchronizer, four-phase request
+   * - ``u_bist.busy``
+     - core to register
+     - synchronizer, four-phase acknowledge
+   * - ``u_bist.complete``, ``u_bist.fail`` (25 bits)
+     - core to register
+     - held word, captured when the synchronized busy falls
+   * - ``order_request_q`` (2 bits)
+     - core to register
+     - synchronizer, four-phase request per event
+   * - ``u_csr.sample_order_ack``, ``u_csr.record_order_ack``
+     - register to core
+     - synchronizer, four-phase acknowledge
+   * - ``core_busy_q``, ``core_in_reset_q``
+     - core to register
+     - synchronizer, live status level
+
+Configuration
+~~~~~~~~~~~~~
+
+The store raises its configuration request at a picture start, once the previous picture's last output word has left.
+The top then raises ``config_request_q``, but only while the synchronized acknowledge is low, so a handshake that a reset interrupted is always completed first.
+The register unit sees the request, copies the registers into ``config_shadow`` and raises ``config_ack``, but only while ``CONTROL`` enable is 1.
+When the core sees the acknowledge it loads ``picture_config_q`` from the shadow, drops the request and pulses ``cfg_loaded`` to the store.
+The register unit drops the acknowledge when it sees the request low.
+
+The shadow loads only in a cycle in which the acknowledge is low, and it has no reset.
+It is therefore stable from the rising acknowledge until the core has seen the acknowledge fall, and a register reset cannot change it under an acknowledge that the core still sees high.
+Register writes during the handshake change the registers but not the shadow, and they reach the core at the next picture.
+The handshake takes about three ``clk_reg`` cycles and three ``clk_core`` cycles, which is under 25 core cycles a picture.
+
+BIST start and result
+~~~~~~~~~~~~~~~~~~~~~
+
+``BIST_CONTROL`` start is the request, and ``u_bist.busy`` is the acknowledge.
+The register unit clears start when it sees busy, and ``u_bist`` drops busy only after the test has ended and start is low.
+``u_bist`` sets ``complete`` and ``fail`` before it drops busy and keeps them until the next start.
+The register unit captures them at the falling edge of the synchronized busy into ``BIST_STATUS`` and ``BIST_FAIL``.
+
+Status
+~~~~~~
+
+``STATUS`` bits 0 (core busy) and 3 (core in reset) are live levels read through synchronizers, so they lag the core by two or three ``clk_reg`` cycles.
+Bits 1 and 2 are sticky order errors.
+The core holds each error event in a pending flag and passes it as a four-phase request, which sets the register bit.
+Events that occur while a request is outstanding merge into one.
+A new event takes priority over a write of 1 to clear in the same cycle.
+
+Register port timing
+--------------------
+
+The port's inputs are registered in ``u_csr`` before they are decoded.
+``csr_ack`` rises at the second ``clk_reg`` edge after ``csr_req`` rises.
+It falls at the second edge after ``csr_req`` falls.

@@ -1,0 +1,125 @@
+// Wrapper of one 64x256 SRAM macro with its BIST port and fail flag.
+module dbf_sram_64x256 (
+  input  logic                   clk,
+  input  logic                   scan_en,
+  input  logic                   ce,
+  input  logic                   we,
+  input  logic [5:0]             addr,
+  input  logic [255:0]           wdata,
+  output logic [255:0]           rdata,
+  input  dbf_pkg::dbf_bist_bus_t bist,
+  output logic                   bist_fail
+);
+
+  localparam int DATA = 256;
+
+  // BIST BUS, REGISTERED AT THE MACRO
+  // The broadcast bus crosses the die, so every field but select gets a
+  // local register. Select stays combinational because the bist and func
+  // constraints hold it constant by case analysis on its one source flop.
+  logic       bist_ce_q;
+  logic       bist_we_q;
+  logic [7:0] bist_addr_q;
+  logic       bist_data_q;
+  logic       bist_checkerboard_q;
+  logic       bist_check_q;
+  logic       bist_clear_q;
+
+  always_ff @(posedge clk) begin
+    bist_ce_q           <= bist.ce;
+    bist_we_q           <= bist.we;
+    bist_addr_q         <= bist.addr;
+    bist_data_q         <= bist.data;
+    bist_checkerboard_q <= bist.checkerboard;
+    bist_check_q        <= bist.check;
+    bist_clear_q        <= bist.clear;
+  end
+
+  // BACKGROUND PATTERN
+  logic [DATA-1:0] pattern;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < DATA; bit_index++) begin
+      pattern[bit_index] = bist_data_q ^ (bist_checkerboard_q & (bit_index[0] ^ bist_addr_q[0]));
+    end
+  end
+
+  // BIST RANGE
+  // The BIST controller sweeps 256 addresses. Addresses 64 to 255 are
+  // skipped here because they would alias onto the 64 words of this macro.
+  logic bist_in_range;
+
+  assign bist_in_range = (bist_addr_q[7:6] == 2'b00);
+
+  // PORT SELECT
+  logic            macro_ce;
+  logic            macro_we;
+  logic [5:0]      macro_addr;
+  logic [DATA-1:0] macro_wdata;
+
+  always_comb begin
+    if (bist.select) begin
+      macro_ce    = bist_ce_q & bist_in_range;
+      macro_we    = bist_we_q;
+      macro_addr  = bist_addr_q[5:0];
+      macro_wdata = pattern;
+    end else begin
+      macro_ce    = ce;
+      macro_we    = we;
+      macro_addr  = addr;
+      macro_wdata = wdata;
+    end
+    if (scan_en) begin
+      macro_ce = 1'b0;
+    end
+  end
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // READ COMPARE
+  // The compare is split over two cycles because the expected bits fan out
+  // to every data bit. The flag is sticky, so the extra cycle costs nothing.
+  localparam int GROUPS = DATA / 16;
+
+  logic              expected_even_q;    // expected value of even data bits
+  logic              expected_odd_q;
+  logic              bist_read_q;
+  logic              compare_q;
+  logic [GROUPS-1:0] mismatch;
+  logic [GROUPS-1:0] mismatch_q;
+
+  always_ff @(posedge clk) begin
+    bist_read_q     <= bist.select & bist_ce_q & bist_in_range & ~bist_we_q & ~scan_en;
+    expected_even_q <= pattern[0];
+    expected_odd_q  <= pattern[1];
+  end
+
+  always_comb begin
+    mismatch = '0;
+    for (int bit_index = 0; bit_index < DATA; bit_index++) begin
+      mismatch[bit_index / 16] |= rdata[bit_index] ^ (bit_index[0] ? expected_odd_q : expected_even_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_q  <= bist_check_q && bist_read_q;
+    mismatch_q <= mismatch;
+  end
+
+  // STICKY FAIL FLAG
+  always_ff @(posedge clk) begin
+    if (bist_clear_q) begin
+      bist_fail <= 1'b0;
+    end else if (compare_q) begin
+      bist_fail <= bist_fail | (mismatch_q != '0);
+    end
+  end
+
+endmodule
