@@ -121,7 +121,8 @@ Store to decision and filter, during S2:
      - ``logic [31:0]``
      - the store's own segment tag, carried unchanged to the result
 
-Decision to filter, registered at the end of S3, is internal to those two units.
+Both units also read the latched configuration ``cfg``.
+Decision to filter, registered at the end of S3, is internal to those two units (doc/filter_array.rst).
 
 Filter to store, registered at the end of S5: ``res_valid``, ``res_lanes_p``, ``res_lanes_q`` and ``res_tag``, in the same types.
 
