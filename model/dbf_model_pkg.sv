@@ -3,6 +3,10 @@ package dbf_model_pkg;
 
   import dbf_pkg::*;
 
+  // The larger functions carry a pragma that keeps them out of line in the
+  // compiled simulation. Inlined at every call site of the testbench they
+  // gave one coroutine of several million lines, too large to compile.
+
   typedef logic [7:0] plane_t[];                  // one component, raster order
   typedef dbf_mode_record_t record_array_t[];     // one record per luma 4x4 block, raster order
   typedef logic [3:0][7:0][7:0] lanes_t;          // lane, distance from the edge, sample
@@ -149,6 +153,7 @@ package dbf_model_pkg;
 
   function automatic int boundary_strength(logic hevc, int component, logic horizontal,
                                            dbf_mode_record_t p, dbf_mode_record_t q);
+    /*verilator no_inline_task*/
     if (hevc) begin
       if (p.pred_mode == PRED_INTRA || q.pred_mode == PRED_INTRA) return 2;
       if (p.pred_mode == PRED_PALETTE || q.pred_mode == PRED_PALETTE) return 2;
@@ -177,6 +182,7 @@ package dbf_model_pkg;
 
   // QP
   function automatic int chroma_qp(dbf_config_t configuration, int component, int average_qp);
+    /*verilator no_inline_task*/
     int offset;
     int qpi;
     int qpc;
@@ -210,6 +216,7 @@ package dbf_model_pkg;
   function automatic dbf_edge_params_t edge_params(dbf_config_t configuration, int component, logic horizontal,
                                                    logic ctu_boundary, dbf_mode_record_t p,
                                                    dbf_mode_record_t q);
+    /*verilator no_inline_task*/
     dbf_edge_params_t params;
     int average_qp;
     int length_p;
@@ -268,6 +275,7 @@ package dbf_model_pkg;
   endfunction
 
   function automatic dbf_grid4_params_t grid4_params(dbf_edge_params_t source);
+    /*verilator no_inline_task*/
     dbf_grid4_params_t params;
     params.bs = source.bs;
     params.qp = source.qp;
@@ -284,6 +292,7 @@ package dbf_model_pkg;
   // Fields of a half with bS 0 are left at 0 where the edge does not exist.
   function automatic dbf_segment_params_t segment_params(dbf_config_t configuration, const ref record_array_t records,
                                                          input dbf_segment_request_t request);
+    /*verilator no_inline_task*/
     dbf_segment_params_t params;
     dbf_mode_record_t record_p;
     dbf_mode_record_t record_q;
@@ -355,6 +364,7 @@ package dbf_model_pkg;
   endfunction
 
   function automatic int long_middle(int length_p, int length_q, int p[8], int q[8]);
+    /*verilator no_inline_task*/
     if (length_p == 7 && length_q == 7)
       return (p[6] + p[5] + p[4] + p[3] + p[2] + p[1] + 2 * (p[0] + q[0])
               + q[1] + q[2] + q[3] + q[4] + q[5] + q[6] + 8) >> 4;
@@ -372,6 +382,7 @@ package dbf_model_pkg;
 
   function automatic void long_filter_lane(int length_p, int length_q, int tc, input int p[8], input int q[8],
                                            inout int filtered_p[8], inout int filtered_q[8]);
+    /*verilator no_inline_task*/
     int middle;
     int reference_p;
     int reference_q;
@@ -395,6 +406,7 @@ package dbf_model_pkg;
 
   function automatic void strong_filter_lane(logic hevc, int tc, input int p[8], input int q[8],
                                              inout int filtered_p[8], inout int filtered_q[8]);
+    /*verilator no_inline_task*/
     int k0;
     int k1;
     int k2;
@@ -411,6 +423,7 @@ package dbf_model_pkg;
 
   function automatic void weak_filter_lane(int tc, logic side_p, logic side_q, input int p[8], input int q[8],
                                            inout int filtered_p[8], inout int filtered_q[8]);
+    /*verilator no_inline_task*/
     int delta;
     int delta_p;
     int delta_q;
@@ -435,6 +448,7 @@ package dbf_model_pkg;
   function automatic void luma_edge(logic hevc, int bs, int qp, int beta_offset_div2, int tc_offset_div2,
                                     int length_p, int length_q, input sample_rows_t p, input sample_rows_t q,
                                     inout sample_rows_t filtered_p, inout sample_rows_t filtered_q);
+    /*verilator no_inline_task*/
     int beta;
     int tc;
     int dp[4];
@@ -515,6 +529,7 @@ package dbf_model_pkg;
   function automatic void chroma_group(logic hevc, dbf_edge_params_t params, int first, int last,
                                        input sample_rows_t p, input sample_rows_t q,
                                        inout sample_rows_t filtered_p, inout sample_rows_t filtered_q);
+    /*verilator no_inline_task*/
     int bs;
     int beta;
     int tc;
@@ -581,6 +596,7 @@ package dbf_model_pkg;
   function automatic void filter_segment(dbf_config_t configuration, dbf_segment_params_t params,
                                          input lanes_t lanes_p, input lanes_t lanes_q,
                                          output lanes_t result_p, output lanes_t result_q);
+    /*verilator no_inline_task*/
     sample_rows_t p;
     sample_rows_t q;
     sample_rows_t filtered_p;
@@ -645,6 +661,7 @@ package dbf_model_pkg;
   // PICTURE
   function automatic void deblock_plane(dbf_config_t configuration, const ref record_array_t records,
                                         input int component, ref plane_t plane);
+    /*verilator no_inline_task*/
     dbf_segment_request_t request;
     dbf_segment_params_t params;
     lanes_t lanes_p;
@@ -704,6 +721,7 @@ package dbf_model_pkg;
 
   function automatic void deblock_picture(dbf_config_t configuration, const ref record_array_t records,
                                           ref plane_t luma, ref plane_t cb, ref plane_t cr);
+    /*verilator no_inline_task*/
     deblock_plane(configuration, records, 0, luma);
     deblock_plane(configuration, records, 1, cb);
     deblock_plane(configuration, records, 2, cr);
@@ -721,6 +739,7 @@ package dbf_model_pkg;
   // coding block's edges and every tb_width (tb_height) inside it, prediction edges on its edges only.
   function automatic void records_from_blocks(dbf_config_t configuration, const ref block_array_t blocks,
                                               output record_array_t records);
+    /*verilator no_inline_task*/
     dbf_mode_record_t record;
     dbf_block_t block;
     int blocks_wide;
@@ -795,6 +814,7 @@ package dbf_model_pkg;
 
   function automatic dbf_block_t random_leaf(dbf_config_t configuration, inout int unsigned state,
                                              input int x, input int y, input int width, input int height);
+    /*verilator no_inline_task*/
     dbf_block_t block;
     int choice;
     int tb_limit;
@@ -836,6 +856,7 @@ package dbf_model_pkg;
   // Splits every CTU into coding blocks by quad, binary and ternary splits (quad and binary, at
   // least 8, for HEVC). Blocks that cross the picture edge are always split.
   function automatic void random_blocks(dbf_config_t configuration, input int unsigned seed, output block_array_t blocks);
+    /*verilator no_inline_task*/
     region_t pending[$];
     region_t region;
     dbf_block_t leaves[$];
@@ -921,6 +942,7 @@ package dbf_model_pkg;
   function automatic void random_planes(dbf_config_t configuration, const ref block_array_t blocks,
                                         input int unsigned seed, output plane_t luma, output plane_t cb,
                                         output plane_t cr);
+    /*verilator no_inline_task*/
     int unsigned state;
     int shift;
     int width;
