@@ -686,7 +686,7 @@ The lengths come from the transform size classes of the two records across the e
    * - HEVC chroma
      - 1 and 1
 
-On a CTU row boundary (a horizontal edge at a luma row that is a multiple of the CTU size) VVC limits LP to 3 for luma and to 1 for chroma, and ``ctu_boundary`` is 1.
+On a CTU row boundary (a horizontal edge strictly inside the picture at a luma row that is a multiple of the CTU size) VVC limits LP to 3 for luma and to 1 for chroma, and ``ctu_boundary`` is 1.
 The P side of such an edge then reads at most 4 luma rows and modifies 3, or reads 2 chroma rows and modifies 1.
 The HEVC filters stay within these limits by themselves.
 The length 5 is accepted by the decision and filter rules but never derived, because the records do not describe subblock prediction.

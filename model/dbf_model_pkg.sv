@@ -318,7 +318,7 @@ package dbf_model_pkg;
     params = '0;
     params.horizontal = horizontal;
     params.component = request.component;
-    params.ctu_boundary = horizontal && position > 0 && ((position << shift) % ctu_size(configuration)) == 0;
+    params.ctu_boundary = horizontal && position > 0 && position < edge_limit && ((position << shift) % ctu_size(configuration)) == 0;
 
     for (int half = 0; half < 2; half++) begin
       along = (horizontal ? int'(request.x) : int'(request.y)) + 2 * half;
