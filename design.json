@@ -67,13 +67,13 @@
     "files": [
       "model/dbf_model_pkg.sv",
       "tb/dbf_tb_pkg.sv",
+      "tb/dbf_tb_reference.sv",
       "tb/dbf_tb_generator_pkg.sv",
       "tb/dbf_tb_scoreboard_pkg.sv",
-      "tb/dbf_tb.sv",
-      "tb/dbf_tb_csr_master.sv",
-      "tb/dbf_tb_reference.sv",
+      "tb/dbf_tb_source.sv",
       "tb/dbf_tb_sink.sv",
-      "tb/dbf_tb_source.sv"
+      "tb/dbf_tb_csr_master.sv",
+      "tb/dbf_tb.sv"
     ],
     "inc": [],
     "data": [],

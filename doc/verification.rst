@@ -1,0 +1,300 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``dbf_tb`` in ``tb/``.
+It drives pictures into the two inputs in the order of Interface, section Input order, rebuilds every output picture from the output tags, and compares it sample by sample with the reference model (``model/dbf_model_pkg.sv``).
+It also checks the handshake and reset rules of every port in every cycle, and it runs the register port, the memory BIST and the resets.
+The testbench was written from the specification only, without reading the RTL below the top's port list.
+
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` only if every check passed.
+The first failing check prints ``BENCH FAIL:`` with its reason and ends the run.
+A picture whose samples differ from the model is reported once it is complete, with the number of differing samples and the first of them (component, x, y, expected and received value, tag and cycle).
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/dbf_tb.sv``
+     - top: clocks, resets, the port rules, the output monitor, the watchdog and the twelve runs
+   * - ``tb/dbf_tb_source.sv``
+     - valid/ready source for the sample and mode-record inputs, with random gaps and timed release of words
+   * - ``tb/dbf_tb_sink.sv``
+     - ``smp_out_ready`` with random and periodic stalls, and the output hold rule
+   * - ``tb/dbf_tb_csr_master.sv``
+     - register port master in ``clk_reg`` and the request/acknowledge rules
+   * - ``tb/dbf_tb_pkg.sv``
+     - picture object, input words and tags, register values, output shapes and CTU windows
+   * - ``tb/dbf_tb_generator_pkg.sv``
+     - random partitions, mode records and textures, the directed layout, and a census of the edges
+   * - ``tb/dbf_tb_scoreboard_pkg.sv``
+     - output check and CTU timing
+   * - ``tb/dbf_tb_reference.sv``
+     - calls the reference model for a whole picture, and counts the filters that it applies
+
+Pictures come from a seed (``+seed=N``, 1 by default) through the testbench's own random generator, so that both simulators and every start state give the same pictures.
+No input data is committed, and ``tests/cases/`` holds nothing for the testbench.
+
+Pictures
+--------
+
+Every picture has a consistent set of mode records built from a partition of each CTU:
+
+* VVC pictures use quadtree splits followed by binary and ternary splits down to 4-sample sides, so 4-wide and 4-tall CUs occur.
+  HEVC pictures use quadtree CUs from 64 down to 8.
+* Transform blocks follow the largest transform size (64, or 32 in HEVC), with optional extra splits into halves or quarters.
+  Inter CUs may carry 8x8 subblock motion (VVC) or two prediction blocks (HEVC).
+* Prediction mode, BDPCM, transform skip, coded flags, lossless, QP and the slice offsets are drawn per CU, one slice per CTU row.
+  Vectors are often copied from a neighbour and changed by less or more than the threshold, so bS 0 and 1 both occur.
+* Each CU gets a texture (flat, ramp, fine or medium noise, busy, or textured in alternate pairs of rows or columns) and a small step against its neighbours, with a further step per transform block.
+
+The worst-case picture has 8x8 intra CUs everywhere, flat textures with small steps and QP 37, so every 8x8 edge of every component is filtered.
+The generator checks this by counting the edges.
+
+The SCC and 4:2:0 runs place a fixed layout in luma samples 0 to 95 by 0 to 63 of the first 128 CTU:
+
+* a BDPCM CU beside intra CUs,
+* 4-wide CUs side by side and 4-tall CUs stacked,
+* a palette CU, two block-copy CUs with different vectors and a lossless CU,
+* two flat 32x32 intra CUs for the long filter,
+* at x = 80 a chroma edge whose upper half is intra (bS 2) and lower half inter with coded residue (bS 1), with different QPs and textures in the two halves.
+
+For each picture the testbench prints how many samples the model changes, a census of the edges (intra, palette, BDPCM beside intra, block copy, lossless, 4-sample grid, 4:2:0 halves that differ), and the filters that the model applies on the vertical edges (long, strong, weak with and without p1 or q1, 4-sample grid, chroma strong and normal).
+A run fails when its picture lacks a feature that the run claims to test.
+
+Output check
+------------
+
+The output monitor places every word at the row and column of its tag, in the shape that the tag gives.
+
+* Every sample of the picture must arrive exactly once and equal the model.
+  Samples of a word that lie outside the picture are ignored.
+* The first word of a picture carries picture start, the word that completes it carries picture end, and no other word carries either.
+* Every word carries the picture number of its picture, and every word of a picture leaves before any word of the next.
+* Luma words are 4x8.
+  Chroma rows H-4 to H-1 of each CTU leave as 2x16 words and every other row as 4x8.
+* An unknown bit in a transferred tag or data word, or a nonzero reserved tag bit, fails the run.
+
+A sample tag out of order makes the block drop the word and write zero words in place of the rest of the picture (Store controller, section Input).
+The expected output of such a picture is the model's result for a source whose samples are zero from the first wrong word on, so that picture is also checked exactly.
+
+The CTU timing counts, for each CTU, the samples whose whole output word lies in the CTU's own window, which is the CTU less the 8 columns (16 in the 2x16 chroma rows) that leave with the CTU to its right and the 4 rows that leave with the CTU below.
+A CTU is done when its last such word has left, and ``ctu_cycles`` is the longest interval between successive CTUs of the workload after the first.
+
+Port rules
+----------
+
+Each domain has a two-flop reset synchronizer that follows its port within three edges (Clocks, resets and crossings, section Resets).
+The testbench therefore counts a domain as in reset from the fourth edge after its port is first seen low until the second edge after its port is seen high again.
+The third edge after the release is allowed a transfer, because a ready register that resets to 1 can be high then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Checked
+   * - ``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid`` are 0 while the core is in reset, and ``csr_ack`` is 0 while the register side is in reset
+     - every ``clk_core`` and ``clk_reg`` edge
+   * - the handshake outputs change only at an edge of their own clock, also when a reset asserts
+     - at every change
+   * - no handshake output is unknown once its reset has acted
+     - every edge
+   * - a word offered on the output stays, unchanged, until it is taken
+     - every ``clk_core`` edge outside a core reset
+   * - ``csr_ack`` is high at an edge only if ``csr_req`` was high two edges before
+     - every ``clk_reg`` edge
+   * - ``csr_ack`` is seen by the fourth edge after ``csr_req`` rises and is low by the third edge after it falls
+     - every transfer that starts at least 8 edges after a register reset
+   * - ``csr_rdata`` holds while ``csr_ack`` is high on a read
+     - every ``clk_reg`` edge
+
+Each reset is asserted a quarter period after an edge of its own clock and lasts exactly its minimum length: 6 ``clk_core`` and 3 ``clk_reg`` cycles for ``rst_core_n`` (15 ns at the nominal clocks), and 6 ``clk_reg`` cycles for ``rst_reg_n`` (30 ns).
+Every run starts with both resets at their minimum lengths.
+
+After a core reset each input holds at its next picture-start mark and the input that is behind moves on to its next mark (Store controller, section Picture start).
+Once the ports are quiet the testbench works out the picture of the later of the two marks still waiting in its sources, drops every picture before it, and expects that picture and those after it exactly.
+The picture in flight may have left any number of words before the reset, and none may follow it.
+
+The watchdog ends a run after 1,000,000 ``clk_core`` cycles (``+watchdog_cycles``), or after 40,000 cycles without an output word while a picture is due.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - What it does
+     - Design review
+   * - ``workload``
+     - worst-case 128x128 4:4:4 VVC CTUs back to back, 4 by 2 CTUs; prints ``ctu_cycles``, ``rows_per_cycle`` from ``ID`` and the power window
+     - R1, R4, R12, S3
+   * - ``quarter``
+     - one row of the same CTUs (3 CTUs), each released on both inputs ``+ctu_interval`` cycles after the one before; prints the power window
+     - R14
+   * - ``idle``
+     - configured and enabled, 4,000 cycles with no CTU; no output word, ``STATUS`` clear; prints the power window
+     -
+   * - ``format420``
+     - two 4:2:0 VVC pictures with 128 CTUs, the directed layout and textures that differ between halves
+     - R2, R12
+   * - ``partial``
+     - four pictures with partial CTUs at the right and bottom edges: 4:4:4 and 4:2:0 with 128 CTUs, 4:2:0 with 64 CTUs, HEVC 4:4:4 with 64 CTUs
+     - R1
+   * - ``ctu64``
+     - 4:4:4 and 4:2:0 VVC pictures with 64x64 CTUs
+     -
+   * - ``scc``
+     - 4:4:4 and 4:2:0 VVC pictures with the directed layout and many palette, BDPCM, block-copy, lossless and 4-wide CUs; requires every luma and chroma filter type
+     - R2, R3, R15, S3
+   * - ``hevc``
+     - HEVC-SCC pictures: 4:4:4 and 4:2:0 with 64 CTUs, 4:4:4 with 128 CTUs
+     -
+   * - ``stalls``
+     - random gaps on both inputs and output stalls that change every 1,500 cycles between random bursts and periods of 5, 6, 7, 11 and 13 cycles, so stalls meet every phase of the six-cycle loop
+     - R5, R6
+   * - ``bist``
+     - register reset values, writable fields and unmapped addresses; a passing BIST with a second start written during the test; a core reset during a test (done, pass low); a register reset during a test (result when it ends); a picture afterwards
+     - R11
+   * - ``resets``
+     - both resets at power-on with words waiting and a register read at the first ``clk_reg`` edge after the reset; a core reset alone in mid-picture followed by an exact picture; records ahead of samples; a register reset alone in mid-picture; both resets overlapping in mid-picture; ``STATUS`` core in reset during a long core reset; a register reset in each cycle of a write, with the request withdrawn or held; a core reset, a register reset and both in each ``clk_core`` cycle of the configuration handshake (36, 36 and 4 positions)
+     - R7, R8, R10, S1, S2
+   * - ``pictures``
+     - five back-to-back pictures that change format, CTU size and rules; a record after the last one and a start bit in mid-picture (``STATUS`` record order, write 1 to clear); two sample words swapped (``STATUS`` sample order) and the picture after them
+     - R4, R9
+
+Every bit-exact run also covers R5, and every run checks the port rules of R8 and S2.
+R13 is covered by the layout flow, not by the testbench.
+The assertion that no left-column word is overwritten before it is read (R1) belongs to the RTL, because the testbench does not look inside the block.
+
+In the records-ahead case the sample input is held after ten words of a one-CTU picture while the records run on, until the block has taken the next picture's first record.
+The core reset then hits, and both inputs must restart on the picture after that one.
+
+Figures
+-------
+
+The workload prints ``FIGURE ctu_cycles`` and ``FIGURE rows_per_cycle``, which sign-off multiplies for the goal of at most 15,360.
+The three power runs print ``FIGURE window_from_ns`` and ``FIGURE window_to_ns``: from the first to the last output word (workload), over the second and third CTU periods (quarter rate), and over the 4,000 idle cycles (idle).
+The quarter-rate run prints ``FIGURE quarter_interval``.
+Its default interval is four times the measured ``ctu_cycles``, and it must be raised with ``+ctu_interval=N`` when that figure changes.
+
+Results on the RTL as first assembled, from a zero start state in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``ctu_cycles``
+     - 3,761 (3,460 to 3,761 between CTUs)
+   * - ``rows_per_cycle``
+     - 4
+   * - ``ctu_cycles`` x ``rows_per_cycle``
+     - 15,044, goal at most 15,360
+   * - ``quarter_interval``
+     - 15,044
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pictures checked
+     - ``clk_core`` cycles
+     - Seconds
+   * - ``workload``
+     - 1
+     - 30,502
+     - 1.9
+   * - ``quarter``
+     - 1
+     - 34,842
+     - 1.5
+   * - ``idle``
+     - 0
+     - 4,505
+     - 0.2
+   * - ``format420``
+     - 2
+     - 17,175
+     - 0.9
+   * - ``partial``
+     - 4
+     - 26,851
+     - 1.3
+   * - ``ctu64``
+     - 2
+     - 16,045
+     - 1.0
+   * - ``scc``
+     - 2
+     - 19,996
+     - 1.2
+   * - ``hevc``
+     - 3
+     - 19,551
+     - 1.3
+   * - ``stalls``
+     - 2
+     - 30,215
+     - 1.7
+   * - ``bist``
+     - 1
+     - 15,848
+     - 0.7
+   * - ``resets``
+     - 117
+     - 106,471
+     - 4.3
+   * - ``pictures``
+     - 9
+     - 30,281
+     - 1.8
+
+The twelve runs take about 18 seconds together, against a limit of 40.
+All of them also passed from an unknown start state in the four-state simulator.
+``format420`` and ``scc`` also passed with seeds 1 to 10, and ``partial``, ``ctu64``, ``hevc``, ``stalls``, ``resets`` and ``pictures`` with seeds 2 to 8.
+From a random start state in Verilator every run stopped at time 0 on an immediate assertion of the boundary-strength unit (``dbf_bs_request.sv``, line 694), which is evaluated before the reset has acted.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the testbench takes these readings:
+
+* For a CTU cut by the bottom of the picture, H in the 2x16 rule is its chroma height inside the picture rounded up to a whole 8-row tile, as Store controller, section Output, describes.
+  A 4:2:0 CTU whose last tile is half outside the picture sends its last four chroma rows as a 4x8 word.
+* The registers may change for the next picture only after the block has latched the current picture's configuration, which happens after the previous picture's last output word has left.
+  The testbench writes a picture's configuration once the picture two places before it has left and the previous picture's start words were taken, plus 10 ``clk_reg`` cycles for the handshake.
+  Writing it as soon as the previous picture's start words are taken is not safe, because the block holds those words in its input buffer before it requests the configuration.
+* After a register reset the testbench writes the configuration and ``CONTROL`` enable again.
+* A write held through a register reset is taken after the reset only if ``csr_ack`` comes after the release, and then the register holds the written value.
+  A write acknowledged within the first edges of the reset is cleared by it.
+* Unmapped addresses read 0 and ignore writes.
+  The reserved bits of mapped registers are not checked.
+* The record and tag picture numbers are sent on every word, not only with picture start.
+
+Not covered
+-----------
+
+* A reset in each cycle of the BIST start and result handshakes, and of the order-error and status crossings.
+  Each BIST case costs a full test of 5,135 cycles, so the runs hold one core reset and one register reset during a test.
+* Scan shift and capture, and ``test_mode``; these are checked by their own scripts on the netlist.
+* ``STATUS`` core busy during a picture, which only lags the core by design.
+* The sizing parameter is not overridden, so only R = 4 is run.
+
+Running
+-------
+
+``make bench`` runs sign-off's bench check, which builds the testbench in Verilator and runs the twelve runs listed in ``design.json``.
+One run can be built and run by hand:
+
+.. code-block:: text
+
+   verilator --binary --timing -j 2 -Wno-fatal --top-module dbf_tb -f FILES.f -Mdir build/bench
+   build/bench/Vdbf_tb +test=resets +seed=3
+
+where ``FILES.f`` lists the design files, the macro models, ``model/dbf_model_pkg.sv`` and the testbench files in the order of ``design.json``.
+The simulator's own command for the same runs is in ``tools/README.rst``.
