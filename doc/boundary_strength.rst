@@ -334,8 +334,14 @@ Throughput
 A worst-case CTU (128x128 4:4:4) has 3,072 requests, and the store issues them over at least 3,456 cycles.
 The unit answers one request a cycle, so it sets the rate only through the reads that it holds back:
 
-* one request for each copy or write word that waits 8 cycles, which is rare because a luma request leaves one or two map macros free,
+* one request for each copy or write word that waits 8 cycles,
 * requests that read the above row while steps 1 and 2 of the copy run, which only happens in CTUs with very few strips, because the first top edge comes after the whole vertical luma pass.
+
+The first of these is not rare.
+A luma horizontal request on the 8-sample grid has an even block row r, and rows r-2 and r of its pair fall in macros 0 and 2.
+During the luma horizontal pass only macro 1 or 3 is free, so a record word for macro 0 or 2 gets its macro only through the hold.
+In the workload run (worst-case 128 4:4:4 CTUs, 4 by 2) the hold acts 228 times, 30 to 37 times in each CTU but the last, always for a record word of macro 0 or 2.
+Most holds freeze the loop for a cycle, because the store has no lead of requests left in a full round.
 
 Records arrive at up to one a cycle, so the 1,024 records of a 128 CTU need at least 1,024 cycles.
 The records of CTU k+1 are written during CTU k, after about 192 cycles of copy, which leaves about 3,250 cycles for them in the worst case.

@@ -379,6 +379,7 @@ At the right end of a picture row a pending left half leaves alone, with an unde
 
 A CTU's output window is therefore shifted up and left.
 Columns size-8 to size-1 leave with the next CTU in the row, and the bottom rows (4 luma, 2 chroma) with the CTU below.
+In the chroma rows that leave as 2x16 words, columns size-16 to size-1 leave with the next CTU, because their word is completed there.
 
 The output FIFO has 6 entries and takes up to three words a cycle.
 A word's tag follows Interface, section Output.
@@ -469,7 +470,8 @@ The idle steps per CTU are:
 * one gate step before each of the 5 later rounds of a horizontal pass (15),
 
 which gives 3,732 steps.
-Bank conflicts cost the loop nothing, the move runs beside the loop, and the output, at two words a pair, never freezes the loop while SAO takes a word every cycle.
+Bank conflicts cost the loop nothing, and the move runs beside the loop.
+While SAO takes a word every cycle, the output freezes the loop only in the last CTU row (below).
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +486,15 @@ Bank conflicts cost the loop nothing, the move runs beside the loop, and the out
      - 3,738
    * - measured in a unit simulation, one 7,680 x 4,320 4:4:4 picture in 128 CTUs (7,541,120 cycles, 5.35 ms), mean per CTU
      - 3,697
+   * - block testbench, workload run, 512 x 256 4:4:4 in 128 CTUs: ``ctu_cycles``
+     - 3,761
    * - limit 15,360 / R at R = 4
      - 3,840
 
-The remaining margin is 102 cycles.
+The block measures 23 cycles more than the unit simulation, for two reasons:
+
+* In each CTU but the first and the last, the loop freezes 22 to 30 cycles for parameters, because the boundary-strength unit holds requests to write the next CTU's records (Boundary-strength unit, section Throughput).
+* In the last CTU row the loop freezes 4 to 6 cycles a CTU for output room, in the chroma horizontal passes, where the bottom rows leave as output words instead of going to the above-line store.
+
+The remaining margin is 79 cycles.
 The last round of each pass has four bubble slots (408 steps a CTU), which the schedule could fill from the next pass if more margin is needed.
