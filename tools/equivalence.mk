@@ -1,0 +1,63 @@
+# EQUIVALENCE OF THE LAST NETLIST TO THE RTL
+DBF_BUILD ?= build/dbf
+RUN_EQUIVALENCE ?= eqcheck --config
+RUN_REFERENCE = gatesyn ref
+
+EQUIVALENCE_DIR ?= $(DBF_BUILD)/equivalence
+EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(addprefix $(DBF_BUILD)/,final.v route.v cts.v place.v)))
+EQUIVALENCE_SYNTH ?= $(DBF_BUILD)/synth/dbf.v
+EQUIVALENCE_HINTS ?= $(DBF_BUILD)/synth/stages
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL_S ?= 480
+
+# Slow-corner views as synthesis reads them, macros last
+EQUIVALENCE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBS = \
+  $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+    $(firstword $(sort $(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(EQUIVALENCE_LIB_DIR)/$(macro).lib)
+
+# Job file: template, then threads and libraries
+define write_job
+{ cat tools/equivalence/$(1).job; \
+  echo "threads: $(EQUIVALENCE_THREADS)"; \
+  echo "liberty_files:"; \
+  printf "  - '%s'\n" $(EQUIVALENCE_LIBS); } > $(EQUIVALENCE_DIR)/$(1).yaml
+endef
+
+# The checker refuses a path through a symbolic link and inputs in its own
+# working folder, so it runs in the resolved folder with the inputs one
+# level down. Only exit 0 passes: a real difference can also end as 2.
+define run_job
+@cd "$$(realpath $(EQUIVALENCE_DIR))" && { \
+  $(RUN_EQUIVALENCE) $(1).yaml > $(1).out 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then grep -h Verdict $(1).out; else grep -v 'search is at work' $(1).out | tail -25; fi; \
+  echo "equivalence: $(1) job exit $$status, reports in $$PWD"; \
+  exit $$status; }
+endef
+
+equivalence:
+	@test -n "$(EQUIVALENCE_NETLIST)" || { echo "equivalence: no placed or later netlist in $(DBF_BUILD)"; exit 1; }
+	@test -f $(EQUIVALENCE_HINTS)/hints.lec || { echo "equivalence: synthesis left no stages in $(EQUIVALENCE_HINTS)"; exit 1; }
+	@echo "equivalence: $(EQUIVALENCE_NETLIST) against $(EQUIVALENCE_SYNTH) and the RTL"
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+
+# INPUTS
+	$(RUN_REFERENCE) --top dbf $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/ref.v \
+	  $(RTL_SOURCES) > $(EQUIVALENCE_DIR)/reference.out 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.out; exit 1; }
+	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_SYNTH) $(EQUIVALENCE_DIR)/inputs/synth.v
+	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
+
+# LAYOUT AGAINST SYNTHESIS
+	@$(call write_job,layout)
+	$(call run_job,layout)
+
+# RTL AGAINST LAYOUT
+	@$(call write_job,rtl)
+	@echo "hints: ['$$(realpath $(EQUIVALENCE_HINTS))']" >> $(EQUIVALENCE_DIR)/rtl.yaml
+	@echo "budget_wall_s: $(EQUIVALENCE_WALL_S)" >> $(EQUIVALENCE_DIR)/rtl.yaml
+	$(call run_job,rtl)
+
+.PHONY: equivalence
