@@ -43,3 +43,19 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [power]
 mode = "func"
 macro_mw.fakeram7_256x256 = 1.21
+
+# PORT BUDGETS SET BY THE PROJECT
+# Scan ports carry no functional data, so in func and bist they get the
+# output budget of the core interfaces. In shift the tester owns every
+# port at 10 ns and takes 40% of the period each way.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

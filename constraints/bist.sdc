@@ -1,0 +1,2 @@
+set dbf_mode bist
+source constraints/common.tcl

@@ -1,0 +1,2 @@
+set dbf_mode func
+source constraints/common.tcl

@@ -1,0 +1,2 @@
+set dbf_mode shift
+source constraints/common.tcl

@@ -1,0 +1,116 @@
+Own checks
+==========
+
+The sign-off command judges timing, layout, function and power, but several targets of the specification lie outside it.
+We cover those with short scripts of our own in ``scripts/checks/``, run by ``make checks`` or one ``make check-NAME`` each.
+Every check reads the final layout's netlist and database.
+While the flow has not reached the end, a check reads the last stage that exists and prints a note that the views are not final.
+The clock check needs a clock tree and fails until one exists.
+
+The limits are those of the specification, sections Power and Test, and of doc/clocks_resets.rst for the reset lengths.
+A check passes only when it ran to its end and every figure is within its limit.
+A missing file, an unread line, a report without the expected section, a crash or a time-out ends the check with a non-zero exit, and so does a testbench run that does not end in ``BENCH PASS``.
+
+Inputs
+------
+
+The checks find their inputs through make variables, which can be set on the command line to check another design or a bad copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CHECK_STEM``
+     - ``build/dbf/final/dbf``, else ``route``, ``cts`` or ``place`` under ``build/dbf``, whichever exists first
+   * - ``CHECK_NETLIST``, ``CHECK_DB``, ``CHECK_SPEF``
+     - the stem's ``.v``, ``.odb`` and ``.spef``, the last only if it exists
+   * - ``CLOCK_STEM``, ``CLOCK_DB``, ``CLOCK_SPEF``
+     - as above, but only stages with a clock tree
+   * - ``CLOCK_CONSTRAINTS``
+     - ``constraints``, the folder of the three modes' SDC files
+   * - ``CHECKS_BUILD``
+     - ``build/dbf/checks``, for every log, report and generated file
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 36
+
+   * - Check
+     - Measures
+     - Limit
+     - Command
+     - Seen to fail on
+   * - scan
+     - Traces all 16 chains in the netlist from ``scan_in`` through SI and QN pins, buffers and inverters to ``scan_out``, counts each chain's length and inversion and its clock. Then shifts a different pseudo-random sequence through every chain in a simulation of the netlist with the kit's cell models (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns) and compares 96 bits at each output.
+     - every chain intact, not empty, of one clock (chains 0 to 13 ``clk_core``, 14 and 15 ``clk_reg``), every scan flop on a chain, all bits right
+     - ``make check-scan``
+     - ``build/checks/bad/scan_cut.v``, the placed netlist with the SI pin of chain 5's first flop moved to an undriven net. ``make check-scan CHECK_NETLIST=build/checks/bad/scan_cut.v`` stopped after the trace with "chain 5 is cut after 0 flops, at its scan input" and "1442 scan flops are in no chain". ``scan_enable_open.v``, with the SE pin of one flop tied low, passes the trace, and the shift found 87 of 96 bits wrong on chain 11 (``SCAN FAIL``).
+   * - xprop
+     - Starts the netlist and the RTL from an all-unknown state in a four-state simulation, holds both resets for their minimum lengths with the clocks running (``rst_core_n`` 15 ns, ``rst_reg_n`` 30 ns) and every other input at 0, and reads the control outputs from the end of each reset for 64 ``clk_reg`` cycles.
+     - ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid`` and ``csr_ack`` never unknown
+     - ``make check-xprop``
+     - ``build/checks/bad/ack_unknown.v``, with the output buffer of ``csr_ack`` fed from an undriven net. ``make check-xprop CHECK_NETLIST=build/checks/bad/ack_unknown.v`` ended in ``XPROP FAIL`` with 128 unknown ``clk_reg`` samples, the first at 31.3 ns.
+   * - slvt
+     - Counts the standard cells of the netlist by threshold. Taps, fillers, decaps and macros are left out of the count.
+     - SLVT at most 35% of cells
+     - ``make check-slvt``
+     - ``build/checks/bad/slvt_inflated.v``, with every RVT and LVT logic cell renamed to its SLVT twin. ``make check-slvt CHECK_NETLIST=build/checks/bad/slvt_inflated.v`` gave 78.95% and failed. A netlist that does not exist (``missing.v``) failed with "does not exist".
+   * - gating
+     - Follows the clock pin of every flop and macro back to its port through buffers, inverters and clock gates. A flop counts as gated when a gate with a non-constant enable lies on that path. Each unit's flops and macros must reach the port through the unit's root gate (``u_NAME_clock_gate.u_cell``) as the first gate, and the root gate's clock must come from the port through buffers alone.
+     - at least 95% of flops gated, and a root gate per unit
+     - ``make check-gating``
+     - ``build/checks/bad/gate_bypassed.v``, with the flops of ``u_decision`` on ``clk_core`` and their root gate driving an open net. ``make check-gating CHECK_NETLIST=build/checks/bad/gate_bypassed.v`` failed on 850 flops that are not behind the root gate of ``u_decision``.
+   * - power
+     - Standard-cell power (total less macros and pads) at the typical corner, from the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs on the netlist inside each run's power window, with the SPEF of the routed layout or, before routing, placement estimates.
+     - idle at most 15% and quarter rate at most 40% of full load
+     - ``make check-power``
+     - Activities in ``build/checks/bad/power_idle_busy`` whose ``idle.vcd`` is the workload's dump. The power script, run by the layout tool as ``check-power`` runs it with ``CHECK_DIR`` set to that folder, gave idle at 100.0% of full load and failed.
+   * - sram-select
+     - In the same three runs, counts at each macro's clock edge the cycles with ``ce_in`` high, the writes and the reads, and checks that the registers which take a read's data are clocked in the next cycle.
+     - no macro selected while idle, every select a write or a read whose data a register takes, no unknown select
+     - ``make check-sram-select``
+     - ``build/checks/bad/sram_always_selected.v``, with ``ce_in`` of ``u_store.g_above_line[3]`` tied high. ``make check-sram-select CHECK_NETLIST=build/checks/bad/sram_always_selected.v`` found 30,005 reads in the workload run and 58,132 in the quarter-rate run whose data no register took, and failed. The idle run showed no select, because the macro's clock is gated off there.
+   * - clocks
+     - Clock latency and skew by clock and by root gate at SS, FF and typical in ``func``. At FF, the lead of each macro's clock pin over the mean arrival at its interface registers (those driving its inputs and those taking its read data). The slew at every pin of the clock network at every corner and mode, where the mode's constraints set a clock-path transition limit.
+     - lead 40 to 60 ps at FF, clock-pin slew within the constraints' limit
+     - ``make check-clocks``
+     - ``build/checks/trial/cts``, a trial clock tree built on the placed database without balancing the macro pins. ``make check-clocks CLOCK_STEM=build/checks/trial/cts`` failed on all 24 macros, with leads from -60 to 13 ps. With ``CLOCK_CONSTRAINTS=build/checks/bad/constraints``, whose three modes add a clock-path limit of 20 ps, it also failed in every mode at every corner (24,412 pins over at SS).
+
+Power runs
+----------
+
+Each power run is simulated twice on the netlist.
+The first run is the whole testbench run, which must end in ``BENCH PASS``, and it also counts the SRAM selects.
+The second run stops at the end of the power window that the testbench prints (``window_from_ns`` and ``window_to_ns``) and dumps the activity of the netlist's own nets inside it.
+The quarter-rate run takes one CTU every four times the ``ctu_cycles`` of the workload run.
+A run that ends before its window's end is refused (``DUMP CUT``), and so is a dump whose last time step falls short of it.
+
+Before routing the power figures rest on placement estimates of the wires, and the check says so.
+The macros' own power is reported beside the standard cells but not judged.
+A netlist that differs from the simulated one leaves pins without activity, so a run whose activity covers less than 95% of the pins is refused.
+
+What the SRAM check sees
+------------------------
+
+The monitors read ``ce_in`` and ``we_in`` at each rising edge of the macro's own clock pin, as the macro does.
+A cycle with ``ce_in`` high and ``we_in`` low is a read, and its data counts as taken when at least one register behind the macro's read data, outside its own wrapper, is clocked at the next core clock edge.
+Those registers are found in the netlist by following the read data through logic to the first registers.
+
+The check cannot see whether the multiplexer in front of such a register selects this macro in that cycle, nor whether the word is used after it has been registered.
+A read of the same word twice, or a read that the schedule later abandons, therefore passes.
+Those are for the testbench and the RTL's own assertions.
+Selects in cycles in which the macro's clock is gated off are not accesses and are not counted.
+
+Clock figures
+-------------
+
+Each macro's clock pin must lead its interface registers by 40 to 60 ps at FF.
+The lead covers the macros' 50 ps input hold (55 ps with the derate on their typical-only view) with one buffer or none per pin, and it gives the read path the same time.
+Latency, skew and lead are taken without derates, from the arrival of the rising clock edge at each pin.
+The lead of a macro is the mean arrival at its interface registers less the arrival at its clock pin.
+The smallest and largest lead over those registers are reported beside it.
+The interface registers include the BIST registers inside the wrapper, which sit under the same root gate.

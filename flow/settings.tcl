@@ -1,0 +1,109 @@
+# PATHS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(DBF_BUILD)
+set netlist $build_dir/synth/dbf.v
+set constraints constraints/func.sdc
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters {fakeram7_256x256 fakeram_256x128 fakeram7_64x256}
+set sram_lefs [lmap master $sram_masters { string cat $platform/lef/$master.lef }]
+set sram_libs [lmap master $sram_masters { string cat $platform/lib/NLDM/$master.lib }]
+
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      # The FF corner has a second SIMPLE RVT view of later date; the first
+      # one is the platform's.
+      lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+  }
+  return [lsort -unique $libs]
+}
+
+# The slow corner times setup and placement. The fast corner joins at the
+# clock tree for hold. The fakerams have one typical view for both.
+proc read_libraries {{corners {SS}}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}[lmap corner $corners { string tolower $corner }]
+    foreach corner $corners {
+      foreach lib [concat [corner_libs $corner] $::sram_libs] {
+        read_liberty -corner [string tolower $corner] $lib
+      }
+    }
+  } else {
+    foreach lib [concat [corner_libs $corners] $::sram_libs] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc read_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::sram_lefs] {
+    read_lef $lef
+  }
+}
+
+proc source_hook {stage} {
+  if {[info exists ::env(DBF_LAYOUT_HOOKS)] && [file exists $::env(DBF_LAYOUT_HOOKS)/$stage.tcl]} {
+    uplevel #0 [list source $::env(DBF_LAYOUT_HOOKS)/$stage.tcl]
+  }
+}
+
+proc write_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+  write_verilog $::build_dir/$stage.v
+}
+
+# FLOORPLAN
+set start_utilization 0.66
+set aspect_ratio 1.6                  ;# width over height
+set core_margin 2.16                  ;# die edge to core, 8 rows and 45 M4 tracks
+set row_height 0.27
+set site_width 0.054
+set macro_halo_x 2.0                  ;# pin edges face the channels
+set macro_halo_y 1.08
+set channel_density 40                ;# percent, interface registers and hold buffers only
+set min_channel 6.0                   ;# two halos and 2 um of rows for hold buffers
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# POWER GRID
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4                 ;# 2.7 left 24,000 global routing overflows, 5.4 13,600
+
+# LAYERS AND PINS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# PLACEMENT
+set place_density 0.60                ;# 0.70 left 39,000 global routing overflows, 0.60 24,000
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
+
+# CLOCK TREE
+# SLVT buffers take about 140 ps off the insertion delay at SS, which every
+# path from a register into a root gate's enable pays. They are about 1%
+# of the cells.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_sink_slew 80                ;# ps at SS, near 60 ps at the typical corner
+set clock_tree_options {}             ;# the tree builder's own options, from a hook
+set hold_margin 10                    ;# ps, for the extraction still to come
+
+# ROUTING
+set route_adjustment_low 0.35
+set route_adjustment_high 0.15
+# Each threshold's implant needs fillers of its own.
+set fill_cells [concat {*}[lmap vt {R L SL} {
+  lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat ${cell}_ASAP7_75t_$vt }
+}]]

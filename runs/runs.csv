@@ -1,0 +1,14 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth_adder_cells (FAx1 allowed),synthesis estimate,-59,,,,,65505
+synth_adder_cells (FAx1 barred),synthesis estimate,2,,,,,66232
+place_repair_order (repair then legalize),placement,-130.9,-2074.6,,,,69888
+place_repair_order (legalize then repair),placement,2.8,0.0,,,,69837
+place_full (density 0.70),placement,-1.2,-2.7,,39417,,69758
+cts_first (RVT tree),clock tree,-221.1,-2635.5,2.9,,,71367
+cts_first (SLVT tree),clock tree,-66.1,-1784.7,1.9,,,70542
+cts_first (SRAM clock buffers),clock tree,-69.2,-2575.5,1.9,,,70338
+route_probe (density 0.55),placement,-21.9,-93.9,,24083,,69809
+route_probe (density 0.60),placement,14.2,0.0,,24219,,69835
+route_probe (density 0.60; M6 5.4 um),placement,9.7,0.0,,13573,,69800
+flow (density 0.60; M6 5.4 um),clock tree,-70.8,-1958.7,1.5,,,70481
+flow (density 0.60; M6 5.4 um),placement,9.7,0.0,,,,69800

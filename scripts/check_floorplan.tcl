@@ -1,0 +1,293 @@
+# Holds a placed layout and the flow's settings to the floorplan and scan
+# targets. Reads DEF (default build/dbf/placed.def, or env DBF_CHECK_DEF).
+source flow/settings.tcl
+read_views
+set def_file [expr {[info exists ::env(DBF_CHECK_DEF)] ? $::env(DBF_CHECK_DEF) : "$build_dir/placed.def"}]
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name problems} {
+  global failures
+  if {[llength $problems]} {
+    incr failures
+    puts "FAIL $name: [llength $problems] problems"
+    foreach problem [lrange $problems 0 9] {
+      puts "  $problem"
+    }
+  } else {
+    puts "PASS $name"
+  }
+}
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+# OUTLINE AND UTILIZATION
+# Taps and the cells that repair adds count, so the placed figure may stand
+# a few points above the starting one.
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set instance_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set utilization [expr {$instance_area / $core_area}]
+set problems {}
+if {abs($start_utilization - 0.66) > 1e-6} {
+  lappend problems "the flow's starting utilization is $start_utilization, not 0.66"
+}
+if {$utilization < 0.655 || $utilization > 0.75} {
+  lappend problems [format "utilization %.1f%% lies outside 65.5%% to 75%%" [expr {100 * $utilization}]]
+}
+set ratio [expr {$core_width / $core_height}]
+if {$ratio < 1.5 || $ratio > 1.7} {
+  lappend problems [format "core aspect %.2f:1 is not about 1.6:1" $ratio]
+}
+puts [format "core %.2f x %.2f um, utilization %.1f%%, aspect %.2f" $core_width $core_height [expr {100 * $utilization}] $ratio]
+verdict outline $problems
+
+# MACROS
+# Every macro is N or FN, with its pin edge (west for N, east for FN)
+# facing a channel or the core edge at least min_channel wide.
+set problems {}
+if {[llength $macros] != 24} {
+  lappend problems "[llength $macros] macros, expected 24"
+}
+foreach inst $macros {
+  set orientation [$inst getOrient]
+  set box [$inst getBBox]
+  if {$orientation ni {R0 MY}} {
+    lappend problems "[$inst getName] is $orientation, not N or FN"
+    continue
+  }
+  if {$orientation eq "R0"} {
+    set gap_low [expr {[$box xMin] - round($min_channel * $dbu)}]
+    set gap_high [$box xMin]
+  } else {
+    set gap_low [$box xMax]
+    set gap_high [expr {[$box xMax] + round($min_channel * $dbu)}]
+  }
+  if {$gap_low < [$core xMin] || $gap_high > [$core xMax]} {
+    lappend problems "[$inst getName] has its pin edge within $min_channel um of the core edge"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $gap_high && [$other_box xMax] > $gap_low &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend problems "[$inst getName] has its pin edge within $min_channel um of [$other getName]"
+    }
+  }
+}
+verdict macro_orientation $problems
+
+# KEEP-OUTS
+set problems {}
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      lappend problems "[$inst getName] lies in the keep-out of [$macro getName]"
+    }
+  }
+}
+verdict keep_outs $problems
+
+# PIN SIDES AND LAYERS
+set die [$block getDieArea]
+set problems {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match VDD* $name] || [string match VSS* $name]} continue
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    lappend problems "$name is not placed"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[string match smp_out_* $name]} {
+    set side east
+  } elseif {[string match smp_in_* $name] || [string match mode_in_* $name]} {
+    set side west
+  } else {
+    set side south
+  }
+  switch $side {
+    west { set ok [expr {[$box xMin] == [$die xMin] && $layer in $pin_layers_horizontal}] }
+    east { set ok [expr {[$box xMax] == [$die xMax] && $layer in $pin_layers_horizontal}] }
+    south { set ok [expr {[$box yMin] == [$die yMin] && $layer in $pin_layers_vertical}] }
+  }
+  if {!$ok} {
+    lappend problems "$name is not on the $side edge on its layers (found $layer)"
+  }
+}
+verdict pin_sides $problems
+
+# ROUTING LAYERS
+set problems {}
+if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
+  lappend problems "signal or clock layers end above or below M7 ($signal_layers, $clock_layers)"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+      lappend problems "[$net getName] has wire on [$layer getName]"
+      break
+    }
+  }
+}
+verdict routing_layers $problems
+
+# SCAN CHAINS
+# Trace each chain from its scan input through buffers and inverters to its
+# scan output,
+# and hold it to one clock domain, no synchronizer first stage at its end,
+# and every scan flop in exactly one chain.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A cell of one input and one output is a buffer or an inverter.
+proc repeater_output {inst} {
+  set inputs 0
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  expr {$inputs == 1 && [llength $outputs] == 1 ? [lindex $outputs 0] : ""}
+}
+
+proc through_buffers {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set output [repeater_output [$iterm getInst]]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      lappend found {*}[through_buffers [$output getNet]]
+    } else {
+      lappend found [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  foreach input {CLK A} {
+    set iterm [$inst findITerm $input]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [clock_root [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+set problems {}
+set chained {}
+for {set index 0} {$index < 16} {incr index} {
+  set expected [expr {$index < 14 ? "clk_core" : "clk_reg"}]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set next {}
+    set out {}
+    foreach sink [through_buffers $net] {
+      lassign $sink kind object
+      if {$kind eq "port"} {
+        lappend out [$object getName]
+      } elseif {[[$object getMTerm] getName] eq "SI"} {
+        lappend next $object
+      }
+    }
+    if {[llength $next] == 0} {
+      if {"scan_out\[$index\]" ni $out} {
+        lappend problems "chain $index ends at '[join $out]' after $length flops, [expr {$last eq "" ? "" : [$last getName]}]"
+      }
+      break
+    }
+    if {[llength $next] > 1} {
+      lappend problems "chain $index forks after $length flops"
+      break
+    }
+    set flop [[lindex $next 0] getInst]
+    if {[dict exists $chained $flop]} {
+      lappend problems "[$flop getName] is in chains [dict get $chained $flop] and $index"
+      break
+    }
+    dict set chained $flop $index
+    set domain [clock_root [[$flop findITerm CLK] getNet]]
+    if {$domain ne $expected} {
+      lappend problems "chain $index holds [$flop getName] of $domain"
+    }
+    set last $flop
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$last ne "" && [string match *meta_q* [$last getName]]} {
+    lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  puts "chain $index: $length flops"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] && ![string match DFFASR* $master]} {
+    lappend problems "[$inst getName] is a plain flop ($master)"
+  }
+  if {[string match SDF* $master]} {
+    incr scan_flops
+    if {![dict exists $chained $inst]} {
+      lappend problems "[$inst getName] is in no chain"
+    }
+  }
+}
+puts "$scan_flops scan flops, [dict size $chained] in chains"
+verdict scan_chains $problems
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

@@ -1,0 +1,158 @@
+include tools/checks.mk
+
+# VIEWS
+# The final layout's views are read, or else those of the last stage that
+# exists. The scripts print a note when the views are not the final ones.
+CHECKS_BUILD ?= $(DBF_BUILD)/checks
+CHECK_STEM ?= $(basename $(firstword $(wildcard $(DBF_BUILD)/final/dbf.odb $(DBF_BUILD)/route.odb \
+  $(DBF_BUILD)/cts.odb $(DBF_BUILD)/place.odb)))
+CHECK_NETLIST ?= $(CHECK_STEM).v
+CHECK_DB ?= $(CHECK_STEM).odb
+CHECK_SPEF ?= $(wildcard $(CHECK_STEM).spef)
+CLOCK_STEM ?= $(basename $(firstword $(wildcard $(DBF_BUILD)/final/dbf.odb $(DBF_BUILD)/route.odb \
+  $(DBF_BUILD)/cts.odb)))
+CLOCK_DB ?= $(CLOCK_STEM).odb
+CLOCK_SPEF ?= $(wildcard $(CLOCK_STEM).spef)
+CLOCK_CONSTRAINTS ?= constraints
+
+OWN_CHECKS = check-scan check-xprop check-slvt check-gating check-power check-sram-select check-clocks
+$(OWN_CHECKS): FLOW_THREADS = $(CHECK_THREADS)
+$(CHECKS_BUILD)/%: FLOW_THREADS = $(CHECK_THREADS)
+
+# A command's output goes to its log, and the log's tail is shown when the
+# command fails or runs out of time.
+logged = $(1) > $(2) 2>&1 || { tail -n 25 $(2); echo "failed, log in $(2)"; exit 1; }
+
+# SOURCES
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+  echo $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+CHECK_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' \
+  2>/dev/null || echo tb/dbf_tb_pkg.sv model/dbf_model_pkg.sv tb/dbf_tb_reference.sv tb/dbf_tb_generator_pkg.sv \
+  tb/dbf_tb_scoreboard_pkg.sv tb/dbf_tb_source.sv tb/dbf_tb_sink.sv tb/dbf_tb_csr_master.sv tb/dbf_tb.sv)
+MACRO_MODELS = models/fakeram7_256x256.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv
+CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
+
+$(CELL_MODELS): scripts/checks/cell_models.tcl
+	tclsh scripts/checks/cell_models.tcl $(@D)
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+SCAN_DIR = $(CHECKS_BUILD)/scan
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DIR=$(SCAN_DIR) timeout 600 env $(RUN_LAYOUT) \
+	  scripts/checks/scan_chains.tcl,$(SCAN_DIR)/trace.log)
+	@cat $(SCAN_DIR)/chains.txt
+	@printf '%s\n' $$(cat $(CELL_MODELS)) $(MACRO_MODELS) $(CHECK_NETLIST) $(SCAN_DIR)/dbf_scan_chains_pkg.sv \
+	  scripts/checks/dbf_scan_harness.sv > $(SCAN_DIR)/shift.f
+	@$(call logged,timeout 900 env $(call check_simulation,$(SCAN_DIR)/shift.f,dbf_scan_harness),$(SCAN_DIR)/shift.log)
+	@grep -x 'SCAN PASS' $(SCAN_DIR)/shift.log
+
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+XPROP_DIR = $(CHECKS_BUILD)/xprop
+check-xprop: $(CELL_MODELS)
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $$(cat $(CELL_MODELS)) $(MACRO_MODELS) $(CHECK_NETLIST) scripts/checks/dbf_xprop_harness.sv \
+	  > $(XPROP_DIR)/netlist.f
+	@printf '%s\n' $(CHECK_RTL) models/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS) scripts/checks/dbf_xprop_harness.sv \
+	  > $(XPROP_DIR)/rtl.f
+	@for view in netlist rtl; do \
+	  $(call logged,timeout 600 env $(call check_simulation,$(XPROP_DIR)/$$view.f,dbf_xprop_harness), \
+	    $(XPROP_DIR)/$$view.log); \
+	  grep -q -x 'XPROP PASS' $(XPROP_DIR)/$$view.log || exit 1; \
+	  echo "$$view: $$(tail -n 2 $(XPROP_DIR)/$$view.log | tr '\n' ' ')"; \
+	done
+
+# SLVT SHARE
+check-slvt:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_BUILD)/slvt.txt timeout 600 env $(RUN_LAYOUT) \
+	  scripts/checks/slvt.tcl,$(CHECKS_BUILD)/slvt.log)
+	@grep -v '^read ' $(CHECKS_BUILD)/slvt.log | tail -n 3
+
+# CLOCK GATING
+check-gating:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_BUILD)/gating.txt timeout 600 env $(RUN_LAYOUT) \
+	  scripts/checks/gating.tcl,$(CHECKS_BUILD)/gating.log)
+	@head -n 9 $(CHECKS_BUILD)/gating.txt
+	@tail -n 1 $(CHECKS_BUILD)/gating.log
+
+# POWER RUNS
+# Each run is simulated twice on the netlist. The first run is the whole
+# testbench run, which must pass, and counts the SRAM selects. The second
+# stops at the end of the run's power window and dumps the activity inside
+# it, without the SRAM monitors, which slow a dump eightfold. Quarter rate
+# takes one CTU every four times the workload's ctu_cycles.
+POWER_DIR = $(CHECKS_BUILD)/power
+POWER_SOURCES = $(filter %_pkg.sv,$(CHECK_RTL)) $(filter-out $(CHECK_RTL),$(CHECK_BENCH)) $(MACRO_MODELS) \
+  $(CHECK_NETLIST) scripts/checks/dbf_sram_monitor.sv $(POWER_DIR)/dbf_sram_monitors.sv \
+  scripts/checks/dbf_power_harness.sv
+
+$(POWER_DIR)/dbf_sram_monitors.sv: $(CHECK_NETLIST) scripts/checks/sram_monitors.tcl scripts/checks/trace.tcl
+	@mkdir -p $(@D)
+	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DIR=$(@D) timeout 600 env $(RUN_LAYOUT) \
+	  scripts/checks/sram_monitors.tcl,$(@D)/monitors.log)
+
+$(POWER_DIR)/sources.f: $(CELL_MODELS) $(POWER_SOURCES)
+	@printf '%s\n' $$(cat $(CELL_MODELS)) $(POWER_SOURCES) > $@
+
+$(POWER_DIR)/workload.f $(POWER_DIR)/idle.f: $(POWER_DIR)/sources.f
+	@{ cat $<; echo +test=$(basename $(@F)); } > $@
+
+$(POWER_DIR)/quarter.f: $(POWER_DIR)/sources.f $(POWER_DIR)/workload.log
+	@interval=$$(tclsh scripts/checks/figure.tcl $(POWER_DIR)/workload.log ctu_cycles) && \
+	  { cat $<; echo +test=quarter; echo +ctu_interval=$$((4 * interval)); } > $@
+
+$(POWER_DIR)/%.log: $(POWER_DIR)/%.f
+	@echo "simulating the $* run"
+	@$(call logged,timeout 1200 env $(call check_simulation,$<,dbf_power_harness dbf_sram_monitors),$@.partial)
+	@mv $@.partial $@
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log
+	@from=$$(tclsh scripts/checks/figure.tcl $< window_from_ns) && \
+	  to=$$(tclsh scripts/checks/figure.tcl $< window_to_ns) && \
+	  { cat $(POWER_DIR)/$*.f; echo +dump_file=$@.partial; echo +dump_from_ns=$$from; echo +dump_to_ns=$$to; } \
+	  > $(POWER_DIR)/$*.dump.f
+	@echo "dumping the activity of the $* run"
+	@$(call logged,timeout 1800 env $(call check_simulation,$(POWER_DIR)/$*.dump.f,dbf_power_harness), \
+	  $(POWER_DIR)/$*.dump.log)
+	@grep '^DUMP CUT' $(POWER_DIR)/$*.dump.log && exit 1; grep -q '^DUMP ' $(POWER_DIR)/$*.dump.log
+	@mv $@.partial $@
+
+.PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd
+
+# STANDARD-CELL POWER AT IDLE AND QUARTER RATE
+check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idle.vcd
+	@$(call logged,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(POWER_DIR) \
+	  CHECK_VCD_OPTIONS="$(CHECK_VCD_OPTIONS)" CHECK_REPORT=$(CHECKS_BUILD)/power.txt \
+	  timeout 1800 env $(RUN_LAYOUT) scripts/checks/power.tcl,$(CHECKS_BUILD)/power.log)
+	@grep '^note:' $(CHECKS_BUILD)/power.log || true
+	@cat $(CHECKS_BUILD)/power.txt
+	@tail -n 1 $(CHECKS_BUILD)/power.log
+
+# SRAM SELECTS IN THE POWER RUNS
+check-sram-select: $(POWER_DIR)/workload.log $(POWER_DIR)/quarter.log $(POWER_DIR)/idle.log
+	@tclsh scripts/checks/sram_select.tcl $(POWER_DIR) $(CHECKS_BUILD)/sram_select.txt
+
+# CLOCK TREE
+# Latency, skew and the SRAM lead are read in the function mode at every
+# corner. The other modes are read only for a clock-path slew limit.
+CLOCK_DIR = $(CHECKS_BUILD)/clocks
+check-clocks:
+	@mkdir -p $(CLOCK_DIR)
+	@test -n "$(CLOCK_STEM)" || { echo "no database with a clock tree under $(DBF_BUILD)"; exit 1; }
+	@status=0; \
+	for mode in func shift bist; do \
+	  for corner in SS FF TT; do \
+	    log=$(CLOCK_DIR)/$$mode.$$corner.log; \
+	    CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$$mode CHECK_CONSTRAINTS=$(CLOCK_CONSTRAINTS)/$$mode.sdc \
+	      CHECK_CORNER=$$corner CHECK_REPORT=$(CLOCK_DIR)/$$mode.$$corner.txt \
+	      timeout 900 env $(RUN_LAYOUT) scripts/checks/clocks.tcl > $$log 2>&1 || { tail -n 30 $$log; status=1; }; \
+	  done; \
+	done; \
+	cat $(CLOCK_DIR)/func.FF.txt; \
+	exit $$status
+
+checks: $(OWN_CHECKS)
+
+.PHONY: $(OWN_CHECKS) checks

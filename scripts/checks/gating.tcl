@@ -1,0 +1,122 @@
+source flow/settings.tcl
+source scripts/checks/trace.tcl
+
+set netlist $::env(CHECK_NETLIST)
+set report $::env(CHECK_REPORT)
+set limit 95.0
+set units {u_bs clk_core u_decision clk_core u_filter clk_core u_store clk_core u_bist clk_core u_csr clk_reg}
+set block [read_checked_netlist $netlist]
+stage_note $netlist
+set problems {}
+
+# ROOT GATES
+# Each unit's gate must hang straight off its clock port, with nothing but
+# clock buffers between them.
+set root_gates {}
+dict for {unit clock} $units {
+  set gate [$block findInst "${unit}_clock_gate.u_cell"]
+  if {$gate eq "NULL" || ![is_clock_gate $gate]} {
+    lappend problems "$unit has no root gate ${unit}_clock_gate.u_cell"
+    continue
+  }
+  set path [clock_path [[$gate findITerm CLK] getNet]]
+  if {$path ne [list $clock]} {
+    set gates [lmap step [lrange $path 1 end] { plain_name $step }]
+    lappend problems "root gate of $unit is fed from [lindex $path 0] through $gates, not straight from $clock"
+  }
+  if {[gate_is_tied $gate]} {
+    lappend problems "root gate of $unit has a constant enable"
+  }
+  dict set root_gates $unit $gate
+}
+
+# FLOPS AND MACROS
+set flops 0
+set gated 0
+set tied_only 0
+set ungated {}
+set unit_flops {}
+set unit_macros {}
+set root_flops {}
+set root_macros {}
+set fine_flops {}
+foreach inst [$block getInsts] {
+  set flop [is_flop $inst]
+  set macro [is_macro $inst]
+  if {!$flop && !$macro} continue
+  set path [clock_path [[clock_pin $inst] getNet]]
+  set gates [lrange $path 1 end]
+  set working [lmap gate $gates { if {[gate_is_tied $gate]} continue; set gate }]
+  set name [plain_name $inst]
+  set unit [lindex [split $name .] 0]
+  if {$flop} {
+    incr flops
+    if {[llength $working]} {
+      incr gated
+    } else {
+      if {[llength $gates]} {
+        incr tied_only
+      }
+      lappend ungated $name
+    }
+  }
+  if {![dict exists $units $unit]} continue
+  if {$flop} {
+    dict incr unit_flops $unit
+  } else {
+    dict incr unit_macros $unit
+  }
+  set root_clock [lindex $path 0]
+  if {$root_clock ne [dict get $units $unit]} {
+    lappend problems "$name of $unit is clocked from $root_clock"
+  }
+  if {![dict exists $root_gates $unit] || [dict get $root_gates $unit] ni $gates} {
+    lappend problems "$name is not behind the root gate of $unit"
+  } elseif {[lindex $gates 0] ne [dict get $root_gates $unit]} {
+    lappend problems "$name reaches the root gate of $unit through [plain_name [lindex $gates 0]] first"
+  } elseif {$flop} {
+    dict incr root_flops $unit
+    if {[llength $working] > 1} {
+      dict incr fine_flops $unit
+    }
+  } else {
+    dict incr root_macros $unit
+  }
+}
+if {$flops == 0} {
+  error "no flops in $netlist"
+}
+
+# REPORT
+set share [expr {100.0 * $gated / $flops}]
+set channel [open $report w]
+puts $channel "netlist $netlist"
+proc count {counts unit} {
+  expr {[dict exists $counts $unit] ? [dict get $counts $unit] : 0}
+}
+
+puts $channel [format "%-12s %7s %10s %10s %7s %10s" unit flops root-gated fine-gated macros root-gated]
+dict for {unit clock} $units {
+  puts $channel [format "%-12s %7d %10d %10d %7d %10d" $unit [count $unit_flops $unit] [count $root_flops $unit] \
+    [count $fine_flops $unit] [count $unit_macros $unit] [count $root_macros $unit]]
+}
+puts $channel [format "flops %d, behind a working gate %d, %.2f%% (limit %.1f%%)" $flops $gated $share $limit]
+puts $channel "flops behind gates with a constant enable only: $tied_only"
+puts $channel "ungated flops:"
+foreach name $ungated {
+  puts $channel "  $name"
+}
+close $channel
+puts [format "%d of %d flops behind clock gates, %.2f%% (limit %.1f%%)" $gated $flops $share $limit]
+
+if {$share < $limit} {
+  lappend problems [format "only %.2f%% of flops are behind clock gates" $share]
+}
+if {[llength $problems]} {
+  puts "FAIL, [llength $problems] found:"
+  foreach problem [lrange $problems 0 19] {
+    puts "  $problem"
+  }
+  exit 1
+}
+puts "PASS"
