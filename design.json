@@ -67,7 +67,7 @@
     "files": [
       "model/dbf_model_pkg.sv",
       "tb/dbf_tb_pkg.sv",
-      "tb/dbf_tb_reference.sv",
+      "tb/dbf_tb_reference_pkg.sv",
       "tb/dbf_tb_generator_pkg.sv",
       "tb/dbf_tb_scoreboard_pkg.sv",
       "tb/dbf_tb_source.sv",
