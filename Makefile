@@ -26,3 +26,17 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: bench mutants early signoff ci
+
+# CI FLOW
+# The flow runs through detailed routing, and the gate holds its last
+# database to the CI rules.
+CI_LAST_STAGE ?= route
+
+ci-flow:
+	$(MAKE) $(CI_LAST_STAGE)
+
+flow-gate:
+	DBF_GATE_STAGE=$(CI_LAST_STAGE) $(RUN_LAYOUT) scripts/flow_gate.tcl > $(LOGS)/flow-gate.log 2>&1 || (tail -20 $(LOGS)/flow-gate.log; false)
+	@tail -8 $(LOGS)/flow-gate.log
+
+.PHONY: ci-flow flow-gate
