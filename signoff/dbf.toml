@@ -59,3 +59,49 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["smp_out_tag[0]", "smp_out_tag[1]", "smp_out_tag[2]"]
+reason = "reserved bits of the output tag, 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_in_tag[0]", "smp_in_tag[1]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "reserved bits of the input tag and of the widest register, ignored by the interface"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta_q"]
+reason = "core reset port, synchronized in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.meta_q"]
+reason = "register reset port, synchronized in assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_request_q", "core_busy_q", "core_in_reset_q", "order_request_q", "u_bist.busy"]
+reason = "core to register: four-phase requests of the configuration and order events, and live status levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.bist_start_q", "u_csr.config_ack", "u_csr.record_order_ack", "u_csr.sample_order_ack"]
+reason = "register to core: four-phase BIST start and the acknowledges of the configuration and order events"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.config_shadow"]
+to = ["picture_config_q"]
+reason = "the shadow configuration is held from the request until the core has taken it under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.complete", "u_bist.fail"]
+to = ["u_csr.bist_pass_q", "u_csr.bist_fail_q"]
+reason = "BIST results are held while the synchronized busy level is low, and read only after it falls"
