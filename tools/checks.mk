@@ -2,6 +2,7 @@
 # $(call check_simulation,FILE_LIST,TOPS) compiles and runs at once, in four
 # states, with the cell models' timing off. It exits non-zero on $fatal,
 # $error or a failed assertion.
+RUN_SIMULATION ?= poppy sim
 CHECK_THREADS = 2
 check_simulation = $(RUN_SIMULATION) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
   -f $(1) $(foreach top,$(2),--top $(top))

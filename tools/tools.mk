@@ -1,12 +1,11 @@
-# SYNTHESIS, LAYOUT, SIMULATION AND EQUIVALENCE COMMANDS
-# The flow's make rules call only the variables below, so another tool set
-# needs only another copy of this file.
+# SYNTHESIS, LAYOUT AND EQUIVALENCE COMMANDS
+# The flow's make rules reach synthesis, layout and equivalence only
+# through these variables.
 FLOW_THREADS ?= 4
 
 RUN_SYNTHESIS = gatesyn tools/synth.tcl
 RUN_LAYOUT = DBF_BUILD=$(DBF_BUILD) DBF_LAYOUT_HOOKS=tools/hooks \
   laypnr -exit -no_splash -threads $(FLOW_THREADS)
-RUN_SIMULATION = poppy sim
 RUN_EQUIVALENCE = eqcheck --config
 
 # EQUIVALENCE
@@ -40,7 +39,7 @@ eqcheck:
 	  $(EQ_CONSTANTS) \
 	  "hints: ['in/stages']" "threads: $(FLOW_THREADS)" "budget_wall_s: 1500" \
 	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.out 2>&1; status=$$?; tail -1 run.out; exit $$status
+	cd $$(realpath $(EQ_DIR)) && $(RUN_EQUIVALENCE) job.yaml > run.out 2>&1; status=$$?; tail -1 run.out; exit $$status
 
 # Tool versions, printed into tools/README.rst by hand when they change.
 tool-versions:
