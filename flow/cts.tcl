@@ -15,13 +15,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -max_slew $clock_sink_slew {*}$clock_tree_options
 
 # SRAM CLOCK PINS
-# A macro's clock pin sits at the top of its pin edge, which for the north
-# band is the die edge, 84 um from the logic. Each pin gets its own buffer
-# in the channel beside it, so that the tree's wire ends at a small input.
-# The macros stay balanced with their interface registers. Moving their
-# pins one buffer up the tree, for a lead that would cover their input
-# hold, stretched their clock wires and lost more setup than the hold
-# buffers that it saved, so their 55 ps hold is met by hold buffers.
+# A macro's clock pin sits at the top of its pin edge, which in the north
+# band is the die edge, 84 um from the logic. Each pin gets a buffer in the
+# channel beside it, which keeps its slew within the macro's 227 ps limit
+# and puts the pin about one buffer after its interface registers. Their
+# 55 ps input hold is met by hold buffers: a lead over the registers, by
+# moving the pins up the tree, stretched the clock wires and cost more
+# setup than it saved.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {

@@ -58,10 +58,16 @@ $(STAMPS)/route.md5: | $(DBF_BUILD)/cts.odb
 $(DBF_BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1
 
+# HOLD ECO ON EXTRACTED WIRES
+$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/eco.md5: | $(DBF_BUILD)/route.odb
+$(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
+	$(RUN_LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+
 # GDS
-$(DBF_BUILD)/final/dbf.gds: $(DBF_BUILD)/route.odb flow/gds.py
+$(DBF_BUILD)/final/dbf.gds: $(DBF_BUILD)/eco.odb flow/gds.py
 	@mkdir -p $(@D)
-	cp $(DBF_BUILD)/route.def $(DBF_BUILD)/final/dbf.def
+	cp $(DBF_BUILD)/eco.def $(DBF_BUILD)/final/dbf.def
 	klayout -zz -r flow/gds.py -rd def=$(DBF_BUILD)/final/dbf.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1
 
@@ -83,7 +89,8 @@ scan: $(DBF_BUILD)/scan.odb
 place: $(DBF_BUILD)/place.odb
 cts: $(DBF_BUILD)/cts.odb
 route: $(DBF_BUILD)/route.odb
+eco: $(DBF_BUILD)/eco.odb
 gds: $(DBF_BUILD)/final/dbf.gds
 ir-floorplan: $(DBF_BUILD)/ir/floorplan.rpt
 
-.PHONY: FORCE synth floorplan scan place cts route gds ir-floorplan check-floorplan
+.PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan

@@ -22,8 +22,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE

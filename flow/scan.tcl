@@ -5,9 +5,9 @@ read_sdc $constraints
 
 # SCAN FLOPS
 # Every plain flop becomes the scan flop of the same drive and threshold.
-# The asynchronous flops of the reset synchronizers have no scan twin and
-# stay off the chains. Scan inputs are left open until the chains are
-# stitched after the first placement.
+# A flop with an asynchronous reset has no scan twin and stays off the
+# chains. Scan inputs are left open until the chains are stitched after the
+# first placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]

@@ -99,6 +99,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_sink_slew 80                ;# ps at SS, near 60 ps at the typical corner
 set clock_tree_options {}             ;# the tree builder's own options, from a hook
 set hold_margin 10                    ;# ps, for the extraction still to come
+set eco_hold_margin 5                 ;# ps, on extracted wires
 
 # ROUTING
 set route_adjustment_low 0.35

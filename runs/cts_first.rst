@@ -16,7 +16,7 @@ We changed three things, one run each:
 
 Two other settings were tried and dropped:
 
-* Moving each macro clock pin one buffer up the tree, for the lead over its interface registers that the plan asks for. The pins ended on long wires and arrived later than before, with 18 ns of TNS against 1.8 ns.
+* Moving each macro clock pin one buffer up the tree, for a lead over its interface registers that would cover the macro's input hold. The pins ended on long wires and arrived later than before, with 18 ns of TNS against 1.8 ns.
 * Giving the macros an insertion delay in a run-time copy of their Liberty view. The tree hung them on long unbuffered wires with up to 389 ps of slew.
 
 So the macros stay balanced with their registers, and hold repair puts buffers on their inputs.

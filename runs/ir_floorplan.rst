@@ -1,7 +1,7 @@
 IR drop on the floorplan
 ========================
 
-The grid of doc/power_grid.rst was proved on the floorplan database of the full RTL (``make ir-floorplan``), before placement.
+The grid of the Power grid notes was proved on the floorplan database of the full RTL (``make ir-floorplan``), before placement.
 The cells were spread by a quick placement that is not saved, cell power was taken at the typical corner with every net toggling 0.2 a cycle, and the macros were set to 5 mW (256x256) and 3.79 mW (the others).
 The bumps were 40 sources of 16 um on M9, in an 8 by 5 checkerboard at 50 um.
 
@@ -42,6 +42,6 @@ A clock tree spreads that power over its buffers, so the run now moves each cloc
      - 1.16%
      - 1.69%
 
-The last row is the figure in doc/power_grid.rst, within the 2.0% aim and the 2.4% limit. Halving the M6 straps for routing (run ``route_probe``) cost 0.12 points on VDD.
+The last row is the figure in the Power grid notes, within the 2.0% aim and the 2.4% limit. Halving the M6 straps for routing (run ``route_probe``) cost 0.12 points on VDD.
 All three rest on assumed activity, the macros' typical-only Liberty view and a placement that is not the final one, so they are estimates.
 Current density was not checked, since ASAP7 gives no limits, and the drop inside the final placement and at the workload's activity is left to sign-off's ir check.

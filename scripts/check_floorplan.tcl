@@ -27,7 +27,7 @@ proc microns {value} {
 
 # OUTLINE AND UTILIZATION
 # Taps and the cells that repair adds count, so the placed figure may stand
-# a few points above the starting one.
+# a few points above the starting one. Fill and decap cells do not count.
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
@@ -36,6 +36,7 @@ set instance_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
   set instance_area [expr {$instance_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -144,18 +145,22 @@ set problems {}
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
   lappend problems "signal or clock layers end above or below M7 ($signal_layers, $clock_layers)"
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-      lappend problems "[$net getName] has wire on [$layer getName]"
-      break
-    }
+# Routed signal wires are read from the DEF's NETS section.
+set def [open $def_file]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {^\s*- (\S+)} $line -> net_name]} {
+    set current $net_name
+  } elseif {$in_nets && [regexp {\m(M8|M9|Pad)\M} $line -> layer]} {
+    lappend problems "$current has wire on $layer"
+    if {[llength $problems] > 20} break
   }
 }
+close $def
 verdict routing_layers $problems
 
 # SCAN CHAINS
