@@ -15,6 +15,8 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # SIGN-OFF
+all: gds ir-floorplan
+
 early: $(DBF_BUILD)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/place.def
 
@@ -25,12 +27,12 @@ signoff: all
 ci:
 	bash scripts/ci.sh
 
-.PHONY: bench mutants early signoff ci
+.PHONY: all bench mutants early signoff ci
 
 # CI FLOW
 # The flow runs through detailed routing, and the gate holds its last
 # database to the CI rules.
-CI_LAST_STAGE ?= route
+CI_LAST_STAGE ?= eco
 
 ci-flow:
 	$(MAKE) $(CI_LAST_STAGE)

@@ -74,7 +74,7 @@ if {$floating > 0} {
 puts "floating supply pins $floating"
 
 # ROUTING
-set routed_stage [expr {$stage in {route final}}]
+set routed_stage [expr {$stage in {route eco}}]
 if {$routed_stage} {
   set unrouted 0
   foreach net [$block getNets] {
@@ -93,7 +93,7 @@ if {$routed_stage} {
     fail "$unrouted signal nets have no wire"
   }
 
-  set report $build_dir/reports/route_drc.rpt
+  set report $build_dir/reports/${stage}_drc.rpt
   if {![file exists $report]} {
     fail "router DRC report $report is missing"
   } else {
