@@ -6,6 +6,7 @@ CONFIG = signoff/dbf.toml
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+include scripts/checks.mk
 
 # FUNCTION
 bench:
@@ -20,8 +21,13 @@ all: gds ir-floorplan
 early: $(DBF_BUILD)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/place.def
 
+# Both the command and the project's own checks run, and either failing
+# fails the target.
 signoff: all
-	$(SIGNOFF) run $(CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -7,7 +7,7 @@ Every check reads the final layout's netlist and database.
 While the flow has not reached the end, a check reads the last stage that exists and prints a note that the views are not final.
 The clock check needs a clock tree and fails until one exists.
 
-The limits are those of the specification, sections Power and Test, and of doc/clocks_resets.rst for the reset lengths.
+The limits are those of the specification, sections Power and Test, and the reset lengths those of Clocks, resets and crossings, section Minimum reset length.
 A check passes only when it ran to its end and every figure is within its limit.
 A missing file, an unread line, a report without the expected section, a crash or a time-out ends the check with a non-zero exit, and so does a testbench run that does not end in ``BENCH PASS``.
 
@@ -21,8 +21,10 @@ The checks find their inputs through make variables, which can be set on the com
 
    * - Variable
      - Default
+   * - ``FINAL_STEM``
+     - ``build/dbf/eco``, the final layout
    * - ``CHECK_STEM``
-     - ``build/dbf/final/dbf``, else ``route``, ``cts`` or ``place`` under ``build/dbf``, whichever exists first
+     - ``FINAL_STEM``, else ``route``, ``cts`` or ``place`` under ``build/dbf``, whichever exists first
    * - ``CHECK_NETLIST``, ``CHECK_DB``, ``CHECK_SPEF``
      - the stem's ``.v``, ``.odb`` and ``.spef``, the last only if it exists
    * - ``CLOCK_STEM``, ``CLOCK_DB``, ``CLOCK_SPEF``
@@ -65,7 +67,7 @@ Checks
      - ``make check-gating``
      - ``build/checks/bad/gate_bypassed.v``, with the flops of ``u_decision`` on ``clk_core`` and their root gate driving an open net. ``make check-gating CHECK_NETLIST=build/checks/bad/gate_bypassed.v`` failed on 850 flops that are not behind the root gate of ``u_decision``.
    * - power
-     - Standard-cell power (total less macros and pads) at the typical corner, from the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs on the netlist inside each run's power window, with the SPEF of the routed layout or, before routing, placement estimates.
+     - Standard-cell power (total less macros and pads) at the typical corner, from the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs on the netlist inside each run's power window.
      - idle at most 15% and quarter rate at most 40% of full load
      - ``make check-power``
      - Activities in ``build/checks/bad/power_idle_busy`` whose ``idle.vcd`` is the workload's dump. The power script, run by the layout tool as ``check-power`` runs it with ``CHECK_DIR`` set to that folder, gave idle at 100.0% of full load and failed.
@@ -80,6 +82,9 @@ Checks
      - ``make check-clocks``
      - ``build/checks/trial/cts``, a trial clock tree built on the placed database without balancing the macro pins. ``make check-clocks CLOCK_STEM=build/checks/trial/cts`` failed on all 24 macros, with leads from -60 to 13 ps. With ``CLOCK_CONSTRAINTS=build/checks/bad/constraints``, whose three modes add a clock-path limit of 20 ps, it also failed in every mode at every corner (24,412 pins over at SS).
 
+On the routed layout of about 114,000 cells, with two threads, the scan, reset, SLVT and gating checks take under a minute each and the clock check about a minute and a half.
+The power and SRAM checks share their simulations and take about 13 minutes together, most of it in writing and reading the full-load and quarter-rate activity (about 2 GB each).
+
 Power runs
 ----------
 
@@ -89,7 +94,8 @@ The second run stops at the end of the power window that the testbench prints (`
 The quarter-rate run takes one CTU every four times the ``ctu_cycles`` of the workload run.
 A run that ends before its window's end is refused (``DUMP CUT``), and so is a dump whose last time step falls short of it.
 
-Before routing the power figures rest on placement estimates of the wires, and the check says so.
+The power and clock checks read ``CHECK_SPEF`` where it is given.
+Otherwise they extract a routed database with the kit's rules, and before routing they fall back on placement estimates of the wires and say so.
 The macros' own power is reported beside the standard cells but not judged.
 A netlist that differs from the simulated one leaves pins without activity, so a run whose activity covers less than 95% of the pins is refused.
 

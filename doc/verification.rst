@@ -4,7 +4,8 @@ Verification
 The block is verified at its ports by one self-checking testbench, ``dbf_tb`` in ``tb/``.
 It drives pictures into the two inputs in the order of Interface, section Input order, rebuilds every output picture from the output tags, and compares it sample by sample with the reference model (``model/dbf_model_pkg.sv``).
 It also checks the handshake and reset rules of every port in every cycle, and it runs the register port, the memory BIST and the resets.
-The testbench was written from the specification only, without reading the RTL below the top's port list.
+The testbench was first written from the specification only, without reading the RTL below the top's port list.
+The cases added later for the mutant check were chosen by reading the RTL around each surviving mutant, but their checks still use only the ports.
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` only if every check passed.
 The first failing check prints ``BENCH FAIL:`` with its reason and ends the run.
@@ -32,7 +33,7 @@ Testbench
      - random partitions, mode records and textures, the directed layout, and a census of the edges
    * - ``tb/dbf_tb_scoreboard_pkg.sv``
      - output check and CTU timing
-   * - ``tb/dbf_tb_reference.sv``
+   * - ``tb/dbf_tb_reference_pkg.sv``
      - calls the reference model for a whole picture, and counts the filters that it applies
 
 Pictures come from a seed (``+seed=N``, 1 by default) through the testbench's own random generator, so that both simulators and every start state give the same pictures.
@@ -48,6 +49,7 @@ Every picture has a consistent set of mode records built from a partition of eac
 * Transform blocks follow the largest transform size (64, or 32 in HEVC), with optional extra splits into halves or quarters.
   Inter CUs may carry 8x8 subblock motion (VVC) or two prediction blocks (HEVC).
 * Prediction mode, BDPCM, transform skip, coded flags, lossless, QP and the slice offsets are drawn per CU, one slice per CTU row.
+  QP is drawn from 22 to 47, the slice offsets from -4 to 4, the chroma QP offsets from -6 to 6 and the chroma beta and tC offsets from -4 to 4, unless a run widens them.
   Vectors are often copied from a neighbour and changed by less or more than the threshold, so bS 0 and 1 both occur.
 * Each CU gets a texture (flat, ramp, fine or medium noise, busy, or textured in alternate pairs of rows or columns) and a small step against its neighbours, with a further step per transform block.
 
@@ -143,10 +145,10 @@ Runs
      - two 4:2:0 VVC pictures with 128 CTUs, the directed layout and textures that differ between halves
      - R2, R12
    * - ``partial``
-     - four pictures with partial CTUs at the right and bottom edges: 4:4:4 and 4:2:0 with 128 CTUs, 4:2:0 with 64 CTUs, HEVC 4:4:4 with 64 CTUs
+     - six pictures with partial CTUs at the right and bottom edges: 4:4:4 and 4:2:0 with 128 CTUs, 4:2:0 with 64 CTUs, HEVC 4:4:4 with 64 CTUs, a single column of 64 CTUs (56x144), and 4:2:0 with 64 CTUs at the full width of 7,680 with a second CTU row of 8 rows
      - R1
    * - ``ctu64``
-     - 4:4:4 and 4:2:0 VVC pictures with 64x64 CTUs
+     - 4:4:4 and 4:2:0 VVC pictures with 64x64 CTUs, the 4:2:0 one with QP from 0 to 63 and every offset from -12 to 12
      -
    * - ``scc``
      - 4:4:4 and 4:2:0 VVC pictures with the directed layout and many palette, BDPCM, block-copy, lossless and 4-wide CUs; requires every luma and chroma filter type
@@ -158,10 +160,10 @@ Runs
      - random gaps on both inputs and output stalls that change every 1,500 cycles between random bursts and periods of 5, 6, 7, 11 and 13 cycles, so stalls meet every phase of the six-cycle loop
      - R5, R6
    * - ``bist``
-     - register reset values, writable fields and unmapped addresses; a passing BIST with a second start written during the test; a core reset during a test (done, pass low); a register reset during a test (result when it ends); a picture afterwards
+     - register reset values, writable fields and unmapped addresses; a passing BIST with a second start written during the test; a core reset during a test (done, pass low); a register reset during a test (result when it ends); a picture afterwards; a passing test must take at least the 5,120 cycles of March C-
      - R11
    * - ``resets``
-     - both resets at power-on with words waiting and a register read at the first ``clk_reg`` edge after the reset; a core reset alone in mid-picture followed by an exact picture; records ahead of samples; a register reset alone in mid-picture; both resets overlapping in mid-picture; ``STATUS`` core in reset during a long core reset; a register reset in each cycle of a write, with the request withdrawn or held; a core reset, a register reset and both in each ``clk_core`` cycle of the configuration handshake (36, 36 and 4 positions)
+     - both resets at power-on with words waiting and a register read at the first ``clk_reg`` edge after the reset; a core reset alone in mid-picture followed by an exact picture; records ahead of samples and samples ahead of records; a register reset alone in mid-picture; both resets overlapping in mid-picture; ``STATUS`` core in reset during a long core reset; a register reset in each cycle of a write, with the request withdrawn or held; a core reset, a register reset and both in each ``clk_core`` cycle of the configuration handshake (36, 36 and 4 positions)
      - R7, R8, R10, S1, S2
    * - ``pictures``
      - five back-to-back pictures that change format, CTU size and rules; a record after the last one and a start bit in mid-picture (``STATUS`` record order, write 1 to clear); two sample words swapped (``STATUS`` sample order) and the picture after them
@@ -173,6 +175,11 @@ The assertion that no left-column word is overwritten before it is read (R1) bel
 
 In the records-ahead case the sample input is held after ten words of a one-CTU picture while the records run on, until the block has taken the next picture's first record.
 The core reset then hits, and both inputs must restart on the picture after that one.
+The samples-ahead case is the same with the roles swapped, so the block must drop the record input's picture instead of the sample input's.
+Either case fails if the block does not take the next picture's first word within 4,000 cycles, because the reset would then not test what it claims to.
+
+The BIST run times each passing test from the write of ``BIST_CONTROL`` to the poll that reads done.
+A result before 5,120 ``clk_core`` cycles means that operations were skipped, and with them the reads that would find a faulty macro.
 
 Figures
 -------
@@ -182,7 +189,7 @@ The three power runs print ``FIGURE window_from_ns`` and ``FIGURE window_to_ns``
 The quarter-rate run prints ``FIGURE quarter_interval``.
 Its default interval is four times the measured ``ctu_cycles``, and it must be raised with ``+ctu_interval=N`` when that figure changes.
 
-Results on the RTL as first assembled, from a zero start state in Verilator:
+Results from a zero start state in Verilator, with the testbench as it now stands:
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +205,8 @@ Results on the RTL as first assembled, from a zero start state in Verilator:
    * - ``quarter_interval``
      - 15,044
 
+The seconds are the processor time that Verilator reports for each run, built as sign-off's bench check builds it.
+
 .. list-table::
    :header-rows: 1
 
@@ -208,56 +217,109 @@ Results on the RTL as first assembled, from a zero start state in Verilator:
    * - ``workload``
      - 1
      - 30,502
-     - 1.9
+     - 1.4
    * - ``quarter``
      - 1
-     - 34,842
+     - 34,850
      - 1.5
    * - ``idle``
      - 0
      - 4,505
-     - 0.2
+     - 0.1
    * - ``format420``
      - 2
      - 17,175
-     - 0.9
+     - 0.8
    * - ``partial``
-     - 4
-     - 26,851
-     - 1.3
+     - 6
+     - 134,454
+     - 7.1
    * - ``ctu64``
      - 2
      - 16,045
-     - 1.0
+     - 0.8
    * - ``scc``
      - 2
      - 19,996
-     - 1.2
+     - 1.1
    * - ``hevc``
      - 3
      - 19,551
-     - 1.3
+     - 0.9
    * - ``stalls``
      - 2
      - 30,215
-     - 1.7
+     - 1.4
    * - ``bist``
      - 1
      - 15,848
      - 0.7
    * - ``resets``
-     - 117
-     - 106,471
-     - 4.3
+     - 118
+     - 108,227
+     - 5.2
    * - ``pictures``
      - 9
      - 30,281
-     - 1.8
+     - 1.5
 
-The twelve runs take about 18 seconds together, against a limit of 40.
+The twelve runs take 22.4 seconds together, against a limit of 40, and sign-off's bench check recorded 21.9.
+The full-width picture costs about 105,000 cycles and 5.6 seconds of the ``partial`` run.
 All of them also passed from an unknown start state in the four-state simulator.
-``format420`` and ``scc`` also passed with seeds 1 to 10, and ``partial``, ``ctu64``, ``hevc``, ``stalls``, ``resets`` and ``pictures`` with seeds 2 to 8.
+``ctu64`` also passed with seeds 1 to 10, and ``partial``, ``resets`` and ``bist`` with seeds 2 to 4.
+Before the cases for the mutant check were added, ``format420`` and ``scc`` passed with seeds 1 to 10, and ``partial``, ``ctu64``, ``hevc``, ``stalls``, ``resets`` and ``pictures`` with seeds 2 to 8.
 From a random start state in Verilator every run stopped at time 0 on an immediate assertion of the boundary-strength unit (``dbf_bs_request.sv``, line 694), which is evaluated before the reset has acted.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and a mutant is caught when a run fails or hangs.
+With the runs as first written it caught 24 of the 30, where 26 are needed, and 14 of the 20, where 14 are needed.
+We added a case for each survivor that a port can show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Case that catches it
+   * - ``dbf_store_above.sv`` line 45, bit 12 of the staging column stuck at 0
+     - ``partial``
+     - the full-width picture, whose second CTU row stages above-line words from column 4,096 on
+   * - ``dbf_store_control.sv`` line 48, every picture-number mismatch taken as samples behind, so the record input is never dropped
+     - ``resets``
+     - samples ahead of records, where the block then hangs
+   * - ``dbf_bist.sv`` line 99, the read-write March elements reduced to writes, so no read is compared
+     - ``bist``
+     - the test-length check, which sees done after 3,321 cycles
+   * - ``dbf_bs_ctu_walk.sv`` line 40 (request side), the first CTU of a row never the last in it
+     - ``partial``
+     - the single-column picture, where the block then hangs
+
+Each was first checked by running the bench on sign-off's mutated netlist with that mutant on.
+The full check then caught 27 of 30 over all modules and 15 of 20 in control logic, with the same draw and with every earlier catch kept.
+
+The other survivors change nothing that the ports can show, or only the timing:
+
+* ``dbf_bs_copy.sv`` line 191 inverts bit 35 of the record words that the copy writes.
+  That bit is the upper bit of the transform width class of the even block of a pair.
+  The above mode row is read only by horizontal edges, which use the height class.
+  From the right-column copy the next CTU reads the odd block of each pair as the P side of its left edge, and the even block only as the P side of the 4-grid edge, whose filter length is fixed.
+  The ``format420``, ``partial``, ``ctu64`` and ``scc`` runs with seeds 1 to 4 did not show it either.
+* ``dbf_decision_table.sv`` line 193 holds bit 3 of 10 x tC at 1 in the table of half 1.
+  That table is selected only for 4:2:0 chroma with split halves, and 10 x tC is used only by the luma weak-filter decision.
+* ``dbf_bs_request.sv`` line 164 marks horizontal segments at y = 0 as lying on a CTU row boundary.
+  Those segments have no P side, so their strength is 0 and the changed filter lengths are never used.
+* ``dbf_sram_256x128.sv`` line 28 inverts the BIST write enable inside one mode-map wrapper.
+  The macro then writes where the BIST reads, and the wrapper never compares, so the test still passes on a good macro.
+  Only a faulty macro would differ, and no fault can be put into a macro from the ports.
+* ``dbf_bs_record_input.sv`` lines 275 and 291 keep the written-row position at 0.
+  A request then waits for the whole CTU's records instead of its own rows, which delays the first CTU of the workload by 278 cycles and changes no sample.
+  The specification gives no latency to check against.
+* ``dbf_bs_request.sv`` line 503 counts an unused word of bottom-row requests as an above-row word, so those requests wait for the copy.
+  The workload's cycle count did not change at all.
+* ``dbf_csr.sv`` line 173 loads the configuration shadow in every ``clk_reg`` cycle except the load itself.
+  The latched configuration then differs only if a configuration register is written in the ``clk_reg`` cycle just before the load, which the testbench cannot place from the ports and whose result the register rules leave open.
 
 Readings of the specification
 -----------------------------

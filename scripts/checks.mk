@@ -2,18 +2,20 @@ include tools/checks.mk
 
 # VIEWS
 # The final layout's views are read, or else those of the last stage that
-# exists. The scripts print a note when the views are not the final ones.
+# exists. A check notes when its views are not the final ones.
 CHECKS_BUILD ?= $(DBF_BUILD)/checks
-CHECK_STEM ?= $(basename $(firstword $(wildcard $(DBF_BUILD)/final/dbf.odb $(DBF_BUILD)/route.odb \
-  $(DBF_BUILD)/cts.odb $(DBF_BUILD)/place.odb)))
+FINAL_STEM ?= $(DBF_BUILD)/eco
+CHECK_STEM ?= $(basename $(firstword $(wildcard $(FINAL_STEM).odb $(DBF_BUILD)/route.odb $(DBF_BUILD)/cts.odb \
+  $(DBF_BUILD)/place.odb)))
 CHECK_NETLIST ?= $(CHECK_STEM).v
 CHECK_DB ?= $(CHECK_STEM).odb
 CHECK_SPEF ?= $(wildcard $(CHECK_STEM).spef)
-CLOCK_STEM ?= $(basename $(firstword $(wildcard $(DBF_BUILD)/final/dbf.odb $(DBF_BUILD)/route.odb \
-  $(DBF_BUILD)/cts.odb)))
+CLOCK_STEM ?= $(basename $(firstword $(wildcard $(FINAL_STEM).odb $(DBF_BUILD)/route.odb $(DBF_BUILD)/cts.odb)))
 CLOCK_DB ?= $(CLOCK_STEM).odb
 CLOCK_SPEF ?= $(wildcard $(CLOCK_STEM).spef)
 CLOCK_CONSTRAINTS ?= constraints
+
+stage_note = $(if $(filter $(FINAL_STEM),$(basename $(1))),,echo "note: $(1) is not the final layout's";)
 
 OWN_CHECKS = check-scan check-xprop check-slvt check-gating check-power check-sram-select check-clocks
 $(OWN_CHECKS): FLOW_THREADS = $(CHECK_THREADS)
@@ -39,6 +41,7 @@ $(CELL_MODELS): scripts/checks/cell_models.tcl
 SCAN_DIR = $(CHECKS_BUILD)/scan
 check-scan: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
+	@$(call stage_note,$(CHECK_NETLIST))
 	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DIR=$(SCAN_DIR) timeout 600 env $(RUN_LAYOUT) \
 	  scripts/checks/scan_chains.tcl,$(SCAN_DIR)/trace.log)
 	@cat $(SCAN_DIR)/chains.txt
@@ -51,6 +54,7 @@ check-scan: $(CELL_MODELS)
 XPROP_DIR = $(CHECKS_BUILD)/xprop
 check-xprop: $(CELL_MODELS)
 	@mkdir -p $(XPROP_DIR)
+	@$(call stage_note,$(CHECK_NETLIST))
 	@printf '%s\n' $$(cat $(CELL_MODELS)) $(MACRO_MODELS) $(CHECK_NETLIST) scripts/checks/dbf_xprop_harness.sv \
 	  > $(XPROP_DIR)/netlist.f
 	@printf '%s\n' $(CHECK_RTL) models/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS) scripts/checks/dbf_xprop_harness.sv \
@@ -65,6 +69,7 @@ check-xprop: $(CELL_MODELS)
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS_BUILD)
+	@$(call stage_note,$(CHECK_NETLIST))
 	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_BUILD)/slvt.txt timeout 600 env $(RUN_LAYOUT) \
 	  scripts/checks/slvt.tcl,$(CHECKS_BUILD)/slvt.log)
 	@grep -v '^read ' $(CHECKS_BUILD)/slvt.log | tail -n 3
@@ -72,6 +77,7 @@ check-slvt:
 # CLOCK GATING
 check-gating:
 	@mkdir -p $(CHECKS_BUILD)
+	@$(call stage_note,$(CHECK_NETLIST))
 	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_BUILD)/gating.txt timeout 600 env $(RUN_LAYOUT) \
 	  scripts/checks/gating.tcl,$(CHECKS_BUILD)/gating.log)
 	@head -n 9 $(CHECKS_BUILD)/gating.txt
@@ -123,6 +129,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log
 
 # STANDARD-CELL POWER AT IDLE AND QUARTER RATE
 check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idle.vcd
+	@$(call stage_note,$(CHECK_DB))
 	@$(call logged,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(POWER_DIR) \
 	  CHECK_VCD_OPTIONS="$(CHECK_VCD_OPTIONS)" CHECK_REPORT=$(CHECKS_BUILD)/power.txt \
 	  timeout 1800 env $(RUN_LAYOUT) scripts/checks/power.tcl,$(CHECKS_BUILD)/power.log)
@@ -132,6 +139,7 @@ check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idl
 
 # SRAM SELECTS IN THE POWER RUNS
 check-sram-select: $(POWER_DIR)/workload.log $(POWER_DIR)/quarter.log $(POWER_DIR)/idle.log
+	@$(call stage_note,$(CHECK_NETLIST))
 	@tclsh scripts/checks/sram_select.tcl $(POWER_DIR) $(CHECKS_BUILD)/sram_select.txt
 
 # CLOCK TREE
@@ -141,6 +149,7 @@ CLOCK_DIR = $(CHECKS_BUILD)/clocks
 check-clocks:
 	@mkdir -p $(CLOCK_DIR)
 	@test -n "$(CLOCK_STEM)" || { echo "no database with a clock tree under $(DBF_BUILD)"; exit 1; }
+	@$(call stage_note,$(CLOCK_DB))
 	@status=0; \
 	for mode in func shift bist; do \
 	  for corner in SS FF TT; do \

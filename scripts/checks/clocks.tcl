@@ -34,21 +34,14 @@ proc set_max_transition {args} {
 # DESIGN AT THE CORNER
 read_libraries $corner
 set block [read_checked_database $database]
-stage_note $database
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 unset_timing_derate
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  puts "note: parasitics are placement estimates, no SPEF of a routed layout"
-}
 if {$mode ne "func" && $clock_slew_limit eq ""} {
   puts "no clock-path transition limit in $mode, nothing to measure"
   exit 0
 }
+set parasitics [read_parasitics $block $spef [file rootname $report].spef]
 
 # CLOCK NETWORK
 # Every net from a clock port through buffers, inverters and clock gates.
@@ -90,7 +83,7 @@ proc arrival {iterm} {
 
 # LATENCY AND SKEW
 set channel [open $report w]
-puts $channel "database $database, mode $mode, corner $corner, no derates"
+puts $channel "database $database, mode $mode, corner $corner, no derates, parasitics $parasitics"
 if {$mode eq "func"} {
   set latency {}
   foreach sink $sinks {
@@ -114,10 +107,6 @@ if {$mode eq "func"} {
 # SRAM LEAD
 # The interface registers of a macro are those that drive its inputs and
 # those that take its read data, through any logic but no other register.
-proc is_signal {iterm} {
-  expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}
-}
-
 proc interface_registers {macro} {
   set registers {}
   set visited {}

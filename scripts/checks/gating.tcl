@@ -6,7 +6,6 @@ set report $::env(CHECK_REPORT)
 set limit 95.0
 set units {u_bs clk_core u_decision clk_core u_filter clk_core u_store clk_core u_bist clk_core u_csr clk_reg}
 set block [read_checked_netlist $netlist]
-stage_note $netlist
 set problems {}
 
 # ROOT GATES

@@ -11,18 +11,9 @@ set limits {quarter 40.0 idle 15.0}
 
 # TYPICAL CORNER
 read_libraries TT
-read_checked_database $database
-stage_note $database
+set block [read_checked_database $database]
 read_sdc constraints/func.sdc
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "extracted ($spef)"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimates, no SPEF of a routed layout"
-  puts "note: parasitics are $parasitics"
-}
+set parasitics [read_parasitics $block $spef [file rootname $report].spef]
 
 # POWER OF EACH RUN
 # The power report gives internal, switching, leakage and total power of
@@ -80,7 +71,7 @@ foreach run {workload quarter idle} {
   dict set coverage $run $covered
 
   sta::redirect_string_begin
-  report_power
+  report_power -digits 5
   set text [sta::redirect_string_end]
   set groups {}
   foreach line [split $text \n] {

@@ -5,7 +5,6 @@ set netlist $::env(CHECK_NETLIST)
 set out_dir $::env(CHECK_DIR)
 set chain_count 16
 set block [read_checked_netlist $netlist]
-stage_note $netlist
 set problems {}
 
 # TRACE

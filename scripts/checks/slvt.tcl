@@ -5,7 +5,6 @@ set netlist $::env(CHECK_NETLIST)
 set report $::env(CHECK_REPORT)
 set limit 35.0
 set block [read_checked_netlist $netlist]
-stage_note $netlist
 
 # COUNT BY THRESHOLD
 # Taps, fillers and decaps hold no logic and are left out of the share.

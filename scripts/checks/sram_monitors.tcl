@@ -6,7 +6,6 @@ set out_dir $::env(CHECK_DIR)
 set bench dbf_power_harness.tb
 set scope $bench.dut
 set block [read_checked_netlist $netlist]
-stage_note $netlist
 
 proc verilog_name {name} {
   if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {

@@ -44,6 +44,10 @@ proc repeater_input {inst} {
   return ""
 }
 
+proc is_signal {iterm} {
+  expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}
+}
+
 proc is_inverter {inst} {
   string match INV* [[$inst getMaster] getName]
 }
@@ -150,8 +154,33 @@ proc read_checked_database {path} {
   return [ord::get_db_block]
 }
 
-proc stage_note {path} {
-  if {![string match */final/* $path]} {
-    puts "note: $path is not the final layout's"
+# PARASITICS
+# A SPEF of the final layout is read where one is given. A routed database
+# is extracted with the kit's rules, and anything earlier gets placement
+# estimates, which the caller must report as such.
+proc is_routed {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      return 1
+    }
   }
+  return 0
+}
+
+proc read_parasitics {block spef scratch_spef} {
+  if {$spef ne ""} {
+    read_spef $spef
+    return "extracted, from $spef"
+  }
+  if {[is_routed $block]} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $scratch_spef
+    read_spef $scratch_spef
+    file delete $scratch_spef
+    return "extracted from the routed database"
+  }
+  source $::platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "note: parasitics are placement estimates, the database is not routed"
+  return "placement estimates"
 }
