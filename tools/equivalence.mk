@@ -4,7 +4,7 @@ RUN_EQUIVALENCE ?= eqcheck --config
 RUN_REFERENCE = gatesyn ref
 
 EQUIVALENCE_DIR ?= $(DBF_BUILD)/equivalence
-EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(addprefix $(DBF_BUILD)/,final.v route.v cts.v place.v)))
+EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(addprefix $(DBF_BUILD)/,final.v eco.v route.v cts.v place.v)))
 EQUIVALENCE_SYNTH ?= $(DBF_BUILD)/synth/dbf.v
 EQUIVALENCE_HINTS ?= $(DBF_BUILD)/synth/stages
 EQUIVALENCE_THREADS ?= 4
