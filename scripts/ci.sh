@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step bench make ${CI_FUNCTION_TARGET:-bench}
+step function make ${CI_FUNCTION_TARGET:-mutants}
 
 # LAYOUT AT FULL SIZE
 step flow make ci-flow
