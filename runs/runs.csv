@@ -15,3 +15,4 @@ flow (density 0.60; M6 5.4 um),placement,9.7,0.0,,,,69800
 route_first (global-route estimate),detailed route,-103.9,-1639.2,8.3,7997,0,71203
 route_first (extracted),detailed route,18.4,0.0,-38.4,,0,71203
 route_first (hold ECO; extracted),ECO and fill,-95.9,-1497.2,5.8,,0,71229
+signoff_first (route database; sign-off extraction),sign-off,-53.1,,-24.6,,0,71203
