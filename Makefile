@@ -48,3 +48,10 @@ flow-gate:
 	@tail -8 $(LOGS)/flow-gate.log
 
 .PHONY: ci-flow flow-gate
+
+# PICTURE
+# doc/images/layout.png is generated from the GDS by this target.
+picture: $(DBF_BUILD)/final/dbf.gds
+	klayout -zz -r flow/picture.py -rd gds=$< -rd png=doc/images/layout.png
+
+.PHONY: picture
