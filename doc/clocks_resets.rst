@@ -21,7 +21,7 @@ Each domain has its own reset port, its own reset synchronizer and its own root 
      - ``u_csr_clock_gate``
      - ``u_csr``
 
-A few registers stay on the ungated clocks in the top: the reset synchronizers, the crossing synchronizers, the core's latched configuration and the core half of the status handshakes.
+A few registers stay on the ungated clocks in the top: the reset synchronizers, the crossing synchronizers, the registered port valids, the core's latched configuration and the core half of the status handshakes.
 They are about 100 flops, against a goal of at least 95% of all flops behind gates.
 
 Clock gating
@@ -40,9 +40,9 @@ Each enable is an OR of the terms below and of the domain's registered reset.
    * - Gate
      - Enable terms
    * - store
-     - ``smp_in_valid``, busy of the store, decision or filter unit, busy of the boundary-strength unit, BIST busy
+     - ``smp_in_valid_q``, busy of the store, decision or filter unit, busy of the boundary-strength unit, BIST busy
    * - boundary strength
-     - ``mode_in_valid``, its own busy, ``req_valid`` from the store, busy of the store, decision or filter unit, BIST busy
+     - ``mode_in_valid_q``, its own busy, ``req_valid`` from the store, busy of the store, decision or filter unit, BIST busy
    * - decision, filter
      - busy of the store, decision or filter unit
    * - BIST
@@ -50,14 +50,25 @@ Each enable is an OR of the terms below and of the domain's registered reset.
    * - register unit
      - ``csr_req``, busy of the register unit
 
-An idle unit may keep its ready high behind a shut gate.
-Each port valid therefore goes straight to its unit's gate enable, so the gate is open at every edge at which a transfer can happen, and the first word after an idle period is taken without delay.
-The same holds for ``req_valid``, because the boundary-strength unit keeps ``req_ready`` high while idle.
+``smp_in_valid_q`` and ``mode_in_valid_q`` are the port valids registered on the ungated clock.
+The input budgets of 320 and 355 ps count from the mean clock arrival at the registers, and the root gates take their clock 200 to 270 ps before that, so a port valid cannot reach a gate enable in the same cycle.
+
+An idle unit may keep its ready register high behind a shut gate.
+The input handshakes are therefore built so that a transfer can only happen at an edge that the unit sees:
+
+* ``smp_in_ready`` is the AND of the store's ready register, ``smp_in_valid_q`` and the inverted registered reset, and ``mode_in_ready`` is built in the same way from the boundary-strength unit's ready register and ``mode_in_valid_q``.
+* While the registered valid is high the gate is open, so every edge at which the port ready is high reaches the unit.
+* The unit takes a word only when its port valid, its ready register and the registered valid are all high, which is exactly a transfer at the port. A unit that is awake for other work therefore never takes a word that the port has not accepted.
+
+The first word after a cycle without valid is taken at the second edge at which valid is high, one cycle later than the handshake alone would allow.
+While valid stays high the ports keep their full rate of one word a cycle.
+
+``req_valid`` is a store register, so it goes straight to the boundary-strength gate enable, and the gate is open at every edge at which a request can be taken.
+The boundary-strength unit keeps ``req_ready`` high while idle.
 A unit's busy must cover every cycle in which it drives a valid or expects an answer, and it must come from the unit's registers.
 
-The port valids reach the gating cells through one or two gates, which leaves over 300 ps of the 709 ps cycle after the input delay of 320 or 355 ps.
-The handshake outputs are then plain register outputs behind one AND gate with the inverted registered reset.
-They must not be qualified with the gate enable, because the busy terms would put several hundred picoseconds of logic in front of the output ports.
+The handshake outputs are plain register outputs behind one AND gate.
+They must not be qualified with the gate enable itself, because the busy terms would put several hundred picoseconds of logic in front of the output ports.
 
 With no CTU in flight and the register port quiet every root gate is shut, and only the ungated registers above and the clock tree up to the gates toggle.
 
@@ -71,6 +82,9 @@ The synchronizer's output is the domain's registered reset (``core_reset``, ``re
 * the ``rst`` input of every unit of the domain, which resets synchronously,
 * every root gate enable of the domain, which it forces open (design review R7),
 * the AND gates on the handshake outputs of the domain (design review R8 and S2).
+
+The core synchronizer has four second stages, all loaded from its one first stage, so they hold the same value at every edge.
+The first is ``core_reset``, and each of the others drives the AND gate of one core handshake output (``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid``), so that it can be placed at its port.
 
 The handshake outputs therefore fall at the same clock edge at which the domain's logic starts to see its reset, and they change only on their own clock.
 While a domain is in reset its ports accept nothing: ``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid`` are low in a core reset, and ``csr_ack`` is low in a register reset.

@@ -22,13 +22,13 @@ Stages
      - Filter array
    * - S2
      - beta, tC and their derived thresholds by table lookup, in parallel with the gradient terms of each lane (second differences, steps, the far terms of lanes 0 and 3 and the 4-sample grid terms)
-     - each side's share of the long filter's middle value M, reduced to a sum word and a carry word, and the long filter reference refP and refQ
+     - each side's share of the long filter's middle value M, reduced to a sum word and a carry word, the long filter reference refP and refQ, and the sample differences of the weak and grid deltas
    * - S3
      - sums and comparisons, filter choice per lane, clipping bounds per position for the long and strong filters
-     - M, M - refP and M - refQ, the weak, chroma and grid deltas, the p1 and q1 terms of the weak filter, the strong candidates (luma or chroma)
+     - M, M - refP and M - refQ, the weak, chroma and grid deltas, the p1 and q1 terms of the weak filter, the strong candidates (luma or chroma) as a sum word and a carry word
    * - S4
      -
-     - long candidates, weak and grid candidates, per-position selects, clipping bounds p - c and p + c limited to 0 and 255
+     - long candidates, strong candidates, weak and grid candidates, per-position selects, clipping bounds p - c and p + c limited to 0 and 255
    * - S5
      -
      - one-hot select of the candidate, clip to the bounds, side enable and lossless mask, result register
@@ -38,10 +38,18 @@ Each threshold that the comparisons need, such as (3 * beta) >> 5 or (5 * tC + 1
 
 The rounded halves in the long decision, ``(dp + dpFar + 1) >> 1`` and the three-term ``sp``, are split into the halved terms and a rounding bit.
 Each comparison in S3 is then one sum of registered terms against a threshold.
+Every threshold of S3 is 3 to 7 bits wide, and the terms are never negative, so a sum is below a threshold of K bits only if each term is below 2^K.
+S3 therefore tests the high bits of each term and adds only the low K bits, which keeps its adders narrow.
 
 The long filter output ``(M * f + ref * (64 - f) + 32) >> 6`` is formed as ``(64 * M + 32 - (64 - f) * d) >> 6`` near the edge and ``(64 * ref + 32 + f * d) >> 6`` further out, with ``d = M - ref``.
 We use whichever constant has fewer shifted terms, at most three.
 ``d`` comes out of the same S3 sum as M, with ``16 * ref`` taken off before the shift, which is exact because ref is an integer.
+
+The weak, chroma and grid deltas start from two sample differences each (``q0 - p0`` and ``q1 - p1``, or ``p3 - p4`` and ``p2 - p5`` for the grid edge), which S2 registers.
+
+Each strong candidate is a sum of up to seven weighted samples and the rounding constant.
+S3 reduces it to a sum word and a carry word, and S4 adds the two words and drops 3 bits.
+The two luma candidates that round by 2 (``p1'`` and ``q1'``) are formed from doubled terms, so that every candidate drops 3 bits.
 
 The second sample of the weak filter uses the clipped delta.
 S4 forms the three outcomes (delta, tC and -tC) in parallel and the comparison picks one.
@@ -116,12 +124,12 @@ Registers
    * - decision outputs
      - S3
      - 397
-   * - filter lane, samples, shares, references and controls
+   * - filter lane, samples, shares, references, sample differences and controls
      - S2
-     - 201 a lane
-   * - filter lane, samples, M, differences, deltas, strong candidates
+     - 237 a lane
+   * - filter lane, samples, M, differences, deltas, strong sum and carry words
      - S3
-     - 263 a lane
+     - 341 a lane
    * - filter lane, samples, candidates, bounds, selects, masks
      - S4
      - 602 a lane
@@ -132,7 +140,7 @@ Registers
      - S2 to S5
      - 132
 
-At ``ROWS`` = 4 that is about 850 registers in the decision unit and 4,908 in the filter array.
+At ``ROWS`` = 4 that is about 850 registers in the decision unit and 5,364 in the filter array.
 The S4 registers dominate, because S5 must see every candidate and its two bounds.
 The side enables and lossless masks reach S5 as four registered bits per lane, so each drives only the selects of its own lane.
 
@@ -154,6 +162,10 @@ The longest paths at that point are close together:
 S5 holds a 3:1 candidate mux, a 10-bit comparison with each bound and the mask, and has the most slack.
 The long filter is spread over S2 (shares as carry-save words), S3 (M and the differences) and S4 (the blend), because M alone adds up to 14 weighted samples.
 The strong sums were first placed in S4 and moved to S3 once the shares left S3 lighter.
+
+After the clock tree the S3 paths into the strong candidates and the weak deltas missed by up to 43 ps at SS, and the long decision in the decision unit (17 levels of adders behind ``step_p``) by up to 57 ps once routed.
+We took the final adds of the strong candidates into S4, moved the first differences of the deltas into S2 and narrowed the sums of the decision.
+These changes add 456 registers to the filter array, and the cell counts below were not measured again.
 
 .. list-table:: Synthesis estimate at 709 ps, slow corner, before layout
    :header-rows: 1

@@ -143,8 +143,12 @@ Ports
      - scan chain outputs
 
 Every input is registered before it is used, and every output comes from a register.
-The handshake outputs ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid`` and ``csr_ack`` are the AND of a register and the domain's registered reset, so they change only on their own clock edge.
+The handshake outputs ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid`` and ``csr_ack`` are the AND of registers, one of them the domain's registered reset, so they change only on their own clock edge.
 Chains 0 to 13 hold ``clk_core`` flops and chains 14 and 15 hold ``clk_reg`` flops.
+
+``smp_in_ready`` and ``mode_in_ready`` wait for valid.
+Each is high only in a cycle that follows an edge at which its own valid was high, so a source must raise valid without waiting for ready.
+After a cycle without valid the first word is taken one cycle after valid rises at the earliest, and while valid stays high this costs no further cycle.
 
 Sample words
 ------------

@@ -85,7 +85,9 @@ Connections
      - logic
      - a picture is in progress, or a word waits in the input or output
 
-The handshake outputs leave the unit from registers, and the top gates them with the unit's clock enable and the reset.
+The handshake outputs leave the unit from registers.
+The top ANDs ``smp_in_ready`` with the registered port valid and the reset, and ``smp_out_valid`` with the reset.
+It passes ``smp_in_valid`` to the unit only while the registered port valid is high, so the unit takes exactly the words that the port accepts (Clocks, resets and crossings, section Clock gating).
 ``smp_out_ready`` drives only the load enable of the output register and the read pointer of the output FIFO.
 The unit supports ``ROWS`` = 4 only.
 
@@ -190,6 +192,12 @@ The bottom rows of the pass are written back one word per pair of groups.
 A write goes first and a staging read to the same macro waits a cycle.
 In the top CTU row the staging reads are skipped, and in the last row the bottom rows are not written.
 
+The eight macros span about 270 um of the north band, which one register cannot drive in a cycle.
+The write enable is therefore registered once for each macro, and the write address and data once for each channel that the macros' pin edges face.
+The pin edges of macros 1 and 2, 3 and 4, and 5 and 6 face each other across a channel, and those of macros 0 and 7 face a channel alone, so macro n takes copy (n + 1) / 2 of five.
+A copy loads only for a write to its own macros.
+The word index of the next staging read is a register too, so every macro pin of the above-line store is driven from registers through at most one multiplexer.
+
 Edge loop
 ---------
 
@@ -226,6 +234,7 @@ The accesses of S0, S8 and S9 are decoded into one-hot macro selects one stage e
 
 The read-data registers load in the cycle after every read, frozen or not.
 A read-data register that loads while S2 is frozen first moves its word into its skid register, and S2 reads the skid until the loop moves on.
+Each skid flag is kept in 16 equal registers, and each copy selects 16 bits of the lanes, because one flag for all 256 bits left too little time for the decision unit's S2 terms.
 
 Macro accesses
 --------------
@@ -400,7 +409,7 @@ The last CTU of a row has no move.
 Input
 -----
 
-The input port goes into a two-entry buffer, and ``smp_in_ready`` is a register.
+The input port goes into a two-entry buffer, and the unit's ``smp_in_ready`` is a register.
 The head word is checked against the next expected position: picture start bit, component, strip and column (tag bits 15 and 12:2).
 The reserved bits 1:0 are not checked.
 

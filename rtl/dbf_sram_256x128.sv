@@ -20,27 +20,35 @@ module dbf_sram_256x128 (
   logic       bist_ce_q;
   logic       bist_we_q;
   logic [7:0] bist_addr_q;
-  logic       bist_data_q;
-  logic       bist_checkerboard_q;
   logic       bist_check_q;
   logic       bist_clear_q;
 
   always_ff @(posedge clk) begin
-    bist_ce_q           <= bist.ce;
-    bist_we_q           <= bist.we;
-    bist_addr_q         <= bist.addr;
-    bist_data_q         <= bist.data;
-    bist_checkerboard_q <= bist.checkerboard;
-    bist_check_q        <= bist.check;
-    bist_clear_q        <= bist.clear;
+    bist_ce_q    <= bist.ce;
+    bist_we_q    <= bist.we;
+    bist_addr_q  <= bist.addr;
+    bist_check_q <= bist.check;
+    bist_clear_q <= bist.clear;
   end
 
   // BACKGROUND PATTERN
-  logic [DATA-1:0] pattern;
+  // The even and odd pattern bits are registered for every 16 data bits, so
+  // that each macro data pin hangs behind a register and the port mux only.
+  // Layout repairs timing in the func mode, where these paths are not seen.
+  localparam int GROUPS = DATA / 16;
+
+  logic [GROUPS-1:0] pattern_even_q;
+  logic [GROUPS-1:0] pattern_odd_q;
+  logic [DATA-1:0]   pattern;
+
+  always_ff @(posedge clk) begin
+    pattern_even_q <= {GROUPS{bist.data ^ (bist.checkerboard & bist.addr[0])}};
+    pattern_odd_q  <= {GROUPS{bist.data ^ (bist.checkerboard & !bist.addr[0])}};
+  end
 
   always_comb begin
     for (int bit_index = 0; bit_index < DATA; bit_index++) begin
-      pattern[bit_index] = bist_data_q ^ (bist_checkerboard_q & (bit_index[0] ^ bist_addr_q[0]));
+      pattern[bit_index] = bit_index[0] ? pattern_odd_q[bit_index / 16] : pattern_even_q[bit_index / 16];
     end
   end
 
@@ -79,8 +87,6 @@ module dbf_sram_256x128 (
   // READ COMPARE
   // The compare is split over two cycles because the expected bits fan out
   // to every data bit. The flag is sticky, so the extra cycle costs nothing.
-  localparam int GROUPS = DATA / 16;
-
   logic              expected_even_q;    // expected value of even data bits
   logic              expected_odd_q;
   logic              bist_read_q;
