@@ -146,6 +146,57 @@ After the first global placement ``flow/stitch.tcl`` stitches 16 chains by locat
 
 The full RTL gives chains of 1,441 to 1,442 flops in ``clk_core`` and 123 to 124 in ``clk_reg``.
 
+Clock tree
+----------
+
+The tree is built by ``flow/cts.tcl`` from SLVT buffers (x12f, x16f and x24), with the leaves aimed at 80 ps of slew at SS.
+Clock wires are estimated on M5, where the tree is routed.
+
+The 24 macro clock pins are taken off the tree while it is built and hung back on afterwards.
+Each macro is fed from its own root gate's tree, never from below an inferred gate, through a chain of buffers:
+
+* a trunk buffer (BUFx24) beside each root gate that has macros below it, because a root gate alone is too weak for the chains' wires;
+* one buffer (BUFx12f) beside the chosen tap's driver, so that the tap carries no long wire;
+* one buffer every 60 um or less along the way, first along the logic band and then up or down the macro's channel;
+* a BUFx24 beside the pin, because a macro clock pin is 25 fF.
+
+The tap is chosen for each macro among the trunk and the tree nets of its root gate, so that the pin leads the mean of its interface registers by 50 ps at FF.
+The interface registers are those that drive the macro's inputs or take its read data, through any logic but no other register, which is the definition of ``make check-clocks``.
+Each candidate is built and timed in turn, and the one nearest the aim is kept.
+
+The lead that a chain can give is bounded by the wire.
+A chain stage of 50 to 60 um takes 15 to 17 ps at FF, about 30 ps for every 100 um, and the registers sit about 100 ps behind the root gate at FF.
+On the second RTL the working store's middle pairs, with chains of 41 to 52 um, lead by 31 to 48 ps, while the north band's clock pins, which lie at the die edge 125 to 220 um of chain from their taps, reach only -27 to +18 ps.
+Hold at those macros' inputs is left to the hold repair, as before.
+A larger lead there needs the registers' tree to be deeper, which every path into a root gate's enable pays for, or a copy of the root gate near each band.
+
+An inferred clock gate drives up to 16 flops with no tree behind it.
+The flow sizes up every inferred gate whose output slew at SS is over 70 ps, one size at a time, and keeps the root gates as synthesis left them.
+Sign-off allows 60 ps of clock-pin slew at the typical corner.
+The sizing and the BUFx24 at the macro pins do not meet it yet: 76 clock pins of the routed second RTL were over, 12 of them macro pins at 66 to 83 ps (run ``closure_modes``).
+
+Repair and timing
+-----------------
+
+Sign-off times three modes, so the flow repairs all three after the clock tree and again on the global routes:
+
+* setup and hold in ``func``;
+* setup and hold in ``bist``, which times the BIST's own SRAM port paths at the core period;
+* hold in ``shift``, which opens the scan inputs and leaves the BIST select free;
+* setup and hold in ``func`` once more, which takes back what the other modes cost there.
+
+A case analysis of one mode stays in the timer until it is lifted, and ``shift`` sets none on the BIST select, so the select is freed before each mode's constraints are read.
+Hold is repaired at FF and setup at SS in every mode.
+
+A mode's constants also hide nets from the design-rule repair, and sign-off judges slew on them in every mode.
+The BIST select fans out to all 24 SRAM wrappers, and its tree kept slews of up to 538 ps at SS because no repair saw it.
+The flow therefore lifts the case analysis on ``scan_en``, ``test_mode`` and the BIST select for every design-rule repair, in placement, on the global routes and in the ECO.
+
+The ECO stage repairs the design rules and hold in the three modes once more on extracted wires, with every cell that it does not change locked.
+Extraction uses the kit's rules with the via resistances of ``setRC.tcl``, which the technology LEF lacks, as sign-off does.
+The extracted wires reach the timer through a SPEF file, and every mode and corner is then timed in a session of its own (``make timing``).
+With both corners in one session the port budgets take another reference register, which read setup 17 ps worse than sign-off (run ``closure_modes``).
+
 Checks
 ------
 

@@ -74,7 +74,10 @@ Bump plan
 
 The bumps form a grid of 8 columns by 5 rows over the 412.13 x 259.20 um die, centred on it, 40 in all.
 A bump is VDD where its column and row numbers add up to an even number and VSS otherwise, which gives 20 of each.
-The pad's footprint on the M9 straps of its own net is the bump's source in the IR run (a square source of 16 um in the run's source file), and it is also the list of feed points that sign-off takes (``build/dbf/ir/sources.toml``, three points on each strap piece under a pad).
+The pad's footprint on the M9 straps of its own net is the bump's source in the IR run (a square source of 16 um in the run's source file).
+Sign-off takes the same pads as feed points, three on each M9 strap piece under a pad (60 on each net).
+``flow/bumps.tcl`` writes both from the floorplan database, and ``make bumps`` copies the feed points to ``signoff/bumps.toml``, which the sign-off configuration includes.
+The points follow the die size and the strap offsets, so the file must be written again whenever the outline changes.
 
 IR on the floorplan
 -------------------

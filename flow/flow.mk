@@ -47,7 +47,7 @@ $(DBF_BUILD)/place.odb: $(STAMPS)/place.md5
 $(DBF_BUILD)/place.def $(DBF_BUILD)/placed.def: $(DBF_BUILD)/place.odb ;
 
 # CLOCK TREE, HOLD
-$(STAMPS)/cts.md5: STAGE_INPUTS = $(DBF_BUILD)/place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/cts.md5: STAGE_INPUTS = $(DBF_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/cts.md5: | $(DBF_BUILD)/place.odb
 $(DBF_BUILD)/cts.odb: $(STAMPS)/cts.md5
 	$(RUN_LAYOUT) flow/cts.tcl > $(LOGS)/cts.log 2>&1
@@ -58,11 +58,31 @@ $(STAMPS)/route.md5: | $(DBF_BUILD)/cts.odb
 $(DBF_BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1
 
-# HOLD ECO ON EXTRACTED WIRES
-$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
+# HOLD AND ELECTRICAL ECO ON EXTRACTED WIRES
+$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/eco.md5: | $(DBF_BUILD)/route.odb
 $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 	$(RUN_LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	$(MAKE) --no-print-directory timing TIMING_STAGE=eco
+
+# TIMING BY MODE AND CORNER
+# Each mode and corner is timed in a session of its own on the stage's
+# extracted wires, as sign-off times them. With both corners in one
+# session the port budgets take another reference register, which read
+# setup 17 ps worse.
+TIMING_STAGE ?= eco
+TIMING_VIEWS = $(foreach mode,func bist shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+timing: FLOW_THREADS = 1
+timing:
+	@printf '%s\n' $(TIMING_VIEWS) | xargs -P 4 -I{} sh -c 'view={}; \
+	  DBF_TIMING_STAGE=$(TIMING_STAGE) DBF_TIMING_MODE=$${view%_*} DBF_TIMING_CORNER=$${view#*_} \
+	  $(RUN_LAYOUT) flow/timing.tcl > $(LOGS)/$(TIMING_STAGE)_$$view.log 2>&1'
+	@for view in $(TIMING_VIEWS); do \
+	  awk -v view=$$view '/^worst slack max/ {setup = $$4} /^tns max/ {tns = $$3} /^worst slack min/ {hold = $$4} \
+	    /^tns min/ {hold_tns = $$3} END {printf "%-10s setup %9s tns %10s hold %9s tns %10s\n", view, setup, tns, hold, hold_tns}' \
+	    $(LOGS)/$(TIMING_STAGE)_$$view.log; \
+	done | tee $(DBF_BUILD)/reports/$(TIMING_STAGE)_timing.txt
 
 # GDS
 $(DBF_BUILD)/final/dbf.gds: $(DBF_BUILD)/eco.odb flow/gds.py
@@ -71,9 +91,22 @@ $(DBF_BUILD)/final/dbf.gds: $(DBF_BUILD)/eco.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(DBF_BUILD)/final/dbf.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1
 
+# BUMPS
+# The feed points follow the die and the M9 straps, so sign-off's copy in
+# signoff/bumps.toml is written again by `make bumps` whenever the outline
+# changes.
+$(STAMPS)/bumps.md5: STAGE_INPUTS = $(DBF_BUILD)/floorplan.odb flow/bumps.tcl $(SETTINGS)
+$(STAMPS)/bumps.md5: | $(DBF_BUILD)/floorplan.odb
+$(DBF_BUILD)/ir/bumps.toml: $(STAMPS)/bumps.md5
+	@mkdir -p $(@D)
+	$(RUN_LAYOUT) flow/bumps.tcl > $(LOGS)/bumps.log 2>&1
+
+bumps: $(DBF_BUILD)/ir/bumps.toml
+	cp $< signoff/bumps.toml
+
 # IR DROP ON THE FLOORPLAN
-$(STAMPS)/ir-floorplan.md5: STAGE_INPUTS = $(DBF_BUILD)/floorplan.odb flow/ir.tcl $(SETTINGS) $(CONSTRAINTS)
-$(STAMPS)/ir-floorplan.md5: | $(DBF_BUILD)/floorplan.odb
+$(STAMPS)/ir-floorplan.md5: STAGE_INPUTS = $(DBF_BUILD)/floorplan.odb $(DBF_BUILD)/ir/bumps.toml flow/ir.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/ir-floorplan.md5: | $(DBF_BUILD)/ir/bumps.toml
 $(DBF_BUILD)/ir/floorplan.rpt: $(STAMPS)/ir-floorplan.md5
 	@mkdir -p $(@D)
 	$(RUN_LAYOUT) flow/ir.tcl > $(LOGS)/ir-floorplan.log 2>&1
@@ -93,4 +126,4 @@ eco: $(DBF_BUILD)/eco.odb
 gds: $(DBF_BUILD)/final/dbf.gds
 ir-floorplan: $(DBF_BUILD)/ir/floorplan.rpt
 
-.PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan
+.PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan timing bumps

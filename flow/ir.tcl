@@ -77,76 +77,8 @@ dict for {inst extra} $added {
 }
 puts [format "POWER %.1f mW of clock gate switching spread over their loads" [expr {$moved * 1e3}]]
 
-# BUMPS
-# A 50 um checkerboard over the die, VDD where the row and column sum is
-# even. Each bump lands on a 16 um pad, and the pad's footprint on the M9
-# straps of its own net is the source.
-set bump_pitch 50.0
-set pad_size 16.0
-set supply 0.7
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-set columns [expr {int(round($die_width / $bump_pitch))}]
-set rows [expr {int(round($die_height / $bump_pitch))}]
-set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
-set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
-set vdd_sources [open $ir_dir/VDD.src w]
-set vss_sources [open $ir_dir/VSS.src w]
-set bumps {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$x0 + $column * $bump_pitch}]
-    set y [expr {$y0 + $row * $bump_pitch}]
-    if {($column + $row) % 2 == 0} {
-      puts $vdd_sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size $supply]
-      lappend bumps VDD $x $y
-    } else {
-      puts $vss_sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size 0.0]
-      lappend bumps VSS $x $y
-    }
-  }
-}
-close $vdd_sources
-close $vss_sources
-puts "BUMPS $columns x $rows at $bump_pitch um"
-
-# Feed points for sign-off: three points on each M9 strap of the pad's own
-# net whose centre line lies under the pad, written as a [power] table.
-set feed [open $ir_dir/sources.toml w]
-puts $feed {[power]}
-foreach net_name {VDD VSS} {
-  set points {}
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-      }
-    }
-  }
-  foreach {net x y} $bumps {
-    if {$net ne $net_name} continue
-    set left [expr {round(($x - $pad_size / 2) * $dbu)}]
-    set right [expr {round(($x + $pad_size / 2) * $dbu)}]
-    set bottom [expr {round(($y - $pad_size / 2) * $dbu)}]
-    set top [expr {round(($y + $pad_size / 2) * $dbu)}]
-    foreach strap $straps {
-      lassign $strap strap_left strap_right strap_bottom strap_top
-      set centre [expr {($strap_left + $strap_right) / 2.0}]
-      if {$centre < $left || $centre > $right || $strap_top <= $bottom || $strap_bottom >= $top} continue
-      set centre [expr {$centre / $dbu}]
-      foreach offset {-6.0 0.0 6.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
-      }
-    }
-  }
-  puts $feed "sources.$net_name = \[[join $points {, }]\]"
-}
-close $feed
-
 # DROP
+# The bump sources come from flow/bumps.tcl on the same floorplan.
 set report [open $ir_dir/floorplan.rpt w]
 foreach net_name {VDD VSS} {
   with_output_to_variable drop {

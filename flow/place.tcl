@@ -26,13 +26,13 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Timing is repaired on a legal placement, so that legalizing the few
 # cells that repair adds moves little.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 check_placement
 

@@ -2,8 +2,7 @@ source flow/settings.tcl
 read_libraries {SS FF}
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc $constraints
-set_propagated_clock [all_clocks]
+read_mode func
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,7 +18,15 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+read_mode bist
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode func
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
@@ -35,13 +42,17 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+source_hook route
+write_stage route
+
 # REPORTS
-estimate_parasitics -global_routing
+# The database is written first, because extraction drops the router's
+# patches. Both corners share one session here, which moves the port
+# budgets' reference register, so the figures that sign-off compares come
+# from the one-corner sessions of the ECO stage.
+extract_wires $build_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
 report_design_area
-
-source_hook route
-write_stage route

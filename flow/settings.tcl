@@ -14,16 +14,18 @@ set sram_masters {fakeram7_256x256 fakeram_256x128 fakeram7_64x256}
 set sram_lefs [lmap master $sram_masters { string cat $platform/lef/$master.lef }]
 set sram_libs [lmap master $sram_masters { string cat $platform/lib/NLDM/$master.lib }]
 
+# The same Liberty files as sign-off reads. The FF corner has two SIMPLE RVT
+# files of equal content (the 211120 one carries the 250407 library name),
+# so a pattern must never pick both.
+set cell_lib_dates {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
 proc corner_libs {corner} {
   set libs {}
   foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-      # The FF corner has a second SIMPLE RVT view of later date; the first
-      # one is the platform's.
-      lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    dict for {group date} $::cell_lib_dates {
+      lappend libs [lindex [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*] 0]
     }
   }
-  return [lsort -unique $libs]
+  return $libs
 }
 
 # The slow corner times setup and placement. The fast corner joins at the
@@ -48,6 +50,52 @@ proc read_views {} {
   foreach lef [concat $::cell_lefs $::sram_lefs] {
     read_lef $lef
   }
+}
+
+# MODES
+# A case analysis of an earlier mode stays until it is lifted, and shift
+# sets none on the BIST select, so the select is freed before each read.
+proc bist_select_pins {} {
+  get_pins -quiet u_bist.bist_select_q*/Q*
+}
+
+proc read_mode {mode} {
+  set select [bist_select_pins]
+  if {[llength $select]} {
+    unset_case_analysis $select
+  }
+  read_sdc constraints/$mode.sdc
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+  set ::constraints constraints/$mode.sdc
+}
+
+# Nets that a mode holds constant are left out of repair_design, yet
+# sign-off judges their slew in every mode. The BIST select fans out to
+# every SRAM wrapper, so its tree is repaired with the constants lifted.
+proc repair_electrical {} {
+  set mode [file rootname [file tail $::constraints]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set select [bist_select_pins]
+  if {[llength $select]} {
+    unset_case_analysis $select
+  }
+  repair_design -case_ports
+  read_mode $mode
+}
+
+# EXTRACTION
+# The kit's technology LEF has no via resistance, so the cuts get the
+# values that setRC.tcl gives the estimates, as in sign-off's extraction.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc extract_wires {spef} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $spef
+  read_spef $spef
 }
 
 proc source_hook {stage} {
@@ -96,6 +144,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_pin_buffer BUFx24_ASAP7_75t_SL   ;# a macro clock pin is 25 fF
+set clock_gate_slew 70                ;# ps at SS on an inferred gate's flops, under 60 ps at the typical corner
+set clock_gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set sram_clock_lead 50                ;# ps at FF, macro clock pin ahead of its interface registers' mean
+set sram_lead_tolerance 4             ;# ps, a tap this close to the lead is taken
+set sram_buffer_delay 12              ;# ps at FF, a chain buffer into its next segment
+set sram_chain_segment 60             ;# um of wire at most between chain buffers
+set m5_resistance 0.0193              ;# kohm/um, as setRC.tcl
+set m5_capacitance 0.172              ;# fF/um
 set clock_sink_slew 80                ;# ps at SS, near 60 ps at the typical corner
 set clock_tree_options {}             ;# the tree builder's own options, from a hook
 set hold_margin 10                    ;# ps, for the extraction still to come

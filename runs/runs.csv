@@ -16,3 +16,11 @@ route_first (global-route estimate),detailed route,-103.9,-1639.2,8.3,7997,0,712
 route_first (extracted),detailed route,18.4,0.0,-38.4,,0,71203
 route_first (hold ECO; extracted),ECO and fill,-95.9,-1497.2,5.8,,0,71229
 signoff_first (route database; sign-off extraction),sign-off,-53.1,,-24.6,,0,71203
+closure_modes (route_first eco; both corners; SPEF),ECO and fill,-68.0,-499.5,,,0,71229
+closure_modes (route_first eco; SS alone; SPEF),ECO and fill,-50.9,-433.0,,,0,71229
+closure_modes (first RTL; SRAM chains; every mode),clock tree,-72.5,-2859.5,10.0,,,70562
+closure_modes (first RTL; SRAM chains; every mode),ECO and fill,-32.9,-86.3,7.5,,0,71630
+closure_modes (second RTL),placement,20.8,0.0,,,,70737
+closure_modes (second RTL),clock tree,10.3,0.0,9.5,,,71926
+closure_modes (second RTL),detailed route,-40.1,-425.4,4.9,,160,72929
+closure_modes (second RTL),ECO and fill,-40.2,-428.5,9.3,,50,73040
