@@ -15,6 +15,10 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
+# Coverage joins the testbench and mutants from RTL freeze on.
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
 # SIGN-OFF
 all: gds ir-floorplan
 
@@ -33,7 +37,7 @@ signoff: all
 ci:
 	bash scripts/ci.sh
 
-.PHONY: all bench mutants early signoff ci
+.PHONY: all bench mutants function early signoff ci
 
 # CI FLOW
 # The flow runs through detailed routing, and the gate holds its last

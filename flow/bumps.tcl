@@ -43,6 +43,7 @@ puts "BUMPS $columns x $rows at $bump_pitch um"
 # Three points on each M9 strap of the pad's own net whose centre line
 # lies under the pad, as the [power] table of sign-off's configuration.
 set feed [open $ir_dir/bumps.toml w]
+puts $feed "# Written by flow/bumps.tcl through make bumps from the floorplan; regenerate, do not edit."
 puts $feed "\[power\]"
 foreach net_name {VDD VSS} {
   set straps {}

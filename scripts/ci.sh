@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step function make ${CI_FUNCTION_TARGET:-mutants}
+step function make ${CI_FUNCTION_TARGET:-function}
 
 # LAYOUT AT FULL SIZE
 step flow make ci-flow

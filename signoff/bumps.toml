@@ -1,3 +1,4 @@
+# Written by flow/bumps.tcl through make bumps from the floorplan; regenerate, do not edit.
 [power]
 sources.VDD = [
   ["M9", 35.410, 24.680],

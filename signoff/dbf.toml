@@ -1,4 +1,4 @@
-include = "signoff/dbf.limits.toml"
+include = ["signoff/dbf.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
