@@ -110,19 +110,50 @@ if {$routed_stage} {
 # SLACK
 # Unconstrained endpoints and constraints that match nothing are judged by
 # the early sign-off run in every mode, so they are not repeated here.
-set ::clock_tree_built [expr {$stage ni {floorplan scan place}}]
-read_sdc $constraints
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-source $platform/setRC.tcl
+# A routed stage is timed on extracted wires, one mode and corner a session,
+# and its summary is read here; earlier stages are timed on estimates.
 if {$routed_stage} {
-  estimate_parasitics -global_routing
+  set summary $build_dir/reports/${stage}_timing.txt
+  if {![file exists $summary]} {
+    fail "timing summary $summary is missing"
+    set setup 0
+    set hold 0
+  } else {
+    set handle [open $summary]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    set setup ""
+    set hold ""
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+setup\s+(-?[0-9.]+)\s+tns\s+(-?[0-9.]+)\s+hold\s+(-?[0-9.]+)\s+tns\s+(-?[0-9.]+)$} \
+              $line -> scene scene_setup setup_tns scene_hold hold_tns]} {
+        fail "unread line in $summary: $line"
+        continue
+      }
+      if {$setup eq "" || $scene_setup < $setup} {
+        set setup $scene_setup
+      }
+      if {$hold eq "" || $scene_hold < $hold} {
+        set hold $scene_hold
+      }
+    }
+    if {[llength $lines] != 9 || $setup eq ""} {
+      fail "$summary holds [llength $lines] scenes, 9 expected"
+      set setup 0
+      set hold 0
+    }
+  }
 } else {
+  set ::clock_tree_built [expr {$stage ni {floorplan scan place}}]
+  read_sdc $constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $platform/setRC.tcl
   estimate_parasitics -placement
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 if {$setup < 0 && ![pending_lists "dbf:slack"]} {
   fail [format "setup slack %.1f ps, not listed in %s" $setup $pending_file]
