@@ -24,3 +24,7 @@ closure_modes (second RTL),placement,20.8,0.0,,,,70737
 closure_modes (second RTL),clock tree,10.3,0.0,9.5,,,71926
 closure_modes (second RTL),detailed route,-40.1,-425.4,4.9,,160,72929
 closure_modes (second RTL),ECO and fill,-40.2,-428.5,9.3,,50,73040
+final_rtl_freeze (commit 9ebbdd8),placement,16.5,0.0,,,,70796
+final_rtl_freeze (commit 9ebbdd8),clock tree,11.6,0.0,10.0,,,72008
+final_rtl_freeze (commit 9ebbdd8),detailed route,-8.7,-12.0,6.6,,373,73209
+final_rtl_freeze (commit 9ebbdd8; extracted per corner),ECO and fill,-8.6,-44.5,7.8,,46,73307
