@@ -8,48 +8,57 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is generated from the GDS by `make picture` (flow/picture.py).
 
-**The design is not signed off.** The last whole sign-off run ended in SIGNOFF FAIL; what is open is listed below and in `signoff/pending`.
+**The design is not signed off.** The whole sign-off runs so far ended in SIGNOFF FAIL; what is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
+Figures come from the flow of commit 9ebbdd8 on a clean clone (runs/final_rtl_freeze.rst) and the project's own checks on its ECO database, unless the row names another run.
+The sign-off figures are from the first whole run (runs/signoff_first.rst), on the layout before the last RTL and flow changes.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 3,761 x 4 = 15,044 | sign-off bench, commit 1717e02 |
+| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 3,761 x 4 = 15,044 | testbench workload through sign-off (CI function step) |
 | R (rows per cycle) | 2 to 4 | 4 | ID register, same run |
-| setup slack, SS, func | at least 0 | -53.1 ps (sign-off) | runs/signoff_first.rst |
-| setup slack, SS, bist | at least 0 | -370.9 ps (sign-off) | runs/signoff_first.rst |
-| hold slack, FF, every mode | at least 0 | -24.6 ps (sign-off) | runs/signoff_first.rst |
-| placed setup slack, SS | at least -35 ps | +9.7 ps | runs/route_probe.rst |
-| starting utilization | 66% | 66.3% with taps, 68.5% routed | doc/floorplan.rst, runs/signoff_first.rst |
-| SLVT cells | at most 35% | 14.7% | `make check-slvt`, ECO database |
-| flops behind clock gates | at least 95% | 99.5% | `make check-gating`, ECO database |
-| idle standard-cell power | at most 15% of full load | 1.5% | `make check-power`, ECO database (see note) |
-| quarter-rate standard-cell power | at most 40% of full load | 34.5% | `make check-power`, ECO database (see note) |
-| SRAM selected without a read or write | never | never | `make check-sram-select`, ECO database |
-| static IR drop per rail | at most 2.4% at the workload's power | 1.16% VDD, 1.69% VSS (estimate on the floorplan) | runs/ir_floorplan.rst |
-| router DRC and DRC deck | none | 0 and 0 | runs/signoff_first.rst |
-| LVS, equivalence, RTL match | pass | pass | runs/signoff_first.rst |
+| placed setup slack, SS | at least -35 ps | +16.5 ps | runs/final_rtl_freeze.rst |
+| setup slack after the ECO, SS, func and bist | at least 0 | -8.6 ps (extracted by the flow) | runs/final_rtl_freeze.rst |
+| hold slack after the ECO, FF, every mode | at least 0 | +7.8 ps (extracted by the flow) | runs/final_rtl_freeze.rst |
+| setup slack in sign-off, SS, func | at least 0 | -53.1 ps on the earlier layout | runs/signoff_first.rst |
+| starting utilization | 66% | 66.3% with taps | doc/floorplan.rst |
+| SLVT cells | at most 35% | 20.0% | `make check-slvt` |
+| flops behind clock gates | at least 95% | 99.6% | `make check-gating` |
+| idle standard-cell power | at most 15% of full load | 1.4% | `make check-power` |
+| quarter-rate standard-cell power | at most 40% of full load | 35.3% | `make check-power` |
+| SRAM selected without a read or write | never | never | `make check-sram-select` |
+| static IR drop per rail | at most 2.4% at the workload's power | 1.47% VDD, 1.60% VSS (estimate on the floorplan at 183 mW) | `make ir-floorplan`, runs/final_rtl_freeze.rst |
+| router DRC markers | none | 46 after the ECO | runs/final_rtl_freeze.rst |
+| DRC deck, LVS, equivalence, RTL match | pass | pass on the earlier layout | runs/signoff_first.rst |
 | line and branch coverage | at least 90% | 98.5% and 97.5% | runs/signoff_first.rst |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | doc/verification.rst |
-| scan shift through every chain | pass | pass, 16 chains | `make check-scan`, ECO database |
-| SRAM clock lead at FF | 40 to 60 ps | -47 to -1.5 ps | `make check-clocks`, ECO database |
+| scan shift through every chain | all 16 | 15 of 16; chain 11 shifts every bit inverted against its traced polarity | `make check-scan` |
+| SRAM clock lead at FF | 40 to 60 ps | 4 of 24 macros inside; -43.5 to +30.1 ps for the other 20 | `make check-clocks` |
 
-The power figures use the testbench's activity on the ECO database's netlist with wires extracted by the flow, at the typical corner.
+The power figures use the testbench's activity on the ECO netlist with extracted wires, at the typical corner.
 The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 ## Status
 
+RTL freeze is declared at commit e6082c2.
+At that RTL the outline at 66% starting utilization is a core of 410.40 x 257.04 um inside a die of 414.72 x 261.36 um (108,391 um2), from the synthesis of runs/final_rtl_freeze.rst.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Closed:
 
-- the specification, the reference model, the RTL of all units at full size, and a testbench whose twelve runs pass on the RTL in both simulators;
-- the flow from synthesis to GDS in about 13 minutes, with no router DRC marker, and DRC, LVS, equivalence and RTL match passing in sign-off;
-- throughput, coverage, mutants, SLVT share, clock gating, idle and quarter-rate power, SRAM selects and scan shift.
+- the specification, the reference model, the RTL of all units at full size, and a testbench whose twelve runs pass on the RTL in both simulators and on the synthesized and routed netlists from random starts;
+- the flow from synthesis to GDS in 25 minutes at four threads, with repair in every mode and extracted timing per mode and corner;
+- throughput, coverage, mutants, SLVT share, clock gating, idle and quarter-rate power, SRAM selects and the IR estimate on the floorplan.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- gate-level simulation: every run fails on the routed netlist in its first register cycles, and the resets run hangs on the synthesized netlist from two random starts; sign-off's power and IR checks cannot run until the workload passes there;
-- setup after the clock tree (port valids into the root clock-gate enables, filter and decision paths, long wires to the north-band macros), setup and hold in the bist and shift modes, slew at SS, clock-pin slew at the typical corner, and the SRAM clock lead;
-- R = 2 is not built: the store and decision units are written for four lanes, so the cell count (88,273 synthesized at R = 4, against the estimate of 74,000) was taken at R = 4 only.
+- setup misses by 8.6 ps at SS after the ECO, and sign-off has not yet judged the layout of the frozen RTL in full;
+- 46 router markers after the ECO, in one area where a south-band channel meets the middle band;
+- the clock tree: clock-pin slew at the typical corner, and the SRAM clock lead, which is met only for the macros nearest their root gate;
+- chain 11 of the scan check, whose bits all arrive inverted against the polarity that the trace counts;
+- R = 2 is not built: the store and decision units are written for four lanes, so the cell count (90,691 synthesized at R = 4, against the estimate of 74,000) was taken at R = 4 only.
 
 The design is flat, so there is no hierarchy to time flat.
 
