@@ -28,3 +28,4 @@ final_rtl_freeze (commit 9ebbdd8),placement,16.5,0.0,,,,70796
 final_rtl_freeze (commit 9ebbdd8),clock tree,11.6,0.0,10.0,,,72008
 final_rtl_freeze (commit 9ebbdd8),detailed route,-8.7,-12.0,6.6,,373,73209
 final_rtl_freeze (commit 9ebbdd8; extracted per corner),ECO and fill,-8.6,-44.5,7.8,,46,73307
+signoff_second (ECO database of 9ebbdd8; partial),sign-off,,,,,46,73307
