@@ -14,6 +14,7 @@ The picture is generated from the GDS by `make picture` (flow/picture.py).
 
 Figures come from the flow of commit 9ebbdd8 on a clean clone (runs/final_rtl_freeze.rst) and the project's own checks on its ECO database, unless the row names another run.
 The sign-off figures are from the first whole run (runs/signoff_first.rst), on the layout before the last RTL and flow changes.
+A second whole run on the layout of commit 9ebbdd8 had passed ten checks, power among them, when the session ended (runs/signoff_second.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,7 +56,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - setup misses by 8.6 ps at SS after the ECO, and sign-off has not yet judged the layout of the frozen RTL in full;
-- 46 router markers after the ECO, in one area where a south-band channel meets the middle band;
+- 46 router markers after the ECO, in one area where a south-band channel meets the middle band, which also give 16 LVS shorts;
 - the clock tree: clock-pin slew at the typical corner, and the SRAM clock lead, which is met only for the macros nearest their root gate;
 - chain 11 of the scan check, whose bits all arrive inverted against the polarity that the trace counts;
 - R = 2 is not built: the store and decision units are written for four lanes, so the cell count (90,691 synthesized at R = 4, against the estimate of 74,000) was taken at R = 4 only.
