@@ -14,7 +14,7 @@ The picture is generated from the GDS by `make picture` (flow/picture.py).
 
 Figures come from the flow of commit 9ebbdd8 on a clean clone (runs/final_rtl_freeze.rst) and the project's own checks on its ECO database, unless the row names another run.
 The sign-off figures are from the first whole run (runs/signoff_first.rst), on the layout before the last RTL and flow changes.
-A second whole run on the layout of commit 9ebbdd8 had passed ten checks, power among them, when the session ended (runs/signoff_second.rst).
+A second whole run on the layout of commit 9ebbdd8 had passed power, electrical, parasitics and corners among others, and read setup -8.2 ps and VSS drop 2.56%, when the session ended (runs/signoff_second.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,14 +23,15 @@ A second whole run on the layout of commit 9ebbdd8 had passed ten checks, power 
 | placed setup slack, SS | at least -35 ps | +16.5 ps | runs/final_rtl_freeze.rst |
 | setup slack after the ECO, SS, func and bist | at least 0 | -8.6 ps (extracted by the flow) | runs/final_rtl_freeze.rst |
 | hold slack after the ECO, FF, every mode | at least 0 | +7.8 ps (extracted by the flow) | runs/final_rtl_freeze.rst |
-| setup slack in sign-off, SS, func | at least 0 | -53.1 ps on the earlier layout | runs/signoff_first.rst |
+| setup slack in sign-off, SS, func and bist | at least 0 | -8.2 ps on 3 endpoints | runs/signoff_second.rst |
+| hold slack in sign-off, every mode and corner | at least 0 | met | runs/signoff_second.rst |
 | starting utilization | 66% | 66.3% with taps | doc/floorplan.rst |
 | SLVT cells | at most 35% | 20.0% | `make check-slvt` |
 | flops behind clock gates | at least 95% | 99.6% | `make check-gating` |
 | idle standard-cell power | at most 15% of full load | 1.4% | `make check-power` |
 | quarter-rate standard-cell power | at most 40% of full load | 35.3% | `make check-power` |
 | SRAM selected without a read or write | never | never | `make check-sram-select` |
-| static IR drop per rail | at most 2.4% at the workload's power | 1.47% VDD, 1.60% VSS (estimate on the floorplan at 183 mW) | `make ir-floorplan`, runs/final_rtl_freeze.rst |
+| static IR drop per rail | at most 2.4% at the workload's power | VSS 2.56% in sign-off, VDD within the limit (1.47% and 1.60% estimated on the floorplan) | runs/signoff_second.rst |
 | router DRC markers | none | 46 after the ECO | runs/final_rtl_freeze.rst |
 | DRC deck, LVS, equivalence, RTL match | pass | pass on the earlier layout | runs/signoff_first.rst |
 | line and branch coverage | at least 90% | 98.5% and 97.5% | runs/signoff_first.rst |
@@ -55,7 +56,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- setup misses by 8.6 ps at SS after the ECO, and sign-off has not yet judged the layout of the frozen RTL in full;
+- setup misses by 8.2 ps at SS on three endpoints in sign-off, and the static drop on VSS is 2.56% against 2.4%;
 - 46 router markers after the ECO, in one area where a south-band channel meets the middle band, which also give 16 LVS shorts;
 - the clock tree: clock-pin slew at the typical corner, and the SRAM clock lead, which is met only for the macros nearest their root gate;
 - chain 11 of the scan check, whose bits all arrive inverted against the polarity that the trace counts;
