@@ -163,10 +163,6 @@ S5 holds a 3:1 candidate mux, a 10-bit comparison with each bound and the mask, 
 The long filter is spread over S2 (shares as carry-save words), S3 (M and the differences) and S4 (the blend), because M alone adds up to 14 weighted samples.
 The strong sums were first placed in S4 and moved to S3 once the shares left S3 lighter.
 
-After the clock tree the S3 paths into the strong candidates and the weak deltas missed by up to 43 ps at SS, and the long decision in the decision unit (17 levels of adders behind ``step_p``) by up to 57 ps once routed.
-We took the final adds of the strong candidates into S4, moved the first differences of the deltas into S2 and narrowed the sums of the decision.
-These changes add 456 registers to the filter array, and the cell counts below were not measured again.
-
 .. list-table:: Synthesis estimate at 709 ps, slow corner, before layout
    :header-rows: 1
 
@@ -185,6 +181,43 @@ These changes add 456 registers to the filter array, and the cell counts below w
 
 A filter lane is about 6,000 cells.
 At ``ROWS`` = 2 the array would shrink by about 12,000 cells, and the decision unit would stay the same size.
+
+After the clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+In the first layout of the whole block, the S3 paths into the strong candidates and the weak deltas missed by up to 43 ps at SS, and the long decision of the decision unit (17 levels of adders behind ``step_p`` and ``far_activity_p``) by up to 28 ps, or 57 ps in a routed run.
+We took the final adds of the strong candidates into S4, moved the first differences of the deltas into S2, narrowed the sums of the decision, and formed the weak second samples in parallel.
+These changes add 456 registers to the filter array, which the synthesis estimate above predates.
+
+Both columns come from the same flow, on placement wire estimates, so the figures move by some 10 to 60 ps from one placement to the next.
+
+.. list-table:: Worst setup slack at SS after the clock tree, whole block (ps)
+   :header-rows: 1
+
+   * - Endpoints
+     - Before
+     - After
+   * - strong candidates (S3 registers)
+     - -43.3
+     - +34.1
+   * - strong candidates (S4 add)
+     - +467.9
+     - +71.9
+   * - weak delta
+     - -42.5
+     - +16.3
+   * - grid delta
+     - -31.5
+     - +34.7
+   * - weak second samples
+     - -26.0
+     - +13.2
+   * - ``dec_long``
+     - -28.2
+     - +53.5
+   * - ``dec_strong``
+     - -17.1
+     - +46.2
 
 Special cases
 -------------

@@ -193,9 +193,8 @@ A write goes first and a staging read to the same macro waits a cycle.
 In the top CTU row the staging reads are skipped, and in the last row the bottom rows are not written.
 
 The eight macros span about 270 um of the north band, which one register cannot drive in a cycle.
-The write enable is therefore registered once for each macro, and the write address and data once for each channel that the macros' pin edges face.
-The pin edges of macros 1 and 2, 3 and 4, and 5 and 6 face each other across a channel, and those of macros 0 and 7 face a channel alone, so macro n takes copy (n + 1) / 2 of five.
-A copy loads only for a write to its own macros.
+The write enable is therefore registered once for each macro, and the write address and data once for each half of the row (macros 0 to 3 and 4 to 7).
+A copy loads only for a write to its own half.
 The word index of the next staging read is a register too, so every macro pin of the above-line store is driven from registers through at most one multiplexer.
 
 Edge loop

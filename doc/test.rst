@@ -51,8 +51,7 @@ The units pass the bus in and the flags out.
 The wrapper's port multiplexer is switched by ``bist.select``, which comes straight from one flop, ``u_bist.bist_select_q``.
 The timing modes hold that flop's output by case analysis, at 1 in ``bist`` and at 0 in ``func``.
 Every other bus field is registered again inside each wrapper, so the bus has a full cycle to cross the die.
-The wrapper registers the background of the even and the odd data bits from the bus, once for every 16 data bits, so that each macro data pin is driven from a register through the port multiplexer only.
-Layout repairs timing in ``func`` mode, where the BIST side of the multiplexer is held off, so a pin behind logic or a wide fanout would keep its delay in ``bist`` mode.
+The wrapper also registers the background of the even and of the odd data bits from the bus, once for every 64 data bits, so that each macro data pin is driven from a register through the port multiplexer only.
 
 Algorithm
 ~~~~~~~~~
