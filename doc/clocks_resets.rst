@@ -83,14 +83,16 @@ The synchronizer's output is the domain's registered reset (``core_reset``, ``re
 * every root gate enable of the domain, which it forces open (design review R7),
 * the AND gates on the handshake outputs of the domain (design review R8 and S2).
 
-The core synchronizer has four second stages, all loaded from its one first stage, so they hold the same value at every edge.
-The first is ``core_reset``, and each of the others drives the AND gate of one core handshake output (``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid``), so that it can be placed at its port.
+The core reset has one synchronizer, ``u_core_reset_sync``, and its output feeds four flops on the same clock edge (``core_reset_n_q``, a replicated third stage).
+The first copy gives ``core_reset``, and each of the others drives the AND gate of one core handshake output (``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid``), so that it can be placed at its port.
+Because all four copies load the same synchronized level at the same edge, they assert and release in the same cycle, whatever cycle the first stage resolves in (design review S4).
+The synchronizer's first stage feeds one flop only.
 
-The handshake outputs therefore fall at the same clock edge at which the domain's logic starts to see its reset, and they change only on their own clock.
+The handshake outputs fall at the same clock edge at which the domain's logic starts to see its reset, and they change only on their own clock.
 While a domain is in reset its ports accept nothing: ``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid`` are low in a core reset, and ``csr_ack`` is low in a register reset.
 
 The clocks must run while a reset is asserted, because no flop of the block has an asynchronous reset.
-At power-up the handshake outputs are undefined until the reset has passed the synchronizer, which takes up to three edges of the domain's clock.
+At power-up the handshake outputs are undefined until the reset has passed the synchronizer, which takes up to four edges of the core clock and three of the register clock.
 In test mode (``test_mode`` high) each registered reset is taken from its port through a multiplexer after the synchronizer, so the tester controls the reset directly in shift and capture.
 
 Minimum reset length
@@ -98,13 +100,13 @@ Minimum reset length
 
 A reset must cover the synchronizer, the gate enable and two edges at every flop that it clears.
 
-* The synchronizer output follows the port after at most three edges of its clock, one of them lost when the first flop resolves late.
+* The synchronizer output follows the port after at most three edges of its clock, one of them lost when the first flop resolves late, and the core reset copies follow one edge later.
 * The gate enable is latched in the low phase after that edge, so the next edge is the first that the units see in reset.
 * Every unit must be fully reset after two consecutive edges with ``rst`` high.
 
 A core reset also has to be seen by the register side, which reads it as ``STATUS`` bit 3 and through which the crossings learn that the core side has restarted.
-The flag ``core_in_reset_q`` follows the port within four core cycles at both ends, and a two-flop synchronizer on ``clk_reg`` is certain to capture a level only if it is high across two ``clk_reg`` edges.
-That asks for about two ``clk_reg`` periods plus four core cycles, and we round it up to three ``clk_reg`` periods.
+The flag ``core_in_reset_q`` follows the port within five core cycles at both ends, and a two-flop synchronizer on ``clk_reg`` is certain to capture a level only if it is high across two ``clk_reg`` edges.
+That asks for about two ``clk_reg`` periods plus five core cycles, and we round it up to three ``clk_reg`` periods.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,7 @@ That asks for about two ``clk_reg`` periods plus four core cycles, and we round 
      - Other clock
      - At the nominal clocks
    * - ``rst_core_n``
-     - at least 6 ``clk_core`` cycles
+     - at least 7 ``clk_core`` cycles
      - at least 3 ``clk_reg`` cycles
      - 15 ns, which is 22 ``clk_core`` cycles and 3 ``clk_reg`` cycles
    * - ``rst_reg_n``

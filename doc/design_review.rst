@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below has a failing case, worked step by step through the plan.
-A second review of the plan gave the cases S1 to S3.
+A second review of the plan gave the cases S1 to S3, and S4 came from the review of the reset synchronizers after RTL freeze.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -105,3 +105,8 @@ No requirement was eased by any fix.
      - serious
      - The record carries transform and prediction edge flags for the left and top sides and the transform block width and height classes.
      - bench runs ``scc`` and ``workload`` (random partitions)
+   * - S4
+     - Each core reset copy had a two-flop synchronizer of its own on ``rst_core_n``. Two synchronizers of one asynchronous input can resolve in different cycles, so the copy for ``smp_in_ready`` could release one cycle before ``core_reset`` or assert one cycle after it, and a transfer could be taken while the logic behind the port is still in reset or is being reset.
+     - serious
+     - One synchronizer for the port, and the four copies are a third stage loaded from its output at the same edge, so they assert and release in the same cycle.
+     - sign-off crossings check; bench run ``resets``
