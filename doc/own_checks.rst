@@ -31,6 +31,10 @@ The checks find their inputs through make variables, which can be set on the com
      - as above, but only stages with a clock tree
    * - ``CLOCK_CONSTRAINTS``
      - ``constraints``, the folder of the three modes' SDC files
+   * - ``SCAN_DESCRIPTION``
+     - ``reports/scan_chains.txt`` in the stem's folder, written by the place stage
+   * - ``BIST_MODELS``
+     - the three macro models in ``models/``
    * - ``CHECKS_BUILD``
      - ``build/dbf/checks``, for every log, report and generated file
 
@@ -47,10 +51,15 @@ Checks
      - Command
      - Seen to fail on
    * - scan
-     - Traces all 16 chains in the netlist from ``scan_in`` through SI and QN pins, buffers and inverters to ``scan_out``, counts each chain's length and inversion and its clock. Then shifts a different pseudo-random sequence through every chain in a simulation of the netlist with the kit's cell models (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns) and compares 96 bits at each output.
-     - every chain intact, not empty, of one clock (chains 0 to 13 ``clk_core``, 14 and 15 ``clk_reg``), every scan flop on a chain, all bits right
+     - Traces all 16 chains in the netlist from ``scan_in`` through SI and QN pins, buffers and inverters (``INV`` and ``CKINVDC`` cells) to ``scan_out``, and compares each chain's clock, length, flop order and polarity with the chain description that the place stage writes (``SCAN_DESCRIPTION``, by default ``reports/scan_chains.txt`` beside the checked stage). Then shifts a different pseudo-random sequence through every chain in a simulation of the netlist with the kit's cell models (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns), reads every flop's QN pin after every shift and compares 96 bits at each output. ``SCAN_OPTIONS=+single_one`` shifts a single 1 into every chain instead.
+     - every chain intact, not empty, of one clock (chains 0 to 13 ``clk_core``, 14 and 15 ``clk_reg``) and as described, every scan flop on a chain, every flop and output bit right
      - ``make check-scan``
-     - ``build/checks/bad/scan_cut.v``, the placed netlist with the SI pin of chain 5's first flop moved to an undriven net. ``make check-scan CHECK_NETLIST=build/checks/bad/scan_cut.v`` stopped after the trace with "chain 5 is cut after 0 flops, at its scan input" and "1442 scan flops are in no chain". ``scan_enable_open.v``, with the SE pin of one flop tied low, passes the trace, and the shift found 87 of 96 bits wrong on chain 11 (``SCAN FAIL``).
+     - Five inputs, each against the routed netlist and description of the flow run on the RTL of commit d17189e. ``SCAN_OPTIONS=+wrong_polarity=11``, which expects chain 11 inverted against its trace, gave "96 of 96 bits wrong" and the first wrong flop at position 0 (``SCAN FAIL``). ``SCAN_DESCRIPTION=build/checks/bad/scan_chains_flipped.txt``, with chain 11 described as not inverting, stopped after the trace with "chain 11 inverts 1 in the netlist and 0 in the description". ``build/checks/bad/scan_inverter.v``, with the hold buffer in front of flop 109 of chain 11 made an ``INVx2``, stopped with "chain 11 differs from the description at position 109". ``build/checks/bad/scan_cut.v``, with the SI pin of chain 5's first flop on an undriven net, stopped with "chain 5 is cut after 0 flops, at its scan input" and "1503 scan flops are in no chain". ``build/checks/bad/scan_enable_open.v``, with the SE pin of flop 700 of chain 11 tied low, passed the trace, and the shift found chain 11's flops wrong from position 700 on (``SCAN FAIL``). A stage without a description failed with "does not exist".
+   * - bist
+     - Resets the netlist in function mode, writes 1 to ``BIST_CONTROL`` through the register port, polls ``BIST_STATUS`` every 20 ``clk_reg`` cycles and reads ``BIST_FAIL``, in a simulation of the netlist with the macro models and the kit's cell models. Counts the reads and writes at every macro's clock pin while the test runs. ``BIST_MODELS`` names the macro models.
+     - done and pass, every ``BIST_FAIL`` bit 0, every macro read and written five times an address in each background (2,560 each, 640 for ``fakeram7_64x256``) with no unknown select, done no sooner than 5,120 ``clk_core`` cycles after the start
+     - ``make check-bist``
+     - ``build/checks/bad/fakeram7_64x256_stuck.sv``, a copy of the 64-word model whose data bit 17 is always written as 0. ``make check-bist BIST_MODELS="models/fakeram7_256x256.sv models/fakeram_256x128.sv build/checks/bad/fakeram7_64x256_stuck.sv"`` read pass 0 and ``BIST_FAIL`` 0000c000, reported both left-column macros (bits 14 and 15) as failing and the other 22 as passing, and ended in ``BIST FAIL``.
    * - xprop
      - Starts the netlist and the RTL from an all-unknown state in a four-state simulation, holds both resets for their minimum lengths with the clocks running (``rst_core_n`` 15 ns, ``rst_reg_n`` 30 ns) and every other input at 0, and reads the control outputs from the end of each reset for 64 ``clk_reg`` cycles.
      - ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid`` and ``csr_ack`` never unknown
@@ -82,7 +91,7 @@ Checks
      - ``make check-clocks``
      - ``build/checks/trial/cts``, a trial clock tree built on the placed database without balancing the macro pins. ``make check-clocks CLOCK_STEM=build/checks/trial/cts`` failed on all 24 macros, with leads from -60 to 13 ps. With ``CLOCK_CONSTRAINTS=build/checks/bad/constraints``, whose three modes add a clock-path limit of 20 ps, it also failed in every mode at every corner (24,412 pins over at SS).
 
-On the routed layout of about 114,000 cells, with two threads, the scan, reset, SLVT and gating checks take under a minute each and the clock check about a minute and a half.
+On the routed layout of about 114,000 cells, with two threads, the scan, BIST, reset, SLVT and gating checks take under a minute each and the clock check about a minute and a half.
 The power and SRAM checks share their simulations and take about 13 minutes together, most of it in writing and reading the full-load and quarter-rate activity (about 2 GB each).
 
 Power runs

@@ -40,6 +40,54 @@ It takes each domain's registered reset straight from its reset port instead of 
 The reset and crossing synchronizers are ordinary flops without reset, so they can go on the chains.
 A chain must not end on the first stage of a synchronizer, because that flop may be metastable in function.
 
+Chain description
+~~~~~~~~~~~~~~~~~
+
+The place stage writes the chains for test hand-off to ``reports/scan_chains.txt`` in the build folder, right after stitching.
+Lines starting with ``#`` name the fields.
+A ``chain`` line gives the index, the clock, the length in flops and whether the chain inverts from ``scan_in`` to ``scan_out``.
+A ``flop`` line follows for every flop in shift order, from ``scan_in`` to ``scan_out``, with its position, whether it holds the inverse of the bit shifted in at ``scan_in`` and whether its own bit leaves at ``scan_out`` inverted, and then its instance name.
+
+.. code-block:: text
+
+   chain 11 clock clk_core length 1503 inverted 1
+   flop 11 0 0 1 u_store.u_move.write_data[51]$_DFFE_PP_
+   flop 11 1 1 0 u_store.u_move.write_data[55]$_DFFE_PP_
+
+Flop p of a chain of n flops holds the ``scan_in`` bit inverted when p is odd, and its bit leaves at ``scan_out`` inverted when n - p is odd, because every scan flop inverts once.
+The port buffers and the repair after stitching keep every chain's function, so the description holds for the routed netlist.
+Repair can put a pair of inverters on a link (a clock inverter ``CKINVDCx20`` and an ``INVx1``, for example), which leaves its polarity unchanged.
+The scan check traces the final netlist and compares it flop by flop with the description.
+
+The chains of the flow run on the RTL of commit d17189e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Inverted from ``scan_in`` to ``scan_out``
+   * - 0
+     - ``clk_core``
+     - 1,502
+     - no
+   * - 1 to 13
+     - ``clk_core``
+     - 1,503
+     - yes
+   * - 14
+     - ``clk_reg``
+     - 123
+     - yes
+   * - 15
+     - ``clk_reg``
+     - 124
+     - no
+
+Their 21,288 flops are every scan flop of the netlist.
+At the 10 ns shift period a load of the longest chain takes 1,503 cycles (15.0 us).
+
 Memory BIST
 -----------
 
@@ -136,6 +184,9 @@ The memories hold test patterns afterwards, and the next picture starts from the
 #. Poll ``BIST_STATUS`` until done is 1.
 #. Read pass in ``BIST_STATUS`` bit 1. Pass is 1 only if the test ran to its end and no flag was set.
 #. On a failure, read ``BIST_FAIL`` for the failing macros.
+
+In the BIST check's simulation of the routed netlist of the flow run on the RTL of commit d17189e, done was read 5,317 ``clk_core`` cycles after the write of start began.
+That figure includes both crossings and the harness's polling, one ``BIST_STATUS`` read every 20 ``clk_reg`` cycles (141 ``clk_core`` cycles).
 
 A write of 1 to start while a test is running is ignored.
 A core reset during the test stops it, and done then reads 1 with pass at 0.

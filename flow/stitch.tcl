@@ -69,6 +69,7 @@ set chains [concat [cut_chains $core_flops 14] [cut_chains $reg_flops 2]]
 # may be metastable when the chain is unloaded.
 set stitched 0
 set index 0
+set stitched_chains {}
 foreach chain $chains {
   set flops [lmap entry $chain { lindex $entry 0 }]
   set last [expr {[llength $flops] - 1}]
@@ -76,6 +77,7 @@ foreach chain $chains {
     incr last -1
   }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+  lappend stitched_chains $flops
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
@@ -123,3 +125,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SCAN stitched $stitched flops into [llength $chains] chains"
+
+# CHAIN DESCRIPTION
+# Written for test hand-off and read by the scan check. Each flop inverts
+# between SI and QN, so flop p of a chain of n holds the scan_in bit
+# inverted when p is odd and shows its own bit at scan_out inverted when
+# n - p is odd. The port buffers and repair added later keep the polarity.
+file mkdir $build_dir/reports
+set channel [open $build_dir/reports/scan_chains.txt w]
+puts $channel "# chain INDEX clock CLOCK length FLOPS inverted SCAN_IN_TO_SCAN_OUT"
+puts $channel "# flop INDEX POSITION INVERTED_FROM_SCAN_IN INVERTED_AT_SCAN_OUT INSTANCE"
+set index 0
+foreach flops $stitched_chains {
+  set clock [expr {$index < 14 ? "clk_core" : "clk_reg"}]
+  set length [llength $flops]
+  puts $channel "chain $index clock $clock length $length inverted [expr {$length % 2}]"
+  set position 0
+  foreach flop $flops {
+    puts $channel "flop $index $position [expr {$position % 2}] [expr {($length - $position) % 2}]\
+      [string map {\\ ""} [$flop getName]]"
+    incr position
+  }
+  incr index
+}
+close $channel

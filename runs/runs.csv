@@ -29,3 +29,6 @@ final_rtl_freeze (commit 9ebbdd8),clock tree,11.6,0.0,10.0,,,72008
 final_rtl_freeze (commit 9ebbdd8),detailed route,-8.7,-12.0,6.6,,373,73209
 final_rtl_freeze (commit 9ebbdd8; extracted per corner),ECO and fill,-8.6,-44.5,7.8,,46,73307
 signoff_second (ECO database of 9ebbdd8; partial),sign-off,,,,,46,73307
+test_scan_polarity (full3 ECO; trace before the fix; chain 5 96 of 96 bits wrong),scan check,,,,,,
+test_scan_polarity (ECO of the RTL of d17189e; fixed trace; 16 of 16 chains as described),scan check,,,,,,
+test_bist (ECO of the RTL of d17189e; 24 of 24 macros pass),BIST check,,,,,,

@@ -17,7 +17,7 @@ CLOCK_CONSTRAINTS ?= constraints
 
 stage_note = $(if $(filter $(FINAL_STEM),$(basename $(1))),,echo "note: $(1) is not the final layout's";)
 
-OWN_CHECKS = check-scan check-xprop check-slvt check-gating check-power check-sram-select check-clocks
+OWN_CHECKS = check-scan check-bist check-xprop check-slvt check-gating check-power check-sram-select check-clocks
 $(OWN_CHECKS): FLOW_THREADS = $(CHECK_THREADS)
 $(CHECKS_BUILD)/%: FLOW_THREADS = $(CHECK_THREADS)
 
@@ -38,17 +38,35 @@ $(CELL_MODELS): scripts/checks/cell_models.tcl
 	tclsh scripts/checks/cell_models.tcl $(@D)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
+# The traced chains are compared with the description that the place stage
+# wrote, and the shift follows every bit through every flop.
 SCAN_DIR = $(CHECKS_BUILD)/scan
+SCAN_DESCRIPTION ?= $(dir $(CHECK_STEM))reports/scan_chains.txt
 check-scan: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@$(call stage_note,$(CHECK_NETLIST))
-	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DIR=$(SCAN_DIR) timeout 600 env $(RUN_LAYOUT) \
-	  scripts/checks/scan_chains.tcl,$(SCAN_DIR)/trace.log)
+	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) CHECK_DIR=$(SCAN_DIR) \
+	  timeout 600 env $(RUN_LAYOUT) scripts/checks/scan_chains.tcl,$(SCAN_DIR)/trace.log)
 	@cat $(SCAN_DIR)/chains.txt
 	@printf '%s\n' $$(cat $(CELL_MODELS)) $(MACRO_MODELS) $(CHECK_NETLIST) $(SCAN_DIR)/dbf_scan_chains_pkg.sv \
-	  scripts/checks/dbf_scan_harness.sv > $(SCAN_DIR)/shift.f
+	  +incdir+$(SCAN_DIR) scripts/checks/dbf_scan_harness.sv $(SCAN_OPTIONS) > $(SCAN_DIR)/shift.f
 	@$(call logged,timeout 900 env $(call check_simulation,$(SCAN_DIR)/shift.f,dbf_scan_harness),$(SCAN_DIR)/shift.log)
 	@grep -x 'SCAN PASS' $(SCAN_DIR)/shift.log
+
+# MEMORY BIST THROUGH THE REGISTER PORT
+# BIST_MODELS can name a faulty copy of a macro model.
+BIST_DIR = $(CHECKS_BUILD)/bist
+BIST_MODELS ?= $(MACRO_MODELS)
+check-bist: $(CELL_MODELS)
+	@mkdir -p $(BIST_DIR)
+	@$(call stage_note,$(CHECK_NETLIST))
+	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DIR=$(BIST_DIR) timeout 600 env $(RUN_LAYOUT) \
+	  scripts/checks/bist_macros.tcl,$(BIST_DIR)/macros.log)
+	@printf '%s\n' $$(cat $(CELL_MODELS)) $(BIST_MODELS) $(CHECK_NETLIST) +incdir+$(BIST_DIR) \
+	  scripts/checks/dbf_bist_harness.sv > $(BIST_DIR)/bist.f
+	@$(call logged,timeout 900 env $(call check_simulation,$(BIST_DIR)/bist.f,dbf_bist_harness),$(BIST_DIR)/bist.log)
+	@grep -E '^(BIST_STATUS|macro )' $(BIST_DIR)/bist.log
+	@grep -x 'BIST PASS' $(BIST_DIR)/bist.log
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 XPROP_DIR = $(CHECKS_BUILD)/xprop

@@ -48,8 +48,18 @@ proc is_signal {iterm} {
   expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}
 }
 
-proc is_inverter {inst} {
-  string match INV* [[$inst getMaster] getName]
+# The kit's clock inverters (CKINVDC) invert as well, although their names
+# do not begin with INV. A one-input cell of any other family stops the
+# trace, so that an unknown cell is never counted as a buffer.
+proc repeater_inversion {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return 1
+  }
+  if {[regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  error "[plain_name $inst] ($master) has one input and one output but is neither a buffer nor an inverter"
 }
 
 proc plain_name {object} {
@@ -66,7 +76,7 @@ proc sinks_through_repeaters {net {inversions 0}} {
     set inst [$iterm getInst]
     set output [repeater_output $inst]
     if {$output ne "" && [$output getNet] ne "NULL"} {
-      lappend found {*}[sinks_through_repeaters [$output getNet] [expr {$inversions ^ [is_inverter $inst]}]]
+      lappend found {*}[sinks_through_repeaters [$output getNet] [expr {$inversions ^ [repeater_inversion $inst]}]]
     } else {
       lappend found [list pin $iterm $inversions]
     }
