@@ -32,3 +32,4 @@ signoff_second (ECO database of 9ebbdd8; partial),sign-off,,,,,46,73307
 test_scan_polarity (full3 ECO; trace before the fix; chain 5 96 of 96 bits wrong),scan check,,,,,,
 test_scan_polarity (ECO of the RTL of d17189e; fixed trace; 16 of 16 chains as described),scan check,,,,,,
 test_bist (ECO of the RTL of d17189e; 24 of 24 macros pass),BIST check,,,,,,
+closure_base (RTL of d17189e; extracted per corner),ECO and fill,-31.3,-62.7,9.9,,0,71833
