@@ -26,10 +26,13 @@ early: $(DBF_BUILD)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/place.def
 
 # Both the command and the project's own checks run, and either failing
-# fails the target.
-signoff: all
+# fails the target. The run renews runs/signoff.csv, which is committed
+# with the results that it records.
+SIGNOFF_RECORD ?= --record
+
+signoff: all views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

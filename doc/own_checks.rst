@@ -37,6 +37,10 @@ The checks find their inputs through make variables, which can be set on the com
      - the three macro models in ``models/``
    * - ``CHECKS_BUILD``
      - ``build/dbf/checks``, for every log, report and generated file
+   * - ``MODEL_VIEWS``
+     - ``build/dbf/views``, the folder of the timing models ``dbf_SS.lib`` and ``dbf_FF.lib``
+   * - ``MODEL_CONSTRAINTS``
+     - ``build/dbf/views/dbf_func.sdc``, the written func constraints that give the clocks, each port's clock and the derates
 
 Checks
 ------
@@ -76,10 +80,10 @@ Checks
      - ``make check-gating``
      - ``build/checks/bad/gate_bypassed.v``, with the flops of ``u_decision`` on ``clk_core`` and their root gate driving an open net. ``make check-gating CHECK_NETLIST=build/checks/bad/gate_bypassed.v`` failed on 850 flops that are not behind the root gate of ``u_decision``.
    * - power
-     - Standard-cell power (total less macros and pads) at the typical corner, from the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs on the netlist inside each run's power window.
+     - Standard-cell power (total less macros and pads) at the typical corner, from the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs on the netlist inside each run's power window. The same run writes the hand-off figures to ``power_figures.txt``, which are not judged.
      - idle at most 15% and quarter rate at most 40% of full load
      - ``make check-power``
-     - Activities in ``build/checks/bad/power_idle_busy`` whose ``idle.vcd`` is the workload's dump. The power script, run by the layout tool as ``check-power`` runs it with ``CHECK_DIR`` set to that folder, gave idle at 100.0% of full load and failed.
+     - Activities in ``build/checks/bad/power_idle_busy`` whose ``idle.vcd`` is the workload's dump. The power script, run by the layout tool as ``check-power`` runs it with ``CHECK_DIR`` set to that folder, gave idle at 100.0% of full load and failed. The script that also writes the hand-off figures failed the same way.
    * - sram-select
      - In the same three runs, counts at each macro's clock edge the cycles with ``ce_in`` high, the writes and the reads, and checks that the registers which take a read's data are clocked in the next cycle.
      - no macro selected while idle, every select a write or a read whose data a register takes, no unknown select
@@ -90,8 +94,14 @@ Checks
      - lead 40 to 60 ps at FF, clock-pin slew within the constraints' limit
      - ``make check-clocks``
      - ``build/checks/trial/cts``, a trial clock tree built on the placed database without balancing the macro pins. ``make check-clocks CLOCK_STEM=build/checks/trial/cts`` failed on all 24 macros, with leads from -60 to 13 ps. With ``CLOCK_CONSTRAINTS=build/checks/bad/constraints``, whose three modes add a clock-path limit of 20 ps, it also failed in every mode at every corner (24,412 pins over at SS).
+   * - model
+     - Times the block on its database with its extraction, and the timing model of the same corner as the one cell of a wrapper, at SS and at FF. Both sides get each port against its own clock with zero budgets, a 4 fF load on every output, the clocks' periods and uncertainty, and no paths between the clocks. The block keeps all of its derates and case analysis. The model gets only the global early and late derates, as a top level would give it, because its checks already hold the block's derates and its delay arcs do not. Compares the worst setup and hold slack of every port on the two sides.
+     - 2 ps on every port, and a port timed on one side only fails
+     - ``make check-model``
+     - ``build/dbf/checks/bad/model_arc``, the two models with 3 ps added to every delay of ``smp_out_valid``. ``make check-model MODEL_VIEWS=build/dbf/checks/bad/model_arc`` failed on ``smp_out_valid`` at both corners (-2.92 ps at SS, -2.99 ps at FF, against -0.89 and -0.74 ps for the built models). ``build/dbf/checks/bad/model_corner``, with the SS model standing in for the FF one, passed at SS and failed at FF on 1,460 of 1,478 port checks (-347 ps on ``csr_ack``).
 
 On the routed layout of about 114,000 cells, with two threads, the scan, BIST, reset, SLVT and gating checks take under a minute each and the clock check about a minute and a half.
+The model check takes about ten seconds for both corners.
 The power and SRAM checks share their simulations and take about 13 minutes together, most of it in writing and reading the full-load and quarter-rate activity (about 2 GB each).
 
 Power runs
@@ -106,7 +116,22 @@ A run that ends before its window's end is refused (``DUMP CUT``), and so is a d
 The power and clock checks read ``CHECK_SPEF`` where it is given.
 Otherwise they extract a routed database with the kit's rules, and before routing they fall back on placement estimates of the wires and say so.
 The macros' own power is reported beside the standard cells but not judged.
+Once the wires are extracted the clocks are propagated, so that the slews along the tree are the tree's own.
+With ideal clocks a register's clock pin showed 9.7 ps, against 14.8 ps propagated, which moved power between the tree and the registers.
 A netlist that differs from the simulated one leaves pins without activity, so a run whose activity covers less than 95% of the pins is refused.
+
+Power figures
+-------------
+
+The power script also writes ``power_figures.txt`` for hand-off, from the same activity and parasitics, at the typical corner and at SS.
+Each run's power is split into three parts:
+
+* cells, the sequential and combinational groups of the power report, where a register's internal power at its clock pin is counted;
+* clock tree, the report's clock group, which holds every cell whose outputs all lie in the clock network (the clock gates and the tree's buffers and inverters), with the switching power of the nets that they drive, wires and clock pins included;
+* macros, from the SRAMs' typical-only Liberty views at both corners, unscaled at SS, and so an estimate.
+
+The script counts the cells of the clock group by kind.
+Fillers, decaps and taps have no Liberty view and add nothing.
 
 What the SRAM check sees
 ------------------------
@@ -129,3 +154,11 @@ Latency, skew and lead are taken without derates, from the arrival of the rising
 The lead of a macro is the mean arrival at its interface registers less the arrival at its clock pin.
 The smallest and largest lead over those registers are reported beside it.
 The interface registers include the BIST registers inside the wrapper, which sit under the same root gate.
+
+Timing model figures
+--------------------
+
+The model check allows 2 ps on each port's slack.
+The model's clock-to-output arcs are tables over the load, read between their index points, and on the routed database of main's run at d17189e they differed from the block by up to 0.89 ps at SS and 0.74 ps at FF, while every input check agreed within 0.01 ps.
+A band of 2 ps leaves room for that and is a quarter of the 8 ps hold uncertainty.
+The ports ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so neither side times them, and the four unread inputs and three constant outputs have no arcs on either side.

@@ -127,3 +127,46 @@ gds: $(DBF_BUILD)/final/dbf.gds
 ir-floorplan: $(DBF_BUILD)/ir/floorplan.rpt
 
 .PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan timing bumps
+
+# HAND-OFF VIEWS
+# The views are written from the ECO database and its extraction. The
+# kit has one set of extraction rules, so the SPEF of every corner is the
+# same file. Each corner's timing model is written in a session of its own.
+VIEWS = $(DBF_BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift bist
+VIEW_FILES = $(VIEWS)/dbf.gds $(VIEWS)/dbf.lef $(VIEWS)/dbf.v $(VIEWS)/dbf_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dbf_$(corner).lib $(VIEWS)/dbf_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/dbf_$(mode).sdc)
+HANDOFF_FILES = dbf.lef $(foreach corner,$(VIEW_CORNERS),dbf_$(corner).lib)
+
+$(VIEWS)/dbf.gds: $(DBF_BUILD)/final/dbf.gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS)/dbf_%.spef: $(DBF_BUILD)/eco.odb
+	@mkdir -p $(@D)
+	ln -f $(DBF_BUILD)/eco.spef $@
+
+$(VIEWS)/dbf.lef: $(DBF_BUILD)/eco.odb flow/views.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views.log 2>&1
+
+$(VIEWS)/dbf.v $(VIEWS)/dbf_physical.v: $(VIEWS)/dbf.lef ;
+
+$(VIEWS)/dbf_%.sdc: $(DBF_BUILD)/eco.odb flow/views_sdc.tcl flow/settings.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D) $(LOGS)
+	DBF_VIEW_MODE=$* $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+
+$(VIEWS)/dbf_%.lib: $(VIEWS)/dbf_func.sdc flow/views_model.tcl
+	DBF_VIEW_CORNER=$* $(RUN_LAYOUT) flow/views_model.tcl > $(LOGS)/views_model_$*.log 2>&1
+
+views: $(VIEW_FILES)
+
+# The committed hand-off takes the LEF and the timing models of a fresh
+# build, and sign-off's rebuilt check compares them with the next one.
+handoff: views
+	@mkdir -p handoff
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) handoff/
+
+.PHONY: views handoff

@@ -33,3 +33,4 @@ test_scan_polarity (full3 ECO; trace before the fix; chain 5 96 of 96 bits wrong
 test_scan_polarity (ECO of the RTL of d17189e; fixed trace; 16 of 16 chains as described),scan check,,,,,,
 test_bist (ECO of the RTL of d17189e; 24 of 24 macros pass),BIST check,,,,,,
 closure_base (RTL of d17189e; extracted per corner),ECO and fill,-31.3,-62.7,9.9,,0,71833
+views_handoff (ECO of the RTL of d17189e; SS and FF models within 0.89 ps of the block),hand-off views,,,,,,

@@ -17,7 +17,7 @@ CLOCK_CONSTRAINTS ?= constraints
 
 stage_note = $(if $(filter $(FINAL_STEM),$(basename $(1))),,echo "note: $(1) is not the final layout's";)
 
-OWN_CHECKS = check-scan check-bist check-xprop check-slvt check-gating check-power check-sram-select check-clocks
+OWN_CHECKS = check-scan check-bist check-xprop check-slvt check-gating check-power check-sram-select check-clocks check-model
 $(OWN_CHECKS): FLOW_THREADS = $(CHECK_THREADS)
 $(CHECKS_BUILD)/%: FLOW_THREADS = $(CHECK_THREADS)
 
@@ -146,12 +146,17 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log
 .PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd
 
 # STANDARD-CELL POWER AT IDLE AND QUARTER RATE
+# The same run writes the hand-off figures (cells, clock tree and macros
+# at the typical and slow corners) to power_figures.txt.
 check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idle.vcd
 	@$(call stage_note,$(CHECK_DB))
+	@rm -f $(CHECKS_BUILD)/power.txt $(CHECKS_BUILD)/power_figures.txt
 	@$(call logged,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(POWER_DIR) \
 	  CHECK_VCD_OPTIONS="$(CHECK_VCD_OPTIONS)" CHECK_REPORT=$(CHECKS_BUILD)/power.txt \
+	  CHECK_FIGURES=$(CHECKS_BUILD)/power_figures.txt \
 	  timeout 1800 env $(RUN_LAYOUT) scripts/checks/power.tcl,$(CHECKS_BUILD)/power.log)
 	@grep '^note:' $(CHECKS_BUILD)/power.log || true
+	@cat $(CHECKS_BUILD)/power_figures.txt
 	@cat $(CHECKS_BUILD)/power.txt
 	@tail -n 1 $(CHECKS_BUILD)/power.log
 
@@ -178,6 +183,31 @@ check-clocks:
 	  done; \
 	done; \
 	cat $(CLOCK_DIR)/func.FF.txt; \
+	exit $$status
+
+# TIMING MODEL AGAINST THE ROUTED BLOCK
+# The block is timed on its database with its extraction, the model as the
+# one cell of a wrapper, both from the written func constraints. The block
+# side also writes the wrapper and the figures that the model side reads.
+MODEL_DIR = $(CHECKS_BUILD)/model
+MODEL_VIEWS ?= $(DBF_BUILD)/views
+MODEL_CONSTRAINTS ?= $(DBF_BUILD)/views/dbf_func.sdc
+check-model:
+	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	@$(call stage_note,$(CHECK_DB))
+	@status=0; \
+	for corner in SS FF; do \
+	  for side in block model; do \
+	    log=$(MODEL_DIR)/$$side.$$corner.log; \
+	    CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	      CHECK_MODEL=$(MODEL_VIEWS)/dbf_$$corner.lib CHECK_CONSTRAINTS=$(MODEL_CONSTRAINTS) \
+	      CHECK_TABLE=$(MODEL_DIR)/block.$$corner.txt CHECK_WRAPPER=$(MODEL_DIR)/wrapper.v \
+	      CHECK_REPORT=$(MODEL_DIR)/model.$$corner.txt \
+	      timeout 900 env $(RUN_LAYOUT) scripts/checks/model.tcl > $$log 2>&1 || \
+	      { grep -q '^MODEL FAIL' $$log || tail -n 20 $$log; status=1; break; }; \
+	  done; \
+	  grep -h '^model \|^MODEL' $(MODEL_DIR)/model.$$corner.log 2>/dev/null; \
+	done; \
 	exit $$status
 
 checks: $(OWN_CHECKS)

@@ -105,3 +105,12 @@ scheme = "qualified"
 from = ["u_bist.complete", "u_bist.fail"]
 to = ["u_csr.bist_pass_q", "u_csr.bist_fail_q"]
 reason = "BIST results are held while the synchronized busy level is low, and read only after it falls"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/dbf.lef"
+built = "build/dbf/views/dbf.lef"
+
+[[rebuilt]]
+committed = "handoff/dbf_*.lib"
+built = "build/dbf/views/dbf_*.lib"

@@ -6,23 +6,68 @@ set spef $::env(CHECK_SPEF)
 set activity_dir $::env(CHECK_DIR)
 set vcd_options $::env(CHECK_VCD_OPTIONS)
 set report $::env(CHECK_REPORT)
+set figures_report $::env(CHECK_FIGURES)
 set scope dbf_power_harness/tb/dut
 set limits {quarter 40.0 idle 15.0}
+set runs {workload quarter idle}
 
-# TYPICAL CORNER
-read_libraries TT
+# CORNERS
+# The limits are judged at the typical corner. The slow corner is reported
+# for hand-off only, and the fakerams keep their one typical view there.
+read_libraries {TT SS}
+set corners {tt ss}
+set corner_names {tt typical ss SS}
 set block [read_checked_database $database]
 read_sdc constraints/func.sdc
 set parasitics [read_parasitics $block $spef [file rootname $report].spef]
+
+# Ideal clocks understate the slews along the tree, which moves power
+# between the tree and the registers, so clocks are propagated wherever
+# the wires are extracted.
+if {$parasitics eq "placement estimates"} {
+  set clocks ideal
+} else {
+  set_propagated_clock [all_clocks]
+  set clocks propagated
+}
+
+# CLOCK NETWORK
+# The power report's clock group holds every cell whose outputs all lie in
+# the clock network. Cells without a Liberty view (fillers, decaps, taps)
+# add no power to any group.
+set clock_cells {}
+foreach inst [get_cells *] {
+  if {[get_lib_cells -quiet -of_objects $inst] eq ""} continue
+  set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  if {![llength $outputs]} continue
+  set in_network 1
+  foreach pin $outputs {
+    if {![sta::is_clock $pin]} {
+      set in_network 0
+      break
+    }
+  }
+  if {$in_network} {
+    set master [get_property $inst ref_name]
+    set kind [expr {[string match ICG* $master] ? "gates" : [regexp {^(BUF|INV)} $master] ? "repeaters" : "other"}]
+    dict incr clock_cells $kind
+  }
+}
+foreach kind {gates repeaters other} {
+  if {![dict exists $clock_cells $kind]} {
+    dict set clock_cells $kind 0
+  }
+}
 
 # POWER OF EACH RUN
 # The power report gives internal, switching, leakage and total power of
 # the sequential, combinational, clock, macro and pad groups. Standard-cell
 # power is the total less macros and pads.
 set power {}
+set groups_by_run {}
 set coverage {}
 set windows {}
-foreach run {workload quarter idle} {
+foreach run $runs {
   set vcd $activity_dir/$run.vcd
   if {![file exists $vcd]} {
     error "activity $vcd does not exist"
@@ -70,24 +115,29 @@ foreach run {workload quarter idle} {
   }
   dict set coverage $run $covered
 
-  sta::redirect_string_begin
-  report_power -digits 5
-  set text [sta::redirect_string_end]
-  set groups {}
-  foreach line [split $text \n] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group \
-          internal switching leakage total]} {
-      if {![string is double -strict $total]} {
-        error "unread power of $group in $run: '$line'"
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_power -corner $corner -digits 5
+    set text [sta::redirect_string_end]
+    set groups {}
+    foreach line [split $text \n] {
+      if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group \
+            internal switching leakage total]} {
+        if {![string is double -strict $total]} {
+          error "unread power of $group in $run at $corner: '$line'"
+        }
+        dict set groups $group $total
       }
-      dict set groups $group $total
     }
-  }
-  foreach group {Sequential Combinational Clock Macro Pad Total} {
-    if {![dict exists $groups $group]} {
-      error "the power report of $run has no $group row"
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+      if {![dict exists $groups $group]} {
+        error "the power report of $run at $corner has no $group row"
+      }
     }
+    dict set groups_by_run $run $corner $groups
   }
+
+  set groups [dict get $groups_by_run $run tt]
   set macros [dict get $groups Macro]
   set cells [expr {[dict get $groups Total] - $macros - [dict get $groups Pad]}]
   dict set power $run [list $cells $macros [dict get $groups Sequential] [dict get $groups Combinational] \
@@ -95,6 +145,38 @@ foreach run {workload quarter idle} {
   puts [format "%s: standard cells %.3f mW, macros %.3f mW, activity on %.1f%% of pins" $run [expr {1e3 * $cells}] \
     [expr {1e3 * $macros}] $covered]
 }
+
+# FIGURES FOR HAND-OFF
+set channel [open $figures_report w]
+puts $channel "database $database"
+puts $channel "parasitics $parasitics"
+puts $channel "clocks $clocks"
+foreach run $runs {
+  puts $channel [format "activity %-8s %s, %s to %s ns, %.1f%% of pins" $run $activity_dir/$run.vcd \
+    {*}[dict get $windows $run] [dict get $coverage $run]]
+}
+puts $channel ""
+puts $channel [format "%-8s %-9s %10s %10s %10s %10s" corner run "cells mW" "clock mW" "macro mW*" "total mW"]
+set pads 0.0
+foreach corner $corners {
+  foreach run $runs {
+    set groups [dict get $groups_by_run $run $corner]
+    set cells [expr {[dict get $groups Sequential] + [dict get $groups Combinational]}]
+    set pads [expr {max($pads, [dict get $groups Pad])}]
+    puts $channel [format "%-8s %-9s %10.2f %10.2f %10.2f %10.2f" [dict get $corner_names $corner] $run \
+      [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Clock]}] [expr {1e3 * [dict get $groups Macro]}] \
+      [expr {1e3 * [dict get $groups Total]}]]
+  }
+}
+puts $channel ""
+puts $channel "cells: the sequential and combinational groups, registers with the internal power of their clock pins"
+puts $channel [format "clock: the clock group, %d clock gates, %d buffers and inverters and %d other cells whose\
+  outputs are all clock nets, with the switching power of those nets, wire and clock pins" \
+  [dict get $clock_cells gates] [dict get $clock_cells repeaters] [dict get $clock_cells other]]
+puts $channel "macro: * estimate, from the typical-only SRAM views at both corners, not scaled to SS"
+puts $channel [format "total: cells, clock, macros and pads (largest pad power %.2f mW)" [expr {1e3 * $pads}]]
+puts $channel "fillers, decaps and taps have no Liberty view and are not counted"
+close $channel
 
 # RATIOS
 set full [lindex [dict get $power workload] 0]
@@ -108,7 +190,7 @@ puts $channel "parasitics $parasitics"
 puts $channel "corner typical"
 puts $channel [format "%-9s %10s %10s %10s %10s %10s %9s %7s %9s   %s" run "cells mW" "seq mW" "comb mW" "clock mW" \
   "macro mW" "of full" limit activity "window ns"]
-foreach run {workload quarter idle} {
+foreach run $runs {
   lassign [dict get $power $run] cells macros sequential combinational clock
   set ratio [expr {100.0 * $cells / $full}]
   set limit [expr {[dict exists $limits $run] ? [dict get $limits $run] : ""}]
