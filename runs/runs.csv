@@ -34,3 +34,4 @@ test_scan_polarity (ECO of the RTL of d17189e; fixed trace; 16 of 16 chains as d
 test_bist (ECO of the RTL of d17189e; 24 of 24 macros pass),BIST check,,,,,,
 closure_base (RTL of d17189e; extracted per corner),ECO and fill,-31.3,-62.7,9.9,,0,71833
 views_handoff (ECO of the RTL of d17189e; SS and FF models within 0.89 ps of the block),hand-off views,,,,,,
+power_handoff (ECO database of 94f22da; typical and SS),power figures,,,,,,71833
