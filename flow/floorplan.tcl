@@ -34,6 +34,18 @@ set core_height [expr {$core_area / $core_width}]
 set core_height [expr {ceil($core_height / ($row_height * 8)) * $row_height * 8}]
 puts [format "OUTLINE macros %.0f um2, cells %.0f um2, core %.2f x %.2f um" $macro_area $cell_area $core_width $core_height]
 
+# The outline was frozen with the RTL, so later netlists keep it. The
+# netlist must still fit it at the starting utilization, within one row
+# and one column of eight sites.
+if {$core_width > $frozen_core_width + $site_width * 8 || $core_height > $frozen_core_height + $row_height * 8} {
+  error [format "the netlist needs a core of %.2f x %.2f um, over the frozen %.2f x %.2f um" \
+    $core_width $core_height $frozen_core_width $frozen_core_height]
+}
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "OUTLINE frozen core %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -113,6 +113,8 @@ proc write_stage {stage} {
 # FLOORPLAN
 set start_utilization 0.66
 set aspect_ratio 1.6                  ;# width over height
+set frozen_core_width 410.40         ;# outline at RTL freeze (e6082c2)
+set frozen_core_height 257.04
 set core_margin 2.16                  ;# die edge to core, 8 rows and 45 M4 tracks
 set row_height 0.27
 set site_width 0.054
