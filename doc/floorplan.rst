@@ -40,7 +40,7 @@ Taps, port buffers, the clock tree and repair come on top of the 66%.
 * core height = core area / core width, rounded up to 2.16 um (8 rows, which is also 45 M4 tracks, so every macro pin lies on a track)
 * die = core with 2.16 um on every side
 
-For the first synthesis of the full RTL (88,297 cells, 20,428 flops) this gives:
+For the synthesis of the frozen RTL (90,691 cells, 22,559 flops, run ``final_rtl_freeze``) this gives:
 
 .. list-table::
    :header-rows: 1
@@ -48,22 +48,23 @@ For the first synthesis of the full RTL (88,297 cells, 20,428 flops) this gives:
    * - Figure
      - Value
    * - cell area, scan flops counted
-     - 15,086 um2
+     - 15,996 um2
    * - core
-     - 407.81 x 254.88 um (103,943 um2)
+     - 410.40 x 257.04 um (105,489 um2)
    * - die
-     - 412.13 x 259.20 um
+     - 414.72 x 261.36 um (108,391 um2)
    * - aspect
      - 1.60
    * - utilization at the floorplan, taps included
-     - 66.3%
+     - 66.2%
 
-The outline is recomputed at each synthesis until RTL freeze, when it is fixed.
+The flow recomputes the outline from every synthesis.
+The RTL changes after the freeze give 89,812 cells and a core of 409.10 x 257.04 um (die 413.42 x 261.36 um) in the flow of commit d17189e (run ``docs_cell_count``).
 
 Macro arrangement
 -----------------
 
-Every macro is 84 um tall but the two left-column macros, so two bands of 84 um leave a middle band of 86.9 um for the logic.
+Every macro is 84 um tall but the two left-column macros, so two bands of 84 um leave a middle band of 89.04 um for the logic (run ``final_rtl_freeze``).
 Each band holds twelve macros in six back-to-back pairs.
 The first macro of a pair is placed N, with its pins to the west, and the second FN, with its pins to the east.
 A channel between two pairs therefore serves two pin edges, and the outermost pin edges face a channel at the core edge.
@@ -90,7 +91,7 @@ Channels
 
 The seven channels share the width that the bands leave:
 
-* channel width = (core width - 332.88) / 7, rounded down to a site = 10.69 um
+* channel width = (core width - 332.88) / 7, rounded down to a site, which is 11.07 um in run ``final_rtl_freeze``
 
 A channel must be at least 6 um wide (two macro halos and 2 um of rows for hold buffers), and the floorplan stops if it is not.
 Rows keep 2.0 um from a macro's pin edge and 1.08 um from its top and bottom.
@@ -144,7 +145,7 @@ After the first global placement ``flow/stitch.tcl`` stitches 16 chains by locat
 * a chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge;
 * no chain ends on the first stage of a synchronizer (``meta_q``).
 
-The full RTL gives chains of 1,441 to 1,442 flops in ``clk_core`` and 123 to 124 in ``clk_reg``.
+The frozen RTL gives chains of 1,593 to 1,594 flops in ``clk_core`` and 123 to 124 in ``clk_reg`` (``make check-scan`` on the ECO netlist of run ``final_rtl_freeze``).
 
 Clock tree
 ----------

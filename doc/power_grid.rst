@@ -72,7 +72,7 @@ The kit gives M8 and M9 no resistance, so the IR run sets them to the extraction
 Bump plan
 ---------
 
-The bumps form a grid of 8 columns by 5 rows over the 412.13 x 259.20 um die, centred on it, 40 in all.
+The bumps form a grid of 8 columns by 5 rows over the 414.72 x 261.36 um die of run ``final_rtl_freeze``, centred on it, 40 in all.
 A bump is VDD where its column and row numbers add up to an even number and VSS otherwise, which gives 20 of each.
 The pad's footprint on the M9 straps of its own net is the bump's source in the IR run (a square source of 16 um in the run's source file).
 Sign-off takes the same pads as feed points, three on each M9 strap piece under a pad (60 on each net).

@@ -6,7 +6,9 @@ The chip has two decoder cores and one filter in each.
 Each core decodes one stream of up to 8K (7,680 by 4,320) at 144 Hz, 8-bit 4:4:4 or 4:2:0, in 128x128 or 64x64 CTUs.
 The filter takes reconstructed sample segments and mode records CTU by CTU, filters the vertical edges and then the horizontal edges of each CTU by the rules of doc/filtering.rst, and sends the final samples to the SAO stage.
 
-The block is one flat level (top module ``dbf``) in ASAP7 with 24 SRAM macros, about 74,000 cells, clocked at 1.41 GHz at the slow corner (SS, 0.63 V, 100 C).
+The block is one flat level (top module ``dbf``) in ASAP7 with 24 SRAM macros, about 90,000 synthesized cells at R = 4, clocked at 1.41 GHz at the slow corner (SS, 0.63 V, 100 C).
+The first plan of about 74,000 cells was low.
+The synthesis of the frozen RTL has 90,691 cells (run ``final_rtl_freeze``), of which the BIST multiplexers, compare and registers in the SRAM wrappers take about 13,600 (run ``docs_cell_count``).
 
 The ports, word formats, tags, mode record and registers are in doc/interface.rst.
 The units and their connections are in doc/units.rst.

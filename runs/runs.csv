@@ -35,3 +35,6 @@ test_bist (ECO of the RTL of d17189e; 24 of 24 macros pass),BIST check,,,,,,
 closure_base (RTL of d17189e; extracted per corner),ECO and fill,-31.3,-62.7,9.9,,0,71833
 views_handoff (ECO of the RTL of d17189e; SS and FF models within 0.89 ps of the block),hand-off views,,,,,,
 power_handoff (ECO database of 94f22da; typical and SS),power figures,,,,,,71833
+docs_cell_count (synthesis of commit 9ebbdd8; 90,691 cells),synthesis estimate,0,,,,,66921
+docs_cell_count (synthesis of commit d17189e; 89,812 cells),synthesis estimate,1,,,,,66509
+docs_picture (GDS of final_rtl_freeze),picture,,,,,,

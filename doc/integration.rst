@@ -1,0 +1,539 @@
+Integration notes
+=================
+
+Bradingo-DBF is the deblocking filter of one decoder core, a flat ASAP7 block (top module ``dbf``) with 24 SRAM macros, run at 1.41 GHz at the slow corner.
+It takes reconstructed 4x8 sample words and 64-bit mode records on its west edge and sends filtered words to the SAO stage from its east edge.
+These notes are for the owner of the decoder's top level.
+The ports and registers themselves are in Interface, and the clocking in Clocks, resets and crossings.
+
+Several figures will change with the closing runs of the block.
+Each such figure names the run that made it here.
+
+Outline and supply
+------------------
+
+.. figure-from: outline of the closing flow run (die, core, strap and bump positions)
+
+The block is a rectangle with its origin at the lower left corner.
+We give the outline of the frozen RTL (run ``final_rtl_freeze``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 414.72 x 261.36 um (108,391 um2)
+   * - core
+     - 410.40 x 257.04 um, 2.16 um inside the die on every side
+   * - north macro band
+     - y 175.2 to 259.2 um
+   * - middle band (logic)
+     - y 86.16 to 175.2 um
+   * - south macro band
+     - y 2.16 to 86.16 um
+   * - signal layers
+     - M2 to M7, nothing above M7
+
+The floorplan script derives the outline from each synthesis.
+The flow of commit d17189e, on the RTL after the freeze, gave a die of 413.42 x 261.36 um, so the final outline is the one that the hand-off abstract carries.
+
+The top level meets the block's grid on M8 and M9.
+Both layers carry 1.6 um straps of VDD and VSS that alternate every 6.25 um, so each net repeats every 12.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - VDD strap centres (um)
+     - VSS strap centres (um)
+     - Extent (um)
+   * - M9
+     - vertical
+     - x = 10.41 + 12.5 k, k = 0 to 32
+     - x = 4.16 + 12.5 k, k = 0 to 32
+     - y 2.15 to 259.21
+   * - M8
+     - horizontal
+     - y = 10.41 + 12.5 k, k = 0 to 19
+     - y = 4.16 + 12.5 k, k = 0 to 20
+     - across the core
+
+The block is fed from bumps on the chip's 50 um pitch over its whole area.
+We planned 8 columns by 5 rows, centred on the die, at x = 32.36 + 50 i and y = 30.68 + 50 j um (i = 0 to 7, j = 0 to 4).
+A bump is VDD where i + j is even and VSS otherwise, 20 of each.
+Each bump lands on a 16 um pad on M9.
+
+The IR runs feed the grid at the pads.
+Under each pad lies one whole M9 strap of the pad's own net, 3.05 um east of a VDD bump's centre and 3.20 um west of a VSS bump's centre.
+Sign-off takes three feed points on that strap, at the bump's y and 6 um above and below it, so 60 points a net.
+A 16 um pad is wider than one net's pitch plus a strap (14.1 um), so a pad covers a whole strap of its own net wherever the chip's bump grid falls on the block.
+If the grid falls elsewhere than planned, the feed points must be derived again from the real bump places and the IR run repeated, because ``make bumps`` writes them for the planned grid only.
+
+IR drop
+-------
+
+.. figure-from: static IR of the closing sign-off run, both rails, at the workload's power
+
+The specification allows each rail 3% static drop at 1.25 times the workload's power, measured from the feed points, which is 2.4% at the workload's power.
+Timing is signed off at 0.63 V, 70 mV under the nominal 0.7 V.
+The cells see the VDD drop and the VSS rise together, so at one spot the block can take up to twice the per-rail limit out of those 70 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 70 mV
+     - At the workload's power
+     - At 1.25 times that power
+   * - block, VDD rail, limit
+     - 16.8 mV (2.4%)
+     - 21.0 mV (3%)
+   * - block, VSS rail, limit
+     - 16.8 mV (2.4%)
+     - 21.0 mV (3%)
+   * - left for the regulator, board, package, bumps and dynamic droop
+     - 36.4 mV (5.2%)
+     - 28.0 mV (4%)
+
+The latest sign-off figures (run ``signoff_second``, on the layout of run ``final_rtl_freeze``) are 17.9 mV (2.56%) on VSS at (176.3, 86.9) um, over the limit, and a VDD drop within the limit, whose value that run did not print.
+The IR run on the floorplan of the same RTL gave 1.47% on VDD and 1.60% on VSS at an estimated 183 mW.
+How the chip divides the rest of its supply budget is not part of our specification.
+
+Pins
+----
+
+.. figure-from: pin places of the closing flow run (DEF or LEF abstract)
+
+Every signal pin sits on the die edge.
+The pin placer orders the pins within their stretch for wire length, so the bits of a bus are neither in index order nor contiguous, and the top level must take each pin's place from the LEF abstract.
+The stretches below are from the ECO layout of the flow of commit d17189e (run ``docs_picture``).
+The north edge has no signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Stretch along the edge (um)
+   * - ``smp_in_data``
+     - west
+     - M4, M6
+     - y 90.19 to 107.73
+   * - ``mode_in_data``
+     - west
+     - M4, M6
+     - y 106.33 to 113.05
+   * - ``smp_in_tag``
+     - west
+     - M4, M6
+     - y 108.25 to 171.13
+   * - ``smp_in_valid``, ``smp_in_ready``, ``mode_in_valid``, ``mode_in_ready``
+     - west
+     - M4
+     - y 108.54 to 109.60
+   * - ``smp_out_data``
+     - east
+     - M4, M6
+     - y 127.55 to 164.32
+   * - ``smp_out_tag``
+     - east
+     - M4, M6
+     - y 109.12 to 155.58
+   * - ``smp_out_valid``, ``smp_out_ready``
+     - east
+     - M4
+     - y 108.25 and 117.28
+   * - ``csr_*``
+     - south
+     - M5, M7
+     - x 56.22 to 98.38
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - M5, M7
+     - x 56.32 to 136.14
+   * - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - south
+     - M5, M7
+     - x 89.04 to 96.34
+
+The west and east pins are held inside the middle band, 4 um clear of each macro band.
+The south pins are held within 40 um of the centre of the channel between the mode maps and the working store.
+Every port has its own buffer inside the block.
+
+Clocks
+------
+
+.. figure-from: clock insertion delays of the closing run (make check-clocks, every corner)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func`` and ``bist``
+     - Period in ``shift``
+   * - ``clk_core``
+     - 709 ps (1.41 GHz)
+     - 10 ns from the tester
+   * - ``clk_reg``
+     - 5.0 ns (200 MHz), asynchronous to ``clk_core``
+     - 10 ns from the tester
+
+The block is timed with 21 ps of setup and 8 ps of hold uncertainty on both clocks, and 5% OCV.
+The insertion delay is taken from the clock port to the clock pins of the registers and macros, on extracted wires without derates.
+The figures below come from ``make checks`` on the ECO database of run ``final_rtl_freeze``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS mean (min to max), ps
+     - TT mean (min to max), ps
+     - FF mean (min to max), ps
+   * - ``clk_core``
+     - 22,336
+     - 338.0 (259.3 to 460.0)
+     - 262.3 (201.0 to 347.3)
+     - 224.1 (170.5 to 289.1)
+   * - ``clk_reg``
+     - 247
+     - 144.9 (142.4 to 146.6)
+     - 107.9 (106.9 to 109.3)
+     - 89.5 (88.4 to 91.2)
+
+The port budgets count from the mean arrival, so the top level should balance each clock to the block's mean insertion delay.
+The spread of ``clk_core`` includes the SRAM clock pins, which are built to lead their registers.
+The two clocks need no relation to each other.
+
+Resets
+------
+
+Both reset ports are active low and asynchronous.
+Each goes through a two-flop synchronizer on its own clock, and no flop of the block has an asynchronous reset, so the clocks must run while a reset is asserted.
+The lengths below are derived in Clocks, resets and crossings, section Minimum reset length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At the nominal clocks
+   * - ``rst_core_n``
+     - 7 ``clk_core`` cycles and 3 ``clk_reg`` cycles
+     - 15 ns
+   * - ``rst_reg_n``
+     - 6 ``clk_reg`` cycles
+     - 30 ns
+
+After power-up the handshake outputs are undefined until the reset has passed the synchronizer, which takes up to four ``clk_core`` edges and three ``clk_reg`` edges.
+While a domain is in reset its ports accept nothing.
+``smp_in_ready``, ``mode_in_ready`` and ``smp_out_valid`` are low in a core reset, and ``csr_ack`` is low in a register reset.
+The two resets may overlap in any way, as long as each meets its own length.
+
+A core reset alone:
+
+* clears the pipelines and drops the picture in flight, after which each input discards words until its next picture-start mark;
+* returns the core's latched configuration to the register defaults, and the core asks for the configuration again at the next picture start;
+* keeps the register values;
+* stops a BIST run, which then reads done with pass low;
+* loses an order error that had not yet reached the register side.
+
+A register reset alone:
+
+* restores the register defaults, including ``CONTROL`` enable at 0;
+* lets the core finish the picture in flight with the configuration that it latched, after which the core waits at the next picture start until software sets enable again;
+* lets a BIST run go on, and its result appears when it ends;
+* keeps an order error that the core raises during the reset, which is reported once the reset has ended.
+
+Input order and handshake
+-------------------------
+
+The reconstruction stage must keep the order below, because the working store holds exactly one CTU.
+
+* A picture is sent CTU by CTU in raster order.
+* Within a CTU the sample words come component by component (Y, Cb, Cr), strip by strip from the top (a strip is 4 rows), and left to right within a strip.
+* Mode records come in raster order of the CTU's 4x4 luma blocks, 32 a row in a 128 CTU and 16 in a 64 CTU.
+* A partial CTU at the right or bottom edge sends only the words and records that start inside the picture.
+* The first word and the first record of a picture carry the picture-start mark.
+
+The block checks each sample tag against the position that it expects.
+A word out of order is dropped, sets ``STATUS.sample_order``, and the input then drops words until the next picture start.
+Records carry no position, so the block counts the records of every CTU from the configuration.
+A lost or extra record shifts every later record of its picture.
+A picture start inside a picture, or a record without picture start after a picture's last record, sets ``STATUS.record_order``.
+
+``smp_in_ready`` and ``mode_in_ready`` wait for valid.
+Each is high only in a cycle that follows an edge at which its own valid was high, so the source must raise valid without waiting for ready.
+A source that waits for ready before it raises valid will never transfer.
+After a cycle without valid the first word is taken one cycle after valid rises at the earliest, and while valid stays high the port takes one word a cycle.
+The output port is an ordinary valid/ready handshake, and a low ``smp_out_ready`` freezes the whole edge loop.
+
+Port budgets
+------------
+
+Every input is registered before it is used, and every output comes from a register, through one AND gate for the handshake outputs.
+The budgets count from the mean clock arrival at the block's registers.
+An input budget is the part of the period that the top level may use before the port, and an output budget the part that it needs after the port.
+Every minimum delay is 0, so an input must stay stable until the mean clock arrival at the block's registers, and an output stays stable until that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Top level's part (ps)
+     - Block's part (ps)
+   * - ``smp_in_valid``, ``smp_in_data``, ``smp_in_tag``, ``smp_out_ready``
+     - ``clk_core``
+     - 320
+     - 389
+   * - ``mode_in_valid``, ``mode_in_data``
+     - ``clk_core``
+     - 355
+     - 354
+   * - ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid``, ``smp_out_data``, ``smp_out_tag``
+     - ``clk_core``
+     - 284
+     - 425
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``, ``csr_rdata``
+     - ``clk_reg``
+     - 2,250
+     - 2,750
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``bist``
+     - own chain's clock
+     - 40% of the period
+     - 60% of the period
+   * - every port in ``shift``
+     - both, at 10 ns
+     - 4,000
+     - 6,000
+
+The block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a 4 fF load on every output, and its outputs are held to 320 ps of slew.
+A top-level load above 4 fF, or a driver weaker than that buffer, needs a buffer at the pin to keep the budgets.
+The reset ports are bounded to one period of their own clock and have no hold check.
+
+Scan
+----
+
+.. figure-from: scan chain lengths, order and polarity of the closing flow run (chain description for test hand-off)
+
+The block has full scan in 16 chains.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 13 hold ``clk_core`` flops and chains 14 and 15 ``clk_reg`` flops, and no chain mixes the two, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+     - Function and BIST
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``clk_core``, ``clk_reg``
+     - 10 ns from the tester
+     - from the tester, timed as in ``func``
+     - functional clocks
+
+``test_mode`` takes each domain's reset straight from its port and opens every clock gate, so the tester controls the resets in shift and capture.
+``scan_en`` holds every macro unselected while the chains shift.
+
+The chains are stitched by location after the first placement.
+Each domain is cut into vertical strips of equal flop count, one a chain, and a chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge.
+No chain ends on the first stage of a synchronizer.
+The flop order of every chain is traced from the netlist by ``make check-scan``.
+
+ASAP7's scan flops have only an inverted output, so a chain may invert between its input and its output.
+The lengths and polarities below are from ``make check-scan`` on the ECO netlist of run ``final_rtl_freeze``, where "inverted" means that a bit leaves the chain as the complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Inverted
+   * - 0, 3, 7, 10
+     - ``clk_core``
+     - 1,593
+     - yes
+   * - 1, 2, 4, 5, 6, 8, 9, 12, 13
+     - ``clk_core``
+     - 1,594
+     - no
+   * - 11
+     - ``clk_core``
+     - 1,594
+     - traced as yes, shifts as no (open)
+   * - 14
+     - ``clk_reg``
+     - 123
+     - yes
+   * - 15
+     - ``clk_reg``
+     - 124
+     - no
+
+With both clocks at 10 ns a full load takes the longest chain, 1,594 cycles or 15.9 us.
+Chains 14 and 15 are padded to that length when all chains shift together.
+
+Memory BIST
+-----------
+
+Memory BIST runs a March C- test with a solid and a checkerboard background on all 24 macros in parallel at core speed.
+It is started and read through the register port, and it must run only while no picture is in flight, because it takes every macro port and overwrites every word.
+
+#. Write 1 to ``BIST_CONTROL``.
+   Start reads 1 until the core begins the test, and ``BIST_STATUS`` done clears when it begins.
+#. Poll ``BIST_STATUS`` until done is 1.
+#. Read pass in ``BIST_STATUS`` bit 1, which is 1 only if the test ran to its end with no fail flag.
+#. On a failure, read ``BIST_FAIL`` for the failing macros.
+
+The test takes 5,135 ``clk_core`` cycles inside the BIST unit (Test, section Run time), 3.64 us at 1.41 GHz.
+The start request and the result each cross between the clocks in two or three ``clk_reg`` cycles, so done follows the write by about 3.7 us.
+A write to start during a test is ignored.
+The next picture after a test starts from the picture-start marks as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bits
+     - Meaning
+   * - ``BIST_STATUS[0]``
+     - done
+   * - ``BIST_STATUS[1]``
+     - pass
+   * - ``BIST_FAIL[5:0]``
+     - working store macros 0 to 5
+   * - ``BIST_FAIL[13:6]``
+     - above-line store macros 0 to 7
+   * - ``BIST_FAIL[15:14]``
+     - left-column macros 0 and 1
+   * - ``BIST_FAIL[19:16]``
+     - mode map macros 0 to 3
+   * - ``BIST_FAIL[23:20]``
+     - above mode row macros 0 to 3
+
+Power
+-----
+
+.. figure-from: power table of the final netlist
+
+The figures below are the block's power on the testbench's own activity, read on the routed netlist with the parasitics extracted from the final layout.
+We give three runs of the testbench:
+
+* full load, the workload run;
+* quarter rate, the same CTU stream at one CTU every four times the workload's measured ``ctu_cycles``;
+* idle, the clocks running after configuration with no CTU.
+
+Every run clocks ``clk_core`` at 709 ps and ``clk_reg`` at 5 ns, and its activity is read inside the run's power window only.
+The typical corner is 0.7 V and 25 C, SS is 0.63 V and 100 C, both at the same clock periods and with the same extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Standard cells (mW)
+     - Clock tree (mW)
+     - Macros (mW, estimate)
+     - Total (mW)
+   * - full load
+     - typical
+     - 52.70
+     - 20.91
+     - 98.72
+     - 172.34
+   * - quarter rate
+     - typical
+     - 15.86
+     - 10.30
+     - 63.41
+     - 89.57
+   * - idle
+     - typical
+     - 0.42
+     - 0.55
+     - 3.09
+     - 4.07
+   * - full load
+     - SS
+     - 44.51
+     - 17.74
+     - 98.70
+     - 160.95
+   * - quarter rate
+     - SS
+     - 14.57
+     - 9.05
+     - 63.41
+     - 87.02
+   * - idle
+     - SS
+     - 2.07
+     - 0.90
+     - 3.09
+     - 6.06
+
+The table comes from run ``power_handoff``, ``make check-power`` on the ECO database of commit 94f22da (its netlist, database and SPEF).
+The activity covered 100.0% of the pins in each run.
+
+What each column holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Standard cells are the sequential and combinational groups of the power report: registers, logic, hold buffers and tie cells.
+  A register's internal power at its clock pin is counted here, not in the clock tree.
+* The clock tree is the report's clock group, which holds every cell whose outputs all lie in the clock network.
+  On this layout that is 1,174 clock gates and 465 tree buffers, with the switching power of the nets they drive, so the wire and the register and macro clock-pin capacitance are included.
+  At idle nearly all of it is in the tree buffers (0.52 mW at the typical corner), and the clock gates take 0.03 mW.
+* Macros are the 24 SRAMs, from their own Liberty views.
+  A macro's clock costs the same whether the macro is selected or not, so the figure follows how long each macro's clock runs rather than its accesses.
+  At idle the macros' clocks are gated off and only their leakage is left.
+* Fillers, decaps and taps have no Liberty view and are not counted.
+
+Estimates
+~~~~~~~~~
+
+* Every macro figure is an estimate, because the SRAMs have typical views only.
+  At SS the same typical view is used, not scaled to 0.63 V or 100 C, so the macro figure barely changes between the corners while the cells' dynamic power falls and their leakage rises.
+* Sign-off's power and IR checks add 1.21 mW to each of the 14 256x256 macros (16.9 mW in all), which brings each to its accessed 5 mW.
+  The table leaves this allowance out. With it, full load at the typical corner is 189.3 mW.
+* The netlist is simulated with the cells' timing off, so glitches are not in the activity.
+
+The standard-cell figures meet the power targets: idle is 1.3% and quarter rate 35.5% of full load at the typical corner, with the clock tree counted in the standard cells as the targets count it.
+
+Estimates
+---------
+
+The following figures are estimates and should be read as such:
+
+* Every timing figure on a path through a macro, because the fakeram macros have a typical Liberty view only. The constraints double the derate on them (10%).
+* The macro power, which also rests on that typical view (3.79 mW each from its clock power, and 5 mW for an accessed 256x256 macro).
+* The IR figures on the floorplan, which use an assumed toggle rate and a quick placement.
+* The supply shares above, which read the slow corner's 0.63 V as the lowest supply that the cells may see.
+
+Open
+----
+
+.. figure-from: signoff/pending and the closing sign-off run
+
+The block is not signed off.
+At the time of writing these items are open:
+
+* setup at SS, -8.2 ps on three left-column read endpoints in run ``signoff_second``;
+* the static drop on VSS, 2.56% against 2.4% in the same run;
+* the router markers and LVS shorts of run ``final_rtl_freeze`` (46 markers, 16 shorts);
+* clock-pin slew at the typical corner, 92.3 ps against 60 ps on 104 pins in the last whole sign-off run (run ``signoff_first``);
+* the SRAM clock lead of 40 to 60 ps at FF, met on 4 of 24 macros (``make check-clocks`` on run ``final_rtl_freeze``);
+* scan chain 11, whose bits all arrive inverted against the polarity that the trace counts;
+* the final outline, which follows the synthesis, and with it the strap, bump and pin places above;
+* the hand-off views (LEF abstract, Liberty model at SS, TT and FF, netlists, SPEF and SDC), not yet built;
+* the power table.
