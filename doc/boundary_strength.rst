@@ -75,15 +75,11 @@ Ports
    * - ``prm_valid``
      - out
      - logic
-     - the parameter FIFO is not empty
-   * - ``prm_ready``
-     - in
-     - logic
-     - pops the parameter FIFO
+     - an answer leaves stage F, one cycle per request
    * - ``prm``
      - out
      - ``dbf_segment_params_t``
-     - parameters of the oldest unanswered request
+     - parameters of the oldest unanswered request, from the stage F registers
    * - ``bist``
      - in
      - ``dbf_bist_bus_t``
@@ -95,7 +91,7 @@ Ports
    * - ``busy``
      - out
      - logic
-     - the unit holds a record, a request, a copy or an unanswered read
+     - the unit holds a record, a request, a copy or a read whose answer has not left
    * - ``record_order``
      - out
      - logic
@@ -305,7 +301,7 @@ Request pipeline
    * - B
      - wait for written records and for the above row
    * - C
-     - read issue, with a parameter FIFO entry reserved
+     - read issue
    * - R
      - macro read in flight
    * - D
@@ -313,11 +309,17 @@ Request pipeline
    * - E
      - record comparisons, QP sum, offsets
    * - F
-     - strength, QP, lengths, written into the parameter FIFO
+     - strength, QP, lengths, sent to the store
 
-A request that enters A at a clock edge has its parameters at the head of the FIFO 9 edges later, when nothing waits.
-C issues a read only while it holds a credit for a free FIFO entry, so the read data always has a place, because the macro output is lost after one cycle.
-A credit returns 6 cycles after its read at the earliest, and the FIFO has 8 entries, so one request a cycle can be answered.
+A request that enters A at a clock edge has its parameters in the store's parameter FIFO 9 edges later, when nothing waits.
+The macro output is lost after one cycle, so stages R to F never stall and every read needs a place for its answer.
+That place is an entry of the store's parameter FIFO.
+The store sends at most 16 requests ahead of its pops into a FIFO of 16 entries (Store, section Segment requests), so each answer finds a free entry and ``prm_valid`` needs no ready.
+The unit answers one request a cycle and keeps no FIFO or credit of its own.
+
+A FIFO of the unit's own at F would add nothing, because every request in the unit, from the store's request register to stage F, is already counted against the store's 16 entries.
+Such a FIFO passes each answer on in the cycle after it arrives.
+In run ``fifo_params`` an 8-entry FIFO with a credit counter at F held at most one answer in all 12 testbench runs, and its credit never fell below 3, so we removed it with its 846 flops (686 registers in the block's synthesis).
 
 Record writes
 -------------
@@ -353,6 +355,6 @@ Memories and BIST
 -----------------
 
 Every macro is behind ``dbf_sram_256x128``, and ``ce`` is high only in a cycle with a real read or write.
-A read issues only with a parameter FIFO entry reserved, as described above.
+Every read has a free entry for its answer in the store's parameter FIFO, as described above.
 The BIST bus goes to all eight wrappers unchanged.
 While ``bist.select`` is high the wrappers ignore the functional ports, so BIST must run while the unit is idle, and it leaves the maps and the above row with test patterns.

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below has a failing case, worked step by step through the plan.
-A second review of the plan gave the cases S1 to S3, and S4 came from the review of the reset synchronizers after RTL freeze.
+A second review of the plan gave the cases S1 to S3, and S4 and S5 came from the review of the reset synchronizers and of the parameter FIFOs after RTL freeze.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -43,7 +43,7 @@ No requirement was eased by any fix.
    * - R6
      - A loop freeze loses a read word, because the macro's output is X after a cycle with ``ce_in`` low.
      - serious
-     - The read-data register always loads after a read, a skid register per read port holds it during a freeze, and the boundary-strength unit reads only with FIFO room.
+     - The read-data register always loads after a read, a skid register per read port holds it during a freeze, and the boundary-strength unit reads only with room in the store's parameter FIFO.
      - bench run ``stalls``, with the project's macro models
    * - R7
      - Root clock gates stay shut during reset, so the flops behind them never reset.
@@ -110,3 +110,8 @@ No requirement was eased by any fix.
      - serious
      - One synchronizer for the port, and the four copies are a third stage loaded from its output at the same edge, so they assert and release in the same cycle.
      - sign-off crossings check; bench run ``resets``
+   * - S5
+     - The boundary-strength unit's 8-entry parameter FIFO and its credit counter sit in series with the store's 16-entry FIFO, whose request count already keeps an entry for every answer. The unit's FIFO never holds more than one answer and its credit never runs out, so 846 flops serve no function.
+     - minor
+     - Stage F pushes straight into the store's FIFO with no ready, and the store's request count is the only credit. The loop counts an answer from the cycle after its push, so every cycle figure is unchanged. A simulation check fails on a push into a full FIFO.
+     - every bench run, with pictures completing in the same cycles (``ctu_cycles`` 3,761)

@@ -60,10 +60,10 @@ Connections
      - out, in, out
      - ``dbf_segment_request_t``
      - segment requests in issue order
-   * - ``prm_valid``, ``prm_ready``, ``prm``
-     - in, out, in
+   * - ``prm_valid``, ``prm``
+     - in, in
      - ``dbf_segment_params_t``
-     - answers, one per request, into the parameter FIFO
+     - answers, one per request, pushed into the parameter FIFO
    * - ``loop_advance``
      - out
      - logic
@@ -229,7 +229,7 @@ The accesses of S0, S8 and S9 are decoded into one-hot macro selects one stage e
 ``loop_advance`` falls when:
 
 * the output FIFO could not take the words of the next two cycles (at most three words a cycle), or
-* the step that S0 will hold needs parameters and the parameter FIFO will be empty.
+* the step that S0 will hold needs parameters and the parameter FIFO will be empty, counting only the answers already in it.
 
 The read-data registers load in the cycle after every read, frozen or not.
 A read-data register that loads while S2 is frozen first moves its word into its skid register, and S2 reads the skid until the loop moves on.
@@ -330,7 +330,14 @@ Segment requests
 
 A second copy of the schedule runs ahead of the issue and sends one request for every step that needs parameters, in issue order.
 It skips bubbles and the vertical end segments that are not flush segments.
-Requests run at most 16 ahead of the parameter pops, and the parameter FIFO has 16 entries, so ``prm_ready`` never falls in normal operation.
+Requests run at most 16 ahead of the parameter pops, and the parameter FIFO has 16 entries.
+The count of outstanding requests rises when a request enters the request register and falls at each pop, so it covers every answer still in the boundary-strength unit and is the only flow control on the answers.
+The unit pushes each answer without a ready, and a simulation check fails on a push into a full FIFO.
+An answer is counted for the freeze from the cycle after its push, which keeps ``prm_valid`` off the path to ``loop_advance``.
+
+The depth sets how far the requests run ahead, and the loop uses all of it.
+In the workload run the FIFO reaches 16 entries, the count holds the request schedule back in 3,840 cycles of the run and the loop freezes for parameters in 406 (run ``fifo_params``).
+With 8 entries ``ctu_cycles`` rises from 3,761 to 5,653, over the limit of 3,840, and 32 entries would save 17 cycles for 1,664 more flops (the same run).
 
 .. list-table::
    :header-rows: 1

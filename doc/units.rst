@@ -130,7 +130,8 @@ Segment requests
 ----------------
 
 The store's schedule runs ahead of its issue and sends one request for every segment that it will issue, in issue order, to the boundary-strength unit (``dbf_segment_request_t``, with ``req_valid`` and ``req_ready``).
-The unit answers each request in order with a ``dbf_segment_params_t`` (``prm_valid``, ``prm_ready``) into a FIFO, which the store pops at S0.
+The unit answers each request in order with a ``dbf_segment_params_t`` (``prm_valid``) into the store's parameter FIFO, which the store pops at S0.
+The store sends no more requests ahead than the FIFO has entries, so every answer finds room and the answers need no ready.
 A request gives the segment's component, direction and the picture position of its first sample on the Q side, in component samples.
 For a vertical edge x is the edge column and y the first row of the segment.
 For a horizontal edge y is the edge row and x the first column of the group.

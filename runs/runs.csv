@@ -38,3 +38,5 @@ power_handoff (ECO database of 94f22da; typical and SS),power figures,,,,,,71833
 docs_cell_count (synthesis of commit 9ebbdd8; 90,691 cells),synthesis estimate,0,,,,,66921
 docs_cell_count (synthesis of commit d17189e; 89,812 cells),synthesis estimate,1,,,,,66509
 docs_picture (GDS of final_rtl_freeze),picture,,,,,,
+fifo_params (d17189e),synthesis estimate,1,,,,,66509
+fifo_params (unit FIFO removed),synthesis estimate,2,,,,,66200
