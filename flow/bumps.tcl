@@ -42,9 +42,9 @@ puts "BUMPS $columns x $rows at $bump_pitch um"
 # FEED POINTS
 # Three points on each M9 strap of the pad's own net whose centre line
 # lies under the pad, as the [power] table of sign-off's configuration.
-set feed [open $ir_dir/bumps.toml w]
-puts $feed "# Written by flow/bumps.tcl through make bumps from the floorplan; regenerate, do not edit."
-puts $feed "\[power\]"
+# The M9 offset in flow/pdn.tcl puts the same number of straps under every
+# pad of either net, and the run stops if the grid and the bumps disagree.
+set feed_lines [list "# Written by flow/bumps.tcl through make bumps from the floorplan; regenerate, do not edit." "\[power\]"]
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -55,8 +55,10 @@ foreach net_name {VDD VSS} {
     }
   }
   set points {}
+  set pad_straps {}
   foreach {net x y} $bumps {
     if {$net ne $net_name} continue
+    set covered 0
     set left [expr {round(($x - $pad_size / 2) * $dbu)}]
     set right [expr {round(($x + $pad_size / 2) * $dbu)}]
     set bottom [expr {round(($y - $pad_size / 2) * $dbu)}]
@@ -65,12 +67,26 @@ foreach net_name {VDD VSS} {
       lassign $strap strap_left strap_right strap_bottom strap_top
       set centre [expr {($strap_left + $strap_right) / 2.0}]
       if {$centre < $left || $centre > $right || $strap_top <= $bottom || $strap_bottom >= $top} continue
+      incr covered
       foreach offset {-6.0 0.0 6.0} {
         lappend points [format {["M9", %.3f, %.3f]} [expr {$centre / $dbu}] [expr {$y + $offset}]]
       }
     }
+    lappend pad_straps $covered
   }
-  puts $feed "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+  set counts [lsort -unique -integer $pad_straps]
+  if {[llength $counts] != 1 || [lindex $counts 0] == 0} {
+    error "$net_name pads cover $counts M9 straps of their own net, not one count for every pad"
+  }
+  dict set straps_per_pad $net_name [lindex $counts 0]
+  lappend feed_lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
   puts "FEED $net_name [llength $points] points"
 }
+if {[dict get $straps_per_pad VDD] != [dict get $straps_per_pad VSS]} {
+  error "a VDD pad covers [dict get $straps_per_pad VDD] M9 straps and a VSS pad [dict get $straps_per_pad VSS]"
+}
+puts "FEED [dict get $straps_per_pad VDD] straps under every pad"
+set feed [open $ir_dir/bumps.toml w]
+puts $feed [join $feed_lines "\n"]
 close $feed
+

@@ -40,3 +40,5 @@ docs_cell_count (synthesis of commit d17189e; 89,812 cells),synthesis estimate,1
 docs_picture (GDS of final_rtl_freeze),picture,,,,,,
 fifo_params (d17189e),synthesis estimate,1,,,,,66509
 fifo_params (unit FIFO removed),synthesis estimate,2,,,,,66200
+grid_upper_straps (old grid; commit d17189e; ir VDD 2.35% VSS 2.43%),ECO and fill,-31.3,-62.7,9.9,,0,71833
+grid_upper_straps (M8 and M9 2.0 um at 6.25 um; ir VDD 0.98% VSS 0.96%),ECO and fill,-5.7,-5.7,10.2,,0,72501
