@@ -49,7 +49,7 @@ Every picture has a consistent set of mode records built from a partition of eac
 * Transform blocks follow the largest transform size (64, or 32 in HEVC), with optional extra splits into halves or quarters.
   Inter CUs may carry 8x8 subblock motion (VVC) or two prediction blocks (HEVC).
 * Prediction mode, BDPCM, transform skip, coded flags, lossless, QP and the slice offsets are drawn per CU, one slice per CTU row.
-  QP is drawn from 22 to 47, the slice offsets from -4 to 4, the chroma QP offsets from -6 to 6 and the chroma beta and tC offsets from -4 to 4, unless a run widens them.
+  QP is drawn from 22 to 47, the slice offsets from -4 to 4, the chroma QP offsets from -6 to 6 and the chroma beta and tC offsets from -4 to 4, unless a run sets other ranges.
   Vectors are often copied from a neighbour and changed by less or more than the threshold, so bS 0 and 1 both occur.
 * Each CU gets a texture (flat, ramp, fine or medium noise, busy, or textured in alternate pairs of rows or columns) and a small step against its neighbours, with a further step per transform block.
 
@@ -154,7 +154,7 @@ Runs
      - 4:4:4 and 4:2:0 VVC pictures with the directed layout and many palette, BDPCM, block-copy, lossless and 4-wide CUs; requires every luma and chroma filter type
      - R2, R3, R15, S3
    * - ``hevc``
-     - HEVC-SCC pictures: 4:4:4 and 4:2:0 with 64 CTUs, 4:4:4 with 128 CTUs
+     - HEVC-SCC pictures: 4:4:4 and 4:2:0 with 64 CTUs, 4:4:4 with 128 CTUs, and 4:4:4 with 64 CTUs, QP from 46 to 51 and slice offsets from 1 to 3, so that the beta and tC indices pass the ends of the HEVC tables
      -
    * - ``stalls``
      - random gaps on both inputs and output stalls that change every 1,500 cycles between random bursts and periods of 5, 6, 7, 11 and 13 cycles, so stalls meet every phase of the six-cycle loop
@@ -205,7 +205,7 @@ Results from a zero start state in Verilator, with the testbench as it now stand
    * - ``quarter_interval``
      - 15,044
 
-The seconds are the processor time that Verilator reports for each run, built as sign-off's bench check builds it.
+The cycles and seconds come from sign-off's bench check on commit d17189e with the high-QP HEVC picture added (run ``mutants_survivors``, last check), where the seconds are the processor time that Verilator reports for each run.
 
 .. list-table::
    :header-rows: 1
@@ -216,59 +216,76 @@ The seconds are the processor time that Verilator reports for each run, built as
      - Seconds
    * - ``workload``
      - 1
-     - 30,502
+     - 30,474
      - 1.4
    * - ``quarter``
      - 1
-     - 34,850
-     - 1.5
+     - 45,336
+     - 1.6
    * - ``idle``
      - 0
-     - 4,505
+     - 4,463
      - 0.1
    * - ``format420``
      - 2
-     - 17,175
+     - 17,140
      - 0.8
    * - ``partial``
      - 6
-     - 134,454
-     - 7.1
+     - 134,426
+     - 6.3
    * - ``ctu64``
      - 2
-     - 16,045
-     - 0.8
+     - 16,017
+     - 0.7
    * - ``scc``
      - 2
-     - 19,996
-     - 1.1
-   * - ``hevc``
-     - 3
-     - 19,551
+     - 19,968
      - 0.9
+   * - ``hevc``
+     - 4
+     - 27,920
+     - 1.3
    * - ``stalls``
      - 2
-     - 30,215
-     - 1.4
+     - 30,289
+     - 1.3
    * - ``bist``
      - 1
-     - 15,848
-     - 0.7
+     - 15,545
+     - 0.5
    * - ``resets``
      - 118
-     - 108,227
-     - 5.2
+     - 105,505
+     - 4.0
    * - ``pictures``
      - 9
-     - 30,281
-     - 1.5
+     - 30,105
+     - 1.3
 
-The twelve runs take 22.4 seconds together, against a limit of 40, and sign-off's bench check recorded 21.9.
+The twelve runs take 20.2 seconds together, against a limit of 40, and the new HEVC picture adds 0.4 seconds and 8,405 cycles to the ``hevc`` run.
 The full-width picture costs about 105,000 cycles and 5.6 seconds of the ``partial`` run.
 All of them also passed from an unknown start state in the four-state simulator.
 ``ctu64`` also passed with seeds 1 to 10, and ``partial``, ``resets`` and ``bist`` with seeds 2 to 4.
 Before the cases for the mutant check were added, ``format420`` and ``scc`` passed with seeds 1 to 10, and ``partial``, ``ctu64``, ``hevc``, ``stalls``, ``resets`` and ``pictures`` with seeds 2 to 8.
-From a random start state in Verilator every run stopped at time 0 on an immediate assertion of the boundary-strength unit (``dbf_bs_request.sv``, line 694), which is evaluated before the reset has acted.
+The block's assertions are held off until both resets have acted, and with that every run also passed from a random start state in Verilator on commit d17189e (run ``mutants_gatesim``, with the bench check's build).
+
+Netlist simulation
+------------------
+
+Sign-off's gatesim check runs all twelve runs on the synthesized netlist and on the final netlist, each from three random start states and from all ones.
+Two testbench races failed it in an earlier whole run, and both are closed in the testbench.
+The register master drives and samples the port 0.1 ns after each ``clk_reg`` edge, and no input word is offered before the core reset has acted.
+
+On the synthesized netlist of commit d17189e (run ``mutants_gatesim``) all 48 runs passed, before and after the high-QP HEVC picture was added.
+The ``partial`` run is the longest, at 29 to 31 seconds of processor time from each start, against 6.3 on the RTL.
+The final netlist was not simulated, because that run had no routed database, so the check stays open until a run that has one.
+
+Coverage
+--------
+
+Sign-off's coverage check counts the lines and branches of the RTL that the twelve runs reach, with a bar of 90% for each.
+On commit d17189e (run ``mutants_survivors``) they reached 98.8% of the lines and 97.6% of the branches, with no exclusion, before and after the high-QP HEVC picture was added.
 
 Mutants
 -------
@@ -299,27 +316,60 @@ We added a case for each survivor that a port can show:
 Each was first checked by running the bench on sign-off's mutated netlist with that mutant on.
 The full check then caught 27 of 30 over all modules and 15 of 20 in control logic, with the same draw and with every earlier catch kept.
 
-The other survivors change nothing that the ports can show, or only the timing:
+The reset synchronizer and BIST pattern register changes of the closure moved part of the draw.
+On commit d17189e (run ``mutants_survivors``) the check caught 26 of 30 over all modules and 15 of 20 in control logic, against bars of 26 and 14, with the same verdict for every mutant before and after the high-QP HEVC picture was added.
+The store-control and CTU-walk cases above still catch their mutants (numbers 15 and 94 in that run), and the staging-column mutant was not drawn.
+One survivor is new, number 31 in the filter.
+Every survivor was undecided by sign-off's proof within its time limit, and every run passed with each of them on.
 
-* ``dbf_bs_copy.sv`` line 191 inverts bit 35 of the record words that the copy writes.
+To judge the runs beyond one draw, we also ran the check with ``--seed 2`` before the case below was added (run ``mutants_survivors``).
+It caught only 23 of 30 over all modules, under the bar, and 17 of 20 in control logic.
+One of its survivors was a real gap: ``dbf_decision_table.sv`` line 173 with bit 2 of the beta index sum stuck at 0 in the compare with the table's end, so that in HEVC a sum of 52 to 55 is not clipped to 51.
+No run had put an HEVC edge there, because the QP and the slice offsets were drawn around the middle of their ranges.
+The ``hevc`` run therefore has a fourth picture with QP from 46 to 51 and slice offsets from 1 to 3, where that mutant changes 377 samples with seed 1, and with seeds 1 to 6 the run fails with it on and passes without it.
+The other survivors of that draw are:
+
+* the BIST compare held at no mismatch in two wrappers, which only a faulty macro could show,
+* a scan-enable term of a BIST read flag, which functional mode holds at 0,
+* a compare with an unused state code in the sample input,
+* the request walker's round counter, which that walker reads only at the start of a pass, where it is 0 with or without the mutant,
+* a write-back register loaded in cycles whose data is never read,
+* a write flag of the record input, which a complete buffer overrides,
+* bit 0 of the long filter's p0 bound in the lower half, which changes a sample only when tC is odd and the long filter moves p0 by 3 x tC or more,
+* the luma flag of a request, which we did not analyse.
+
+The nine survivors of the check's own draw change nothing that the ports can show, or only the latency, which the specification does not bound.
+They are listed by their number in that run:
+
+* 10, ``dbf_bs_copy.sv`` line 191, inverts bit 35 of the record words that the copy reads from the above-row macros.
   That bit is the upper bit of the transform width class of the even block of a pair.
-  The above mode row is read only by horizontal edges, which use the height class.
-  From the right-column copy the next CTU reads the odd block of each pair as the P side of its left edge, and the even block only as the P side of the 4-grid edge, whose filter length is fixed.
+  Only the copy's first step reads there, when it moves the bottom right pairs of the CTU before the previous one from the copy slots into the above mode row.
+  The above mode row is read only by horizontal edges, which use the height class, so the width class written there is never used.
   The ``format420``, ``partial``, ``ctu64`` and ``scc`` runs with seeds 1 to 4 did not show it either.
-* ``dbf_decision_table.sv`` line 193 holds bit 3 of 10 x tC at 1 in the table of half 1.
+* 13 and 101, ``dbf_bs_record_input.sv`` lines 275 and 291, keep the written-row position at 0.
+  A read of the current map then waits for the whole CTU's records instead of the rows that it needs.
+  The position is only ever behind the true one, so no read comes early.
+  With either mutant on, the workload's first output word left 279 cycles later (1,363.1 ns against 1,165.2 ns), and every interval between CTUs was unchanged, so ``ctu_cycles`` stayed 3,761.
+* 30, ``dbf_decision_table.sv`` line 193, holds bit 3 of 10 x tC at 1 in the table of half 1.
   That table is selected only for 4:2:0 chroma with split halves, and 10 x tC is used only by the luma weak-filter decision.
-* ``dbf_bs_request.sv`` line 164 marks horizontal segments at y = 0 as lying on a CTU row boundary.
+* 31, ``dbf_filter.sv`` line 51, holds the filter's ``res_valid`` at 0.
+  That flag feeds only the filter's busy term, besides an RTL assertion that the check leaves out.
+  It is high only while a segment is at S6, and segments are in the loop only while the store controller is in its run state, which ends when the picture's last word has left.
+  The store's own busy flag is therefore high in every cycle in which ``res_valid`` is, and the clock-gate enables and ``STATUS`` core busy do not change.
+  The workload's figures were unchanged with it on.
+* 96, ``dbf_csr.sv`` line 173, loads the configuration shadow in every ``clk_reg`` cycle except the load itself.
+  The core takes the shadow within three ``clk_core`` cycles of the acknowledge, before the next ``clk_reg`` edge, so it gets the registers as they were one ``clk_reg`` edge before the load.
+  That is still one consistent set of register values, and it differs from the right one only if a configuration register was written at that edge.
+  While ``CONTROL`` enable is low a request waits, and the load then comes one edge after the write of enable, which is not in the shadow.
+  A request that arrives with enable high is placed by the core's own progress, so the testbench cannot put a write at the edge before its load from the ports, and the register rules leave the result of such a write open.
+* 99, ``dbf_bs_request.sv`` line 164, marks horizontal segments at y = 0 as lying on a CTU row boundary.
   Those segments have no P side, so their strength is 0 and the changed filter lengths are never used.
-* ``dbf_sram_256x128.sv`` line 28 inverts the BIST write enable inside one mode-map wrapper.
+* 106, ``dbf_bs_request.sv`` line 503, counts an unused word of bottom-row requests as an above-row word, so those requests wait for the copy.
+  With it on, the workload's first output word, every interval between CTUs and the last output word were unchanged.
+* 108, ``dbf_sram_256x128.sv`` line 26, inverts the registered BIST write enable inside one mode-map wrapper.
   The macro then writes where the BIST reads, and the wrapper never compares, so the test still passes on a good macro.
   Only a faulty macro would differ, and no fault can be put into a macro from the ports.
-* ``dbf_bs_record_input.sv`` lines 275 and 291 keep the written-row position at 0.
-  A request then waits for the whole CTU's records instead of its own rows, which delays the first CTU of the workload by 278 cycles and changes no sample.
-  The specification gives no latency to check against.
-* ``dbf_bs_request.sv`` line 503 counts an unused word of bottom-row requests as an above-row word, so those requests wait for the copy.
-  The workload's cycle count did not change at all.
-* ``dbf_csr.sv`` line 173 loads the configuration shadow in every ``clk_reg`` cycle except the load itself.
-  The latched configuration then differs only if a configuration register is written in the ``clk_reg`` cycle just before the load, which the testbench cannot place from the ports and whose result the register rules leave open.
+  In functional mode the wrapper's port select passes the core's own enables, so the mutant has no effect there.
 
 Readings of the specification
 -----------------------------

@@ -42,3 +42,5 @@ fifo_params (d17189e),synthesis estimate,1,,,,,66509
 fifo_params (unit FIFO removed),synthesis estimate,2,,,,,66200
 grid_upper_straps (old grid; commit d17189e; ir VDD 2.35% VSS 2.43%),ECO and fill,-31.3,-62.7,9.9,,0,71833
 grid_upper_straps (M8 and M9 2.0 um at 6.25 um; ir VDD 0.98% VSS 0.96%),ECO and fill,-5.7,-5.7,10.2,,0,72501
+mutants_survivors (commit d17189e; function checks),function,,,,,,
+mutants_gatesim (synthesized netlist of d17189e; 2 threads),synthesis estimate,1,,,,,66509
