@@ -72,6 +72,64 @@ They must not be qualified with the gate enable itself, because the busy terms w
 
 With no CTU in flight and the register port quiet every root gate is shut, and only the ungated registers above and the clock tree up to the gates toggle.
 
+Clock tree
+----------
+
+The tree is built at SS, with its leaves aimed at 80 ps of slew.
+Sign-off limits the slew at every clock pin to 60 ps at the typical corner, and the build works towards it in two ways:
+
+* an inferred gate drives its 16 flops with no buffer behind it, so right after the tree is built each one is sized up, and at ICGx8DC moved to SLVT, until the slew at its flops' clock pins is at most 60 ps at SS on the placement estimates;
+* the buffer at each macro clock pin stands in the channel beside the pin.
+
+The inferred gates are judged at their flops' pins, because the slew at a gate's own output hides the wire to its farthest flop.
+The channel blockages are removed once global placement is done, because the legalizer takes them as full and pushed the north band's pin buffers 84 to 90 um down into the logic band.
+This still leaves 11 flop clock pins over 60 ps (run ``clock_read_lead``), below two inferred gates and under one tree buffer whose cluster spans 86 x 48 um.
+A limit of 48 ps on the gates and a cluster span of 80 um cleared them, but moved logic paths between the decision and the filter to -3.1 ps at SS in sign-off's timer (runs/clock_slew.rst), so they are not used yet.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each macro clock pin leads the mean clock arrival at its interface registers by 40 to 60 ps at FF.
+The lead moves slack from the paths into the macro to its read paths, and it covers the macro's input hold.
+The macros are taken off the tree while it is built and hung back on afterwards, each on a chain of buffers from a tap of its own root gate.
+
+A chain that starts at the root gate cannot give the lead to a far macro, because 150 to 300 um of chain take as long as the registers' own tree below the gate.
+The flow therefore copies each root gate with macros below it onto the nets of the ungated tree above it.
+A copy stands beside its gate, takes the gate's enable and test enable, and drives a trunk buffer that is offered as a tap.
+It sees its clock earlier than the gate, which the enable path must afford, so only nets ahead of the gate by less than the gate's enable slack less 25 ps are used.
+A copy that feeds no chain is removed.
+The flow builds and times the eight candidates nearest the aim and keeps the best.
+
+The lead alone could not close the working store's read paths.
+In the flow of commit 94f22da the read data of ``g_work[0]`` ran about 200 um unbuffered from the pin edge to the read multiplexer, and its wire took 421 ps where the global-route estimate had priced it at about 300 ps.
+Its paths at SS then had 12.8 ps into the macro and -31.3 ps out of it, which sum to -18.5 ps, so no lead closes both.
+Placement now puts a buffer on every macro output net with a load more than 120 um from the pin (runs/clock_read_lead.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, after the ECO)
+     - Flow of 94f22da
+     - run ``clock_read_lead``
+   * - read / write setup at SS, ``g_work[0]`` (ps)
+     - -31.3 / +12.8
+     - +66.0 / +17.9
+   * - read / write setup at SS, ``g_left_column[0]`` (ps)
+     - -17.3 / +81.1
+     - +65.5 / +62.0
+   * - macros with a lead of 40 to 60 ps at FF
+     - 3 of 24
+     - 17 of 24
+   * - clock pins over 60 ps at the typical corner
+     - 41 (worst 74.8 ps)
+     - 11 (worst 79.9 ps)
+
+The working store now leads by 49 to 55 ps at FF, and both its write and its read paths meet setup at SS (17.9 and 66.0 ps for ``g_work[0]``), so the window of 40 to 60 ps stays.
+Seven macros remain outside it in run ``clock_read_lead``: ``g_above_mode[1]`` and ``[2]`` at 22.9 and 22.3 ps, ``g_above_line[7]`` at 28.7 ps, ``g_mode_map[3]`` and ``g_left_column[0]`` at 38.3 and 39.4 ps, and ``g_above_mode[3]`` and ``[0]`` at 63.0 and 73.1 ps.
+``g_above_line[7]`` lies 300 um of chain from its tap, and even the copy on the tree's first net, next to the clock port, leaves it at 28.7 ps.
+For the others the taps lie too far apart, and letting a chain take up to three extra buffers brought the four above-mode macros inside in a later run (runs/clock_slew.rst).
+Every path into and out of these macros meets setup at SS and hold at FF in run ``clock_read_lead``.
+
 Resets
 ------
 

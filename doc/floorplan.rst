@@ -96,6 +96,7 @@ The seven channels share the width that the bands leave:
 A channel must be at least 6 um wide (two macro halos and 2 um of rows for hold buffers), and the floorplan stops if it is not.
 Rows keep 2.0 um from a macro's pin edge and 1.08 um from its top and bottom.
 Each channel carries a placement blockage of 40% density over the height of its band, so that only the macros' interface registers and hold buffers are placed there.
+The blockages serve global placement only, and the clock tree step removes them, because the legalizer takes them as full.
 The blockages stop four sites short of the row ends, where the endcaps stand.
 The row pieces in a channel end in tap cells on both sides, so no further tap is needed inside them.
 Signals leave a pin edge on M4 and run north or south on M5 to M7, which cross the macros (their obstructions stop at M4).
@@ -161,20 +162,10 @@ Each macro is fed from its own root gate's tree, never from below an inferred ga
 * one buffer every 60 um or less along the way, first along the logic band and then up or down the macro's channel;
 * a BUFx24 beside the pin, because a macro clock pin is 25 fF.
 
-The tap is chosen for each macro among the trunk and the tree nets of its root gate, so that the pin leads the mean of its interface registers by 50 ps at FF.
+The tap is chosen for each macro among the trunk, the tree nets of its root gate and the trunks of the gate's copies above it, so that the pin leads the mean of its interface registers by 50 ps at FF.
 The interface registers are those that drive the macro's inputs or take its read data, through any logic but no other register, which is the definition of ``make check-clocks``.
 Each candidate is built and timed in turn, and the one nearest the aim is kept.
-
-The lead that a chain can give is bounded by the wire.
-A chain stage of 50 to 60 um takes 15 to 17 ps at FF, about 30 ps for every 100 um, and the registers sit about 100 ps behind the root gate at FF.
-On the second RTL the working store's middle pairs, with chains of 41 to 52 um, lead by 31 to 48 ps, while the north band's clock pins, which lie at the die edge 125 to 220 um of chain from their taps, reach only -27 to +18 ps.
-Hold at those macros' inputs is left to the hold repair, as before.
-A larger lead there needs the registers' tree to be deeper, which every path into a root gate's enable pays for, or a copy of the root gate near each band.
-
-An inferred clock gate drives up to 16 flops with no tree behind it.
-The flow sizes up every inferred gate whose output slew at SS is over 70 ps, one size at a time, and keeps the root gates as synthesis left them.
-Sign-off allows 60 ps of clock-pin slew at the typical corner.
-The sizing and the BUFx24 at the macro pins do not meet it yet: 76 clock pins of the routed second RTL were over, 12 of them macro pins at 66 to 83 ps (run ``closure_modes``).
+The copies, the channel buffers and the slew of the inferred gates are described in Clocks, resets and crossings, section Clock tree.
 
 Repair and timing
 -----------------

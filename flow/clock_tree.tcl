@@ -66,6 +66,21 @@ proc tree_nets {driver} {
   return $found
 }
 
+# Nets of the ungated tree above a root gate, nearest first. Each is driven
+# by a tree buffer and reaches the gate through buffers alone.
+proc upstream_nets {gate} {
+  set found {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    lappend found $net
+  }
+  return $found
+}
+
 # Registers that drive the macro's inputs or take its read data, through
 # any logic but no other register.
 proc interface_registers {macro} {
@@ -185,6 +200,53 @@ proc attach_sram_clocks {sources lead_target lead_tolerance} {
     [$trunk findITerm Y] connect $net
     dict set trunks $source [$trunk findITerm Y]
   }
+
+  # Early taps
+  # The chain to a far macro is as slow as the registers' own tree, so the
+  # root gate is copied onto the nets of the ungated tree above it. A copy
+  # sees its clock earlier than the gate by the tree between them, which
+  # its enable path must afford, so only nets within the gate's enable
+  # slack less a margin are taken. A copy stands beside its gate, takes
+  # every input of it and drives a trunk buffer of its own. A copy whose
+  # trunk feeds no chain is removed again.
+  set early_taps {}
+  set copies {}
+  dict for {source trunk} $trunks {
+    lassign $source source_inst source_pin
+    set gate [$block findInst $source_inst]
+    set gate_name [string map {\\ ""} $source_inst]
+    set budget [expr {[get_property [get_pins $gate_name/ENA] slack_max] - $::sram_gate_margin}]
+    set gate_clock [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    lassign [$gate getLocation] copy_x copy_y
+    foreach net [upstream_nets $gate] {
+      set driver [$net getFirstOutput]
+      set driver_pin [get_pins [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+      set earlier [expr {$gate_clock - [get_property $driver_pin arrival_max_rise]}]
+      puts [format "SRAM CLOCK %s: net %s %.1f ps ahead, enable budget %.1f ps" $gate_name [$net getName] $earlier $budget]
+      if {$earlier > $budget} break
+      set index [llength $copies]
+      set copy [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_$index]
+      $copy setLocation $copy_x $copy_y
+      $copy setPlacementStatus PLACED
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set input_net [expr {[[$iterm getMTerm] getName] eq "CLK" ? $net : [$iterm getNet]}]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+      }
+      set gated [odb::dbNet_create $block sram_clock_gate_net_$index]
+      $gated setSigType CLOCK
+      [$copy findITerm $source_pin] connect $gated
+      set early [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] sram_clock_early_$index]
+      $early setLocation $copy_x $copy_y
+      $early setPlacementStatus PLACED
+      [$early findITerm A] connect $gated
+      set early_net [odb::dbNet_create $block sram_clock_early_net_$index]
+      $early_net setSigType CLOCK
+      [$early findITerm Y] connect $early_net
+      dict lappend early_taps $source [$early findITerm Y]
+      lappend copies [list $copy $gated $early $early_net]
+    }
+  }
   estimate_parasitics -placement
 
   # Register means and taps, before any chain loads the tree
@@ -201,6 +263,11 @@ proc attach_sram_clocks {sources lead_target lead_tolerance} {
     lassign [dict get $sources [$macro getName]] source_inst source_pin
     set trunk [dict get $trunks [list $source_inst $source_pin]]
     set taps [list [list [$trunk getNet] $trunk [fast_arrival $trunk]]]
+    if {[dict exists $early_taps [list $source_inst $source_pin]]} {
+      foreach early [dict get $early_taps [list $source_inst $source_pin]] {
+        lappend taps [list [$early getNet] $early [fast_arrival $early]]
+      }
+    }
     foreach entry [tree_nets [[$block findInst $source_inst] findITerm $source_pin]] {
       lassign $entry tap driver
       if {[string match ICG* [[[$driver getInst] getMaster] getName]] || [string match sram_clock* [$tap getName]]} continue
@@ -216,7 +283,9 @@ proc attach_sram_clocks {sources lead_target lead_tolerance} {
     set clock_pin [$macro findITerm clk]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set box [$macro getBBox]
-    set offset [expr {round(($::macro_halo_x + 0.5) * $dbu)}]
+    # One micron clear of the halo, so that the buffer stays off the endcap
+    # at the end of the channel's rows.
+    set offset [expr {round(($::macro_halo_x + 1.0) * $dbu)}]
     set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $offset : [$box xMin] - $offset - $width}]
     set y [expr {min($pin_y, [$box yMax] - round(2.0 * $dbu))}]
     set wanted [expr {$register_mean - $lead_target}]
@@ -252,6 +321,14 @@ proc attach_sram_clocks {sources lead_target lead_tolerance} {
     lappend rows [list [$macro getName] $register_count $register_mean $lead [expr {$count + 1}] $length [$tap getName]]
     incr index
   }
+  foreach copy $copies {
+    lassign $copy gate gated early early_net
+    if {[llength [$early_net getITerms]] > 1} continue
+    odb::dbInst_destroy $early
+    odb::dbNet_destroy $early_net
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated
+  }
   estimate_parasitics -placement
 
   puts [format "%-42s %9s %9s %8s %8s %8s  %s" macro registers "regs ps" "lead ps" buffers "way um" tap]
@@ -262,21 +339,35 @@ proc attach_sram_clocks {sources lead_target lead_tolerance} {
 
 # CLOCK GATE DRIVE
 # An inferred gate drives its flops with no tree behind it. A gate whose
-# flops lie spread out leaves them a slow edge, so it is sized up until
-# the slew at its output is in hand. The root gates stay as synthesis
-# left them.
+# flops lie spread out leaves the farthest of them a slow edge, so it is
+# sized up, and at the largest size moved to SLVT, until the slew at its
+# flops' clock pins is in hand. The root gates stay as synthesis left them.
+proc sink_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 proc size_clock_gates {} {
   set db [ord::get_db]
-  for {set pass 0} {$pass < 4} {incr pass} {
+  set largest [lindex $::clock_gate_sizes end]
+  for {set pass 0} {$pass <= [llength $::clock_gate_sizes]} {incr pass} {
     set resized 0
     foreach inst [[ord::get_db_block] getInsts] {
       if {![regexp {^(ICGx\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} continue
       if {[string match *clock_gate.u_cell [$inst getName]]} continue
       set index [lsearch $::clock_gate_sizes $size]
-      if {$index < 0 || $index == [llength $::clock_gate_sizes] - 1} continue
-      set pin [get_pins [string map {\\ ""} [$inst getName]]/GCLK]
-      if {[get_property $pin slew_max_rise] <= $::clock_gate_slew} continue
-      $inst swapMaster [$db findMaster [lindex $::clock_gate_sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+      if {$index < 0 || ($size eq $largest && $vt eq "SL")} continue
+      if {[sink_slew $inst] <= $::clock_gate_slew} continue
+      if {$size eq $largest} {
+        $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+      } else {
+        $inst swapMaster [$db findMaster [lindex $::clock_gate_sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+      }
       incr resized
     }
     puts "CLOCK GATES pass $pass: $resized sized up"

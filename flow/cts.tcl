@@ -25,8 +25,21 @@ estimate_parasitics -placement
 size_clock_gates
 
 # SRAM CLOCK PINS
+# The legalizer takes the channel blockages as full, and would push the
+# chain buffers out of the channels, 84 um away from the north band's
+# clock pins. The blockages have done their work in global placement, so
+# they are removed here, and the chain buffers are fixed in place.
 attach_sram_clocks $sram_clock_sources $sram_clock_lead $sram_lead_tolerance
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again.

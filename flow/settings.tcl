@@ -138,6 +138,9 @@ set pin_layers_vertical {M5 M7}
 # PLACEMENT
 set place_density 0.60                ;# 0.70 left 39,000 global routing overflows, 0.60 24,000
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
+set sram_read_reach 120               ;# um, a macro output net with a load farther than this gets a repeater
+set sram_read_local 40                ;# um, loads this near the pin stay on it
+set sram_read_buffer BUFx4f_ASAP7_75t_SL
 
 # CLOCK TREE
 # SLVT buffers take about 140 ps off the insertion delay at SS, which every
@@ -147,10 +150,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_pin_buffer BUFx24_ASAP7_75t_SL   ;# a macro clock pin is 25 fF
-set clock_gate_slew 70                ;# ps at SS on an inferred gate's flops, under 60 ps at the typical corner
+set clock_gate_slew 60                ;# ps at SS at an inferred gate's flops, on the placement estimates
 set clock_gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set sram_clock_lead 50                ;# ps at FF, macro clock pin ahead of its interface registers' mean
 set sram_lead_tolerance 4             ;# ps, a tap this close to the lead is taken
+set sram_gate_margin 25               ;# ps of a root gate's enable slack kept when it is copied
 set sram_buffer_delay 12              ;# ps at FF, a chain buffer into its next segment
 set sram_chain_segment 60             ;# um of wire at most between chain buffers
 set m5_resistance 0.0193              ;# kohm/um, as setRC.tcl

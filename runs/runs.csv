@@ -44,3 +44,12 @@ grid_upper_straps (old grid; commit d17189e; ir VDD 2.35% VSS 2.43%),ECO and fil
 grid_upper_straps (M8 and M9 2.0 um at 6.25 um; ir VDD 0.98% VSS 0.96%),ECO and fill,-5.7,-5.7,10.2,,0,72501
 mutants_survivors (commit d17189e; function checks),function,,,,,,
 mutants_gatesim (synthesized netlist of d17189e; 2 threads),synthesis estimate,1,,,,,66509
+clock_read_lead (read repeaters; gate copies),placement,22.6,0.0,,,,70312
+clock_read_lead (read repeaters; gate copies),clock tree,11.9,0.0,10.0,,,71019
+clock_read_lead (read repeaters; gate copies),detailed route,3.1,0.0,2.2,,0,71959
+clock_read_lead (read repeaters; gate copies; extracted per corner),ECO and fill,2.9,0.0,8.1,,0,72038
+clock_read_lead (ECO database; sign-off slack),sign-off,3.8,,9.6,,,72038
+clock_slew (a: gates 48 ps; clusters 50 um),ECO and fill,-6.6,-16.2,8.0,,0,72031
+clock_slew (b: gates 48 ps; clusters 80 um),ECO and fill,-7.8,-37.5,9.8,,0,71951
+clock_slew (c: as b; setup margin 10),ECO and fill,-2.4,-2.6,9.1,,0,71890
+clock_slew (c; sign-off slack),sign-off,-3.1,,9.3,,,71890

@@ -82,24 +82,39 @@ proc arrival {iterm} {
 }
 
 # LATENCY AND SKEW
+# A copy of a root gate that feeds SRAM clock chains shares the gate's
+# enable net, and is reported under the gate's name.
+proc root_gate_name {gate} {
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable ne "NULL" && ![string match *clock_gate.u_cell [$gate getName]]} {
+    foreach iterm [$enable getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $gate && [is_clock_gate $other] && [string match *clock_gate.u_cell [$other getName]]} {
+        return "[plain_name $other] copy [plain_name $gate]"
+      }
+    }
+  }
+  return [plain_name $gate]
+}
+
 set channel [open $report w]
 puts $channel "database $database, mode $mode, corner $corner, no derates, parasitics $parasitics"
 if {$mode eq "func"} {
   set latency {}
   foreach sink $sinks {
     set path [clock_path [[clock_pin $sink] getNet]]
-    set group [expr {[llength $path] > 1 ? [plain_name [lindex $path 1]] : "[lindex $path 0] (ungated)"}]
+    set group [expr {[llength $path] > 1 ? [root_gate_name [lindex $path 1]] : "[lindex $path 0] (ungated)"}]
     set value [arrival [clock_pin $sink]]
     dict lappend latency [lindex $path 0] $value
     dict lappend latency $group $value
   }
-  puts $channel [format "%-32s %6s %9s %9s %9s %9s" "clock or root gate" sinks "min ps" "mean ps" "max ps" "skew ps"]
+  puts $channel [format "%-52s %6s %9s %9s %9s %9s" "clock or root gate" sinks "min ps" "mean ps" "max ps" "skew ps"]
   foreach group [lsort [dict keys $latency]] {
     set values [dict get $latency $group]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $channel [format "%-32s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $values] $low $mean $high \
+    puts $channel [format "%-52s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $values] $low $mean $high \
       [expr {$high - $low}]]
   }
 }
