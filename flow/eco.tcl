@@ -72,11 +72,62 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# SETUP BY THRESHOLD SWAP
+# Setup repair on the routed block takes back every step that moves a
+# wire, so the last setup misses on extracted wires are closed by giving
+# the slowest cell of each failing path its SLVT twin. The twins share
+# their footprint and pins, so no wire changes. A cell whose paths have
+# less than the guard of hold slack keeps its threshold.
+extract_wires $build_dir/eco.spef
+proc swap_setup_paths {margin guard} {
+  set swapped 0
+  for {set round 0} {$round < 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+    set cells {}
+    foreach path $paths {
+      set best ""
+      set best_delay 0.0
+      set arrival_before ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $arrival_before ne ""} {
+          set cell [get_cells -of_objects $pin]
+          set master [get_property $cell ref_name]
+          set twin [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL}]
+          set delay [expr {$arrival - $arrival_before}]
+          if {$twin ne $master && ![get_property [lindex [get_lib_cells */$master] 0] is_sequential]
+              && [llength [get_lib_cells -quiet */$twin]] && [get_property $pin slack_min] > $guard
+              && $delay > $best_delay} {
+            set best $cell
+            set best_delay $delay
+            set best_twin $twin
+          }
+        }
+        set arrival_before $arrival
+      }
+      if {$best ne "" && [lsearch -exact $cells [get_full_name $best]] < 0} {
+        lappend cells [get_full_name $best]
+        replace_cell $best [lindex [get_lib_cells */$best_twin] 0]
+        incr swapped
+      }
+    }
+    if {![llength $cells]} {
+      break
+    }
+  }
+  puts "ECO swapped $swapped cells to SLVT in mode [file rootname [file tail $::constraints]]"
+  report_worst_slack -max
+}
+swap_setup_paths $eco_setup_margin $eco_swap_hold_guard
+read_mode bist
+swap_setup_paths $eco_setup_margin $eco_swap_hold_guard
+read_mode func
+
 source_hook eco
 write_stage eco
 
 # REPORTS
-extract_wires $build_dir/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -163,6 +163,8 @@ set clock_sink_slew 80                ;# ps at SS, near 60 ps at the typical cor
 set clock_tree_options {}             ;# the tree builder's own options, from a hook
 set hold_margin 10                    ;# ps, for the extraction still to come
 set eco_hold_margin 5                 ;# ps, on extracted wires
+set eco_setup_margin 5                ;# ps, setup kept by the threshold swap
+set eco_swap_hold_guard 10            ;# ps, hold slack that a swapped cell must keep
 
 # ROUTING
 set route_adjustment_low 0.35
