@@ -25,6 +25,68 @@ foreach inst [$block getInsts] {
   dict set standing [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# SPLIT CLOCK GATES
+# An inferred gate drives 16 flops, and where they lie far apart the wire
+# leaves the farthest clock pins over the slew limit even at the largest
+# gate. Such a gate gets a copy on the same clock, enable and test enable,
+# which takes the half of its flops on the far side of their median and
+# sits at their centre, so both halves see about the same insertion delay.
+set split 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || ![string match clockgate* [$gate getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$worst <= $eco_clock_pin_slew || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  lassign [$gate getLocation] gate_x gate_y
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set gate_position [expr {$axis == 1 ? $gate_x : $gate_y}]
+  set far [expr {abs([lindex $low 0 $axis] - $gate_position) > abs([lindex $high end $axis] - $gate_position) ? $low : $high}]
+
+  set copy [odb::dbInst_create $block [$gate getMaster] clockgate_split_$split]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block clockgate_split_net_$split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts [format "ECO split %s (%.1f ps at SS) into clockgate_split_%d with %d of %d flops" \
+    [$gate getName] $worst $split [llength $far] [llength $sinks]]
+  incr split
+}
+puts "ECO split $split clock gates"
+
 repair_electrical
 repair_timing -hold -hold_margin $eco_hold_margin
 read_mode bist

@@ -165,6 +165,7 @@ set hold_margin 10                    ;# ps, for the extraction still to come
 set eco_hold_margin 5                 ;# ps, on extracted wires
 set eco_setup_margin 5                ;# ps, setup kept by the threshold swap
 set eco_swap_hold_guard 10            ;# ps, hold slack that a swapped cell must keep
+set eco_clock_pin_slew 72             ;# ps at SS on extracted wires, about 56 ps at the typical corner
 
 # ROUTING
 set route_adjustment_low 0.35
