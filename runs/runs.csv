@@ -53,3 +53,9 @@ clock_slew (a: gates 48 ps; clusters 50 um),ECO and fill,-6.6,-16.2,8.0,,0,72031
 clock_slew (b: gates 48 ps; clusters 80 um),ECO and fill,-7.8,-37.5,9.8,,0,71951
 clock_slew (c: as b; setup margin 10),ECO and fill,-2.4,-2.6,9.1,,0,71890
 clock_slew (c; sign-off slack),sign-off,-3.1,,9.3,,,71890
+closure_integration (commit 0bf6391),placement,13.4,0.0,,,,69994
+closure_integration (commit 0bf6391),clock tree,8.6,0.0,10.0,,,70657
+closure_integration (commit 0bf6391),detailed route,-3.2,-3.2,5.4,,0,71476
+closure_integration (commit 0bf6391; extracted per corner; SLVT swap),ECO and fill,0.2,0.0,9.0,,0,71571
+signoff_third (commit 0bf6391; whole run),sign-off,7.8,,9.2,,0,71571
+closure_final (gate split in the ECO; extracted per corner),ECO and fill,0.3,0.0,0.4,,0,
