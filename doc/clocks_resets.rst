@@ -83,8 +83,12 @@ Sign-off limits the slew at every clock pin to 60 ps at the typical corner, and 
 
 The inferred gates are judged at their flops' pins, because the slew at a gate's own output hides the wire to its farthest flop.
 The channel blockages are removed once global placement is done, because the legalizer takes them as full and pushed the north band's pin buffers 84 to 90 um down into the logic band.
-This still leaves 11 flop clock pins over 60 ps (run ``clock_read_lead``), below two inferred gates and under one tree buffer whose cluster spans 86 x 48 um.
-A limit of 48 ps on the gates and a cluster span of 80 um cleared them, but moved logic paths between the decision and the filter to -3.1 ps at SS in sign-off's timer (runs/clock_slew.rst), so they are not used yet.
+This still left 11 flop clock pins over 60 ps in sign-off (runs/signoff_third.rst), below three inferred gates whose 16 flops lie far apart, one of them already the largest gate.
+A limit of 48 ps on the gates and a cluster span of 80 um cleared them, but moved logic paths between the decision and the filter to -3.1 ps at SS in sign-off's timer (runs/clock_slew.rst), so those settings are not used.
+
+The ECO on the routed block therefore splits an inferred gate whose worst flop clock pin is over 72 ps at SS on extracted wires, which is about 56 ps at the typical corner.
+The split adds a copy of the gate on the same clock, enable and test enable net, placed at the centre of the half of the flops that lies on the far side of their median, and moves that half to it.
+Both halves then see about the same insertion delay, and only the tree net that feeds the gate takes one more load.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~

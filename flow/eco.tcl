@@ -95,44 +95,64 @@ read_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin
 read_mode func
 
-# PLACEMENT OF NEW AND RESIZED CELLS
+# PLACEMENT AND ROUTING OF NEW AND RESIZED CELLS
 # Every other cell is locked while the new ones are legalized, and the
 # wires of every net on a changed cell are deleted so that only those nets
 # are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_changes {standing} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
     }
   }
-}
-global_route -end_incremental
-puts "ECO placed [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "ECO placed [llength $changed] new or resized cells"
 
-# ROUTE AND FILL
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement
+  detailed_route -output_drc $::build_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+}
+route_changes $standing
+
+# HOLD ON THE NEW WIRES
+# The split gates' clock nets and the hold buffers were timed on estimates,
+# so hold is repaired once more on the extraction of the routed result.
+extract_wires $build_dir/eco.spef
+set standing {}
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+foreach mode {func bist shift} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+read_mode func
+route_changes $standing
 
 # SETUP BY THRESHOLD SWAP
 # Setup repair on the routed block takes back every step that moves a
