@@ -6,16 +6,16 @@ It takes reconstructed 4x8 sample words and 64-bit mode records on its west edge
 These notes are for the owner of the decoder's top level.
 The ports and registers themselves are in Interface, and the clocking in Clocks, resets and crossings.
 
-Several figures will change with the closing runs of the block.
-Each such figure names the run that made it here.
+The layout figures come from the closing run, which is the flow of commit a34175d with its ECO stage run again at commit 2b66e6e (a second hold round), and the sign-off figures from the whole sign-off run on that layout, called the closing sign-off run below.
+A figure from an earlier run names that run.
 
 Outline and supply
 ------------------
 
-.. figure-from: outline of the closing flow run (die, core, strap and bump positions)
-
 The block is a rectangle with its origin at the lower left corner.
-We give the outline of the frozen RTL (run ``final_rtl_freeze``):
+The outline is the one of the frozen RTL, and the flow gives it to every netlist.
+The floorplan stops with an error if a netlist needs a larger core at the starting utilization, so the outline no longer moves with synthesis.
+The band extents below are from the ECO layout of the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +35,10 @@ We give the outline of the frozen RTL (run ``final_rtl_freeze``):
    * - signal layers
      - M2 to M7, nothing above M7
 
-The floorplan script derives the outline from each synthesis.
-The flow of commit d17189e, on the RTL after the freeze, gave a die of 413.42 x 261.36 um, so the final outline is the one that the hand-off abstract carries.
-
-The top level meets the block's grid on M8 and M9.
-Both layers carry 1.6 um straps of VDD and VSS that alternate every 6.25 um, so each net repeats every 12.5 um.
+The top level meets the block's grid on M8 and M9, which the LEF abstract carries as the VDD and VSS pins.
+Both layers carry 2.0 um straps of VDD and VSS.
+The nets alternate every 3.125 um with 1.125 um between neighbouring straps, so each net repeats every 6.25 um.
+The strap centres below are read from the DEF of the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -51,30 +50,33 @@ Both layers carry 1.6 um straps of VDD and VSS that alternate every 6.25 um, so 
      - Extent (um)
    * - M9
      - vertical
-     - x = 10.41 + 12.5 k, k = 0 to 32
-     - x = 4.16 + 12.5 k, k = 0 to 32
-     - y 2.15 to 259.21
+     - x = 8.921 + 6.25 k, k = 0 to 64
+     - x = 5.796 + 6.25 k, k = 0 to 65
+     - y 2.151 to 259.209
    * - M8
      - horizontal
-     - y = 10.41 + 12.5 k, k = 0 to 19
-     - y = 4.16 + 12.5 k, k = 0 to 20
-     - across the core
+     - y = 7.241 + 6.25 k, k = 0 to 40
+     - y = 4.116 + 6.25 k, k = 0 to 40
+     - x 3.592 to 409.921 (VDD), x 2.888 to 413.046 (VSS)
 
 The block is fed from bumps on the chip's 50 um pitch over its whole area.
 We planned 8 columns by 5 rows, centred on the die, at x = 32.36 + 50 i and y = 30.68 + 50 j um (i = 0 to 7, j = 0 to 4).
 A bump is VDD where i + j is even and VSS otherwise, 20 of each.
 Each bump lands on a 16 um pad on M9.
 
+The strap offsets put every bump's centre midway between a VSS and a VDD strap on both upper layers.
+A 16 um pad at a bump's x then covers the centre lines of three M9 straps of its own net:
+
+* under a VDD pad, the VDD straps at x - 4.689, x + 1.561 and x + 7.811 um;
+* under a VSS pad, the VSS straps at x - 7.814, x - 1.564 and x + 4.686 um.
+
 The IR runs feed the grid at the pads.
-Under each pad lies one whole M9 strap of the pad's own net, 3.05 um east of a VDD bump's centre and 3.20 um west of a VSS bump's centre.
-Sign-off takes three feed points on that strap, at the bump's y and 6 um above and below it, so 60 points a net.
-A 16 um pad is wider than one net's pitch plus a strap (14.1 um), so a pad covers a whole strap of its own net wherever the chip's bump grid falls on the block.
+Sign-off takes three feed points on each of those straps, at the bump's y and 6 um above and below it, which makes 9 points a pad and 180 a net.
+A 16 um pad spans 2.56 pitches of one net, so it covers at least two whole straps of its own net wherever the chip's bump grid falls on the block.
 If the grid falls elsewhere than planned, the feed points must be derived again from the real bump places and the IR run repeated, because ``make bumps`` writes them for the planned grid only.
 
 IR drop
 -------
-
-.. figure-from: static IR of the closing sign-off run, both rails, at the workload's power
 
 The specification allows each rail 3% static drop at 1.25 times the workload's power, measured from the feed points, which is 2.4% at the workload's power.
 Timing is signed off at 0.63 V, 70 mV under the nominal 0.7 V.
@@ -96,18 +98,16 @@ The cells see the VDD drop and the VSS rise together, so at one spot the block c
      - 36.4 mV (5.2%)
      - 28.0 mV (4%)
 
-The latest sign-off figures (run ``signoff_second``, on the layout of run ``final_rtl_freeze``) are 17.9 mV (2.56%) on VSS at (176.3, 86.9) um, over the limit, and a VDD drop within the limit, whose value that run did not print.
-The IR run on the floorplan of the same RTL gave 1.47% on VDD and 1.60% on VSS at an estimated 183 mW.
+The closing sign-off run read a static drop of 0.94% (6.6 mV) on VDD at ``clkbuf_leaf_7__025724_`` (176.2, 133.7) um and 0.94% (6.6 mV) on VSS at ``sram_clock_trunk_1`` (238.8, 136.1) um, at 185.8 mW, within the 2.4% limit on both rails.
+The IR run on the floorplan of the closing run gave 0.68% on VDD and 0.69% on VSS at an estimated 178 mW.
 How the chip divides the rest of its supply budget is not part of our specification.
 
 Pins
 ----
 
-.. figure-from: pin places of the closing flow run (DEF or LEF abstract)
-
 Every signal pin sits on the die edge.
-The pin placer orders the pins within their stretch for wire length, so the bits of a bus are neither in index order nor contiguous, and the top level must take each pin's place from the LEF abstract.
-The stretches below are from the ECO layout of the flow of commit d17189e (run ``docs_picture``).
+The pin placer orders the pins within their stretch for wire length, so the bits of a bus are neither in index order nor contiguous and share two layers, and the top level must take each pin's place from the LEF abstract.
+The stretches below are pin centres from the DEF of the closing run, and its LEF abstract carries the same places.
 The north edge has no signal pins.
 
 .. list-table::
@@ -120,43 +120,43 @@ The north edge has no signal pins.
    * - ``smp_in_data``
      - west
      - M4, M6
-     - y 90.19 to 107.73
+     - y 90.19 to 106.19
    * - ``mode_in_data``
      - west
      - M4, M6
-     - y 106.33 to 113.05
+     - y 108.11 to 113.10
    * - ``smp_in_tag``
      - west
      - M4, M6
-     - y 108.25 to 171.13
+     - y 103.55 to 171.13
    * - ``smp_in_valid``, ``smp_in_ready``, ``mode_in_valid``, ``mode_in_ready``
      - west
-     - M4
-     - y 108.54 to 109.60
+     - M4, M6
+     - y 103.76 to 105.56
    * - ``smp_out_data``
      - east
      - M4, M6
-     - y 127.55 to 164.32
+     - y 134.35 to 168.54
    * - ``smp_out_tag``
      - east
      - M4, M6
-     - y 109.12 to 155.58
+     - y 106.62 to 170.56
    * - ``smp_out_valid``, ``smp_out_ready``
      - east
-     - M4
-     - y 108.25 and 117.28
+     - M4, M6
+     - y 105.30 and 106.04
    * - ``csr_*``
      - south
      - M5, M7
-     - x 56.22 to 98.38
+     - x 56.78 to 98.65
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - south
      - M5, M7
-     - x 56.32 to 136.14
+     - x 56.89 to 136.67
    * - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
      - south
      - M5, M7
-     - x 89.04 to 96.34
+     - x 87.38 to 93.08
 
 The west and east pins are held inside the middle band, 4 um clear of each macro band.
 The south pins are held within 40 um of the centre of the channel between the mode maps and the working store.
@@ -164,8 +164,6 @@ Every port has its own buffer inside the block.
 
 Clocks
 ------
-
-.. figure-from: clock insertion delays of the closing run (make check-clocks, every corner)
 
 .. list-table::
    :header-rows: 1
@@ -181,30 +179,28 @@ Clocks
      - 10 ns from the tester
 
 The block is timed with 21 ps of setup and 8 ps of hold uncertainty on both clocks, and 5% OCV.
-The insertion delay is taken from the clock port to the clock pins of the registers and macros, on extracted wires without derates.
-The figures below come from ``make checks`` on the ECO database of run ``final_rtl_freeze``.
+The insertion delay is taken from the clock port to the clock pins of the port registers, on extracted wires.
+The figures below are the mean arrivals that the closing sign-off run read in ``func`` (934 ``clk_core`` and 83 ``clk_reg`` port registers).
+Every port register lies within 16.8 ps of its clock's mean at every corner, against a limit of 35.45 ps on ``clk_core``.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Sinks
-     - SS mean (min to max), ps
-     - TT mean (min to max), ps
-     - FF mean (min to max), ps
+     - SS mean (ps)
+     - TT mean (ps)
+     - FF mean (ps)
    * - ``clk_core``
-     - 22,336
-     - 338.0 (259.3 to 460.0)
-     - 262.3 (201.0 to 347.3)
-     - 224.1 (170.5 to 289.1)
+     - 331.0
+     - 256.5
+     - 218.7
    * - ``clk_reg``
-     - 247
-     - 144.9 (142.4 to 146.6)
-     - 107.9 (106.9 to 109.3)
-     - 89.5 (88.4 to 91.2)
+     - 141.5
+     - 105.4
+     - 87.2
 
 The port budgets count from the mean arrival, so the top level should balance each clock to the block's mean insertion delay.
-The spread of ``clk_core`` includes the SRAM clock pins, which are built to lead their registers.
+Inside the block the tree is not balanced to that mean, because the SRAM clock pins are built to lead their registers.
 The two clocks need no relation to each other.
 
 Resets
@@ -317,8 +313,6 @@ The reset ports are bounded to one period of their own clock and have no hold ch
 Scan
 ----
 
-.. figure-from: scan chain lengths, order and polarity of the closing flow run (chain description for test hand-off)
-
 The block has full scan in 16 chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 13 hold ``clk_core`` flops and chains 14 and 15 ``clk_reg`` flops, and no chain mixes the two, so no lockup latch is needed.
@@ -349,10 +343,12 @@ Chains 0 to 13 hold ``clk_core`` flops and chains 14 and 15 ``clk_reg`` flops, a
 The chains are stitched by location after the first placement.
 Each domain is cut into vertical strips of equal flop count, one a chain, and a chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge.
 No chain ends on the first stage of a synchronizer.
-The flop order of every chain is traced from the netlist by ``make check-scan``.
+The stitching step writes a chain description for test hand-off (``reports/scan_chains.txt`` in the build folder), which gives every chain's clock, length and polarity and every flop's position and polarity.
+``make check-scan`` traces every chain from the netlist and compares it flop by flop with that description.
+On the ECO netlist of the closing run it found all 16 chains as described and shifted 96 bits through each.
 
-ASAP7's scan flops have only an inverted output, so a chain may invert between its input and its output.
-The lengths and polarities below are from ``make check-scan`` on the ECO netlist of run ``final_rtl_freeze``, where "inverted" means that a bit leaves the chain as the complement of the bit shifted in.
+ASAP7's scan flops have only an inverted output, so a chain of odd length inverts between its input and its output.
+The lengths and polarities below are from the chain description of the closing run, where "inverted" means that a bit leaves the chain as the complement of the bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -361,18 +357,14 @@ The lengths and polarities below are from ``make check-scan`` on the ECO netlist
      - Clock
      - Length (flops)
      - Inverted
-   * - 0, 3, 7, 10
+   * - 0
      - ``clk_core``
-     - 1,593
+     - 1,453
      - yes
-   * - 1, 2, 4, 5, 6, 8, 9, 12, 13
+   * - 1 to 13
      - ``clk_core``
-     - 1,594
+     - 1,454
      - no
-   * - 11
-     - ``clk_core``
-     - 1,594
-     - traced as yes, shifts as no (open)
    * - 14
      - ``clk_reg``
      - 123
@@ -382,7 +374,7 @@ The lengths and polarities below are from ``make check-scan`` on the ECO netlist
      - 124
      - no
 
-With both clocks at 10 ns a full load takes the longest chain, 1,594 cycles or 15.9 us.
+With both clocks at 10 ns a full load takes the longest chain, 1,454 cycles or 14.54 us.
 Chains 14 and 15 are padded to that length when all chains shift together.
 
 Memory BIST
@@ -425,8 +417,6 @@ The next picture after a test starts from the picture-start marks as usual.
 Power
 -----
 
-.. figure-from: power table of the final netlist
-
 The figures below are the block's power on the testbench's own activity, read on the routed netlist with the parasitics extracted from the final layout.
 We give three runs of the testbench:
 
@@ -448,42 +438,42 @@ The typical corner is 0.7 V and 25 C, SS is 0.63 V and 100 C, both at the same c
      - Total (mW)
    * - full load
      - typical
-     - 52.70
-     - 20.91
-     - 98.72
-     - 172.34
+     - 54.06
+     - 20.86
+     - 97.14
+     - 172.06
    * - quarter rate
      - typical
-     - 15.86
-     - 10.30
-     - 63.41
-     - 89.57
+     - 16.20
+     - 10.09
+     - 63.02
+     - 89.31
    * - idle
      - typical
-     - 0.42
-     - 0.55
+     - 0.44
+     - 0.53
      - 3.09
      - 4.07
    * - full load
      - SS
-     - 44.51
-     - 17.74
-     - 98.70
-     - 160.95
+     - 45.79
+     - 17.65
+     - 97.13
+     - 160.57
    * - quarter rate
      - SS
-     - 14.57
-     - 9.05
-     - 63.41
-     - 87.02
+     - 15.00
+     - 8.84
+     - 63.02
+     - 86.86
    * - idle
      - SS
-     - 2.07
-     - 0.90
+     - 2.21
+     - 0.86
      - 3.09
-     - 6.06
+     - 6.16
 
-The table comes from run ``power_handoff``, ``make check-power`` on the ECO database of commit 94f22da (its netlist, database and SPEF).
+The table comes from the closing run's ``make check-power``, on the ECO database, netlist and SPEF of the closing layout.
 The activity covered 100.0% of the pins in each run.
 
 What each column holds
@@ -505,10 +495,10 @@ Estimates
 * Every macro figure is an estimate, because the SRAMs have typical views only.
   At SS the same typical view is used, not scaled to 0.63 V or 100 C, so the macro figure barely changes between the corners while the cells' dynamic power falls and their leakage rises.
 * Sign-off's power and IR checks add 1.21 mW to each of the 14 256x256 macros (16.9 mW in all), which brings each to its accessed 5 mW.
-  The table leaves this allowance out. With it, full load at the typical corner is 189.3 mW.
+  The table leaves this allowance out. With it, full load at the typical corner is about 189 mW, and the closing sign-off run's power check read 185.8 mW.
 * The netlist is simulated with the cells' timing off, so glitches are not in the activity.
 
-The standard-cell figures meet the power targets: idle is 1.3% and quarter rate 35.5% of full load at the typical corner, with the clock tree counted in the standard cells as the targets count it.
+The standard-cell figures of the closing run meet the power targets: idle is 1.3% and quarter rate 35.1% of full load at the typical corner, with the clock tree counted in the standard cells as the targets count it.
 
 Estimates
 ---------
@@ -523,17 +513,11 @@ The following figures are estimates and should be read as such:
 Open
 ----
 
-.. figure-from: signoff/pending and the closing sign-off run
+The closing sign-off run passed every check that applies to the block (``SIGNOFF PASS dbf: 29 passed``), with setup +7.8 ps at SS, hold +9.2 ps at FF, the worst register clock pin at 56.7 ps at the typical corner and no DRC, LVS or router fault.
+These items remain open:
 
-The block is not signed off.
-At the time of writing these items are open:
+* the SRAM clock lead of 40 to 60 ps at FF, the only row of the pending list, which 22 of the 24 macro clock pins miss in the closing run's ``make check-clocks`` (leads of -40.6 to +32.1 ps; only ``g_work[3]`` and ``g_work[4]`` lie inside), while every path into and out of every macro meets setup at SS and hold at FF in sign-off.
+  The top level should take the macros' clock arrivals from the timing models rather than from this figure.
 
-* setup at SS, -8.2 ps on three left-column read endpoints in run ``signoff_second``;
-* the static drop on VSS, 2.56% against 2.4% in the same run;
-* the router markers and LVS shorts of run ``final_rtl_freeze`` (46 markers, 16 shorts);
-* clock-pin slew at the typical corner, 92.3 ps against 60 ps on 104 pins in the last whole sign-off run (run ``signoff_first``);
-* the SRAM clock lead of 40 to 60 ps at FF, met on 4 of 24 macros (``make check-clocks`` on run ``final_rtl_freeze``);
-* scan chain 11, whose bits all arrive inverted against the polarity that the trace counts;
-* the final outline, which follows the synthesis, and with it the strap, bump and pin places above;
-* the hand-off views (LEF abstract, Liberty model at SS, TT and FF, netlists, SPEF and SDC), not yet built;
-* the power table.
+The outline is frozen, and the hand-off views are built from the closing layout (LEF abstract and Liberty models at SS, TT and FF in the repository, netlists, SPEF and mode constraints in the build folder's views).
+The inversion once reported on scan chain 11 came from the scan check's trace, not from the chain (Scan check: chain polarity and the clock inverters).

@@ -4,65 +4,120 @@ Bradingo-DBF is the screen-content deblocking filter of one core of a VVC and HE
 It takes reconstructed 4x8 sample segments and 64-bit mode records CTU by CTU, filters the vertical and then the horizontal edges by the VVC or HEVC-SCC rules, and sends the final samples to the SAO stage.
 It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GHz at SS 0.63 V 100 C, and handles 8K at 144 Hz in 4:4:4 or 4:2:0 with 128x128 or 64x64 CTUs.
 
-![Routed layout: above-line store and above mode row in the north band, working store, mode maps and left columns in the south band, logic in the middle band](doc/images/layout.png)
+![Routed layout: above-line store and above mode row in the north band, working store, mode maps and left columns in the south band, standard cells in the middle band, pins on the west, east and south edges](doc/images/layout.png)
 
-The picture is generated from the GDS by `make picture` (flow/picture.py).
+The picture is drawn from the closing layout's GDS by `make picture` (flow/picture.py).
 
-**The design is not signed off.** The whole sign-off runs so far ended in SIGNOFF FAIL; what is open is listed below and in `signoff/pending`.
+**The block is signed off at level `dbf`:** the closing `make signoff` run at commit 50e16c0 ended in `SIGNOFF PASS dbf: 29 passed` (runs/signoff_closing.rst). One target of the specification that sign-off does not measure, the SRAM clock lead, is missed and stays open in `signoff/pending` (see Open), so `make checks` does not pass.
 
 ## Targets and measured results
 
-Figures come from the flow of commit 9ebbdd8 on a clean clone (runs/final_rtl_freeze.rst) and the project's own checks on its ECO database, unless the row names another run.
-The sign-off figures are from the first whole run (runs/signoff_first.rst), on the layout before the last RTL and flow changes.
-A second whole run on the layout of commit 9ebbdd8 had passed power, electrical, parasitics and corners among others, and read setup -8.2 ps and VSS drop 2.56%, when the session ended (runs/signoff_second.rst).
+Every figure comes from the closing run, `make signoff` at commit 50e16c0 (runs/signoff_closing.rst), unless the row names another run.
+Figures on paths through a macro, and the macro share of power and IR drop, rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 3,761 x 4 = 15,044 | testbench workload through sign-off (CI function step) |
-| R (rows per cycle) | 2 to 4 | 4 | ID register, same run |
-| placed setup slack, SS | at least -35 ps | +16.5 ps | runs/final_rtl_freeze.rst |
-| setup slack after the ECO, SS, func and bist | at least 0 | -8.6 ps (extracted by the flow) | runs/final_rtl_freeze.rst |
-| hold slack after the ECO, FF, every mode | at least 0 | +7.8 ps (extracted by the flow) | runs/final_rtl_freeze.rst |
-| setup slack in sign-off, SS, func and bist | at least 0 | -8.2 ps on 3 endpoints | runs/signoff_second.rst |
-| hold slack in sign-off, every mode and corner | at least 0 | met | runs/signoff_second.rst |
-| starting utilization | 66% | 66.3% with taps | doc/floorplan.rst |
-| SLVT cells | at most 35% | 20.0% | `make check-slvt` |
-| flops behind clock gates | at least 95% | 99.6% | `make check-gating` |
-| idle standard-cell power | at most 15% of full load | 1.4% | `make check-power` |
-| quarter-rate standard-cell power | at most 40% of full load | 35.3% | `make check-power` |
-| SRAM selected without a read or write | never | never | `make check-sram-select` |
-| static IR drop per rail | at most 2.4% at the workload's power | VSS 2.56% in sign-off, VDD within the limit (1.47% and 1.60% estimated on the floorplan) | runs/signoff_second.rst |
-| router DRC markers | none | 46 after the ECO | runs/final_rtl_freeze.rst |
-| DRC deck, LVS, equivalence, RTL match | pass | pass on the earlier layout | runs/signoff_first.rst |
-| line and branch coverage | at least 90% | 98.5% and 97.5% | runs/signoff_first.rst |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | doc/verification.rst |
-| scan shift through every chain | all 16 | 15 of 16; chain 11 shifts every bit inverted against its traced polarity | `make check-scan` |
-| SRAM clock lead at FF | 40 to 60 ps | 4 of 24 macros inside; -43.5 to +30.1 ps for the other 20 | `make check-clocks` |
+| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 3,761 x 4 = 15,044 | sign-off bench |
+| R (rows per cycle) | 2 to 4 | 4 | sign-off bench |
+| synthesized cells at R = 4 | at most 1.5 times the plan (size check); about 90,000 in the specification, first planned at 74,000 | 88,077 (sign-off counts 87,917 without buffers and ties); 90,691 at RTL freeze | sign-off size |
+| die area (outline frozen at RTL freeze, 414.72 x 261.36 um) | at most 108,400 um2 | 108,391 um2 | sign-off goals |
+| setup slack, SS, func and bist, extracted, 5% OCV | at least 0 | +7.8 ps | sign-off slack |
+| hold slack, every mode and corner | at least 0 | +9.2 ps (FF) | sign-off slack |
+| register clock-pin slew at TT | at most 60 ps | 56.7 ps worst, none of 20,602 pins over | sign-off clocks |
+| port skew at the port registers | within the port budgets | 16.8 ps worst on `clk_core` (limit 35.5 ps), 0 of 934 port registers over | sign-off clocks |
+| static IR drop per rail at the workload's power | at most 2.4% | 0.94% VDD, 0.94% VSS (6.6 mV) | sign-off ir |
+| power on the workload, extracted | (figure) | 185.8 mW at TT, macros estimated | sign-off power |
+| router DRC, DRC deck, LVS, routing | clean | 0 router markers; DRC deck, LVS and routing pass | sign-off routing, drc, lvs |
+| equivalence, RTL match, crossings, structure | pass | pass | sign-off equiv, rtl, crossings, structure |
+| bench on RTL and both netlists | every run | 12 runs pass on the RTL, and on the synthesized and final netlists from three random starts and all ones | sign-off bench, gatesim |
+| line and branch coverage | at least 90% | 98.8% and 97.6% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants |
+| SLVT cells | at most 35% | 16.2% | `make check-slvt` |
+| flops behind clock gates | at least 95% | 99.5% | `make check-gating` |
+| idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 1.3% and 35.1% | `make check-power` |
+| SRAM selected without a read or write | never | never, in the three power runs | `make check-sram-select` |
+| scan shift through every chain | all 16 | 16 of 16, as the chain description gives them | `make check-scan` |
+| memory BIST on the routed netlist | every macro passes | 24 of 24 pass | `make check-bist` |
+| no control output unknown after reset | none | none, on the netlist and the RTL | `make check-xprop` |
+| SRAM clock lead at FF | 40 to 60 ps | **missed:** 2 of 24 macros inside, -40.6 to +32.1 ps; every macro path meets setup and hold in sign-off | `make check-clocks` |
+| timing model against the block, SS and FF | within 2 ps per port | -0.92 ps worst at SS, -0.54 ps at FF | `make check-model` |
 
-The power figures use the testbench's activity on the ECO netlist with extracted wires, at the typical corner.
-The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+The power table for the top level (standard cells, clock tree and macros at TT and SS, full load, quarter rate and idle) is in doc/integration.rst, section Power.
 
 ## Status
 
-RTL freeze is declared at commit e6082c2.
-At that RTL the outline at 66% starting utilization is a core of 410.40 x 257.04 um inside a die of 414.72 x 261.36 um (108,391 um2), from the synthesis of runs/final_rtl_freeze.rst.
-Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze was declared at commit e6082c2, with the outline that the flow now keeps for every netlist: a core of 410.40 x 257.04 um inside a die of 414.72 x 261.36 um (108,391 um2).
+Three RTL changes followed it, each for a reason from a report or a review, each passing the bench, mutants, coverage and equivalence:
 
-Closed:
+- one core reset synchronizer with a replicated third stage, so that the four reset copies assert and release in the same cycle (design review S4; sign-off crossings passes);
+- the above-line write registers once per half row and the BIST pattern registers once per 64 bits, which cleared the 46 router markers and 16 LVS shorts at the channel mouth (runs/closure_base.rst);
+- the boundary-strength unit's 8-entry parameter FIFO and credit counter removed (846 RTL flops), because the store's 16-entry FIFO and request count already reserve an entry for every answer; every bench figure is unchanged (design review S5, runs/fifo_params.rst).
 
-- the specification, the reference model, the RTL of all units at full size, and a testbench whose twelve runs pass on the RTL in both simulators and on the synthesized and routed netlists from random starts;
-- the flow from synthesis to GDS in 25 minutes at four threads, with repair in every mode and extracted timing per mode and corner;
-- throughput, coverage, mutants, SLVT share, clock gating, idle and quarter-rate power, SRAM selects and the IR estimate on the floorplan.
+R is 4 because of the rate.
+8K at 144 Hz is 2,040 CTUs a frame, which leaves 4,800 cycles a CTU at 1.41 GHz, and a worst-case CTU needs 6,144 filter cycles at R = 2 and 3,072 at R = 4 (the workload run measures 3,761 at R = 4).
+The RTL is written for four lanes: the top has a `ROWS` parameter, but the store and its edge loop support only 4, so R is not a parameter of this RTL and R = 2 is not built.
+The specification first planned about 74,000 cells; the synthesis of the frozen RTL has 90,691, and the specification now gives about 90,000 rather than the design being cut or padded.
+By unit, from the frozen synthesis (runs/docs_cell_count.rst), each gate counted with the nearest register or macro pin that it feeds:
 
-Open (each stands in `signoff/pending` with its figure):
+| Unit | Cells | Flops |
+|---|---|---|
+| filter array (`u_filter`, four lanes) | 31,152 | 5,212 |
+| store controller (`u_store`, without its SRAM wrappers) | 29,667 | 12,064 |
+| SRAM wrappers, BIST port multiplexers at the macro pins | 7,673 | 0 |
+| SRAM wrappers, BIST compare and fail flags | 4,936 | 416 |
+| SRAM wrappers, BIST bus and pattern registers | 1,004 | 952 |
+| boundary strength (`u_bs`, without its SRAM wrappers) | 9,368 | 2,673 |
+| decision (`u_decision`) | 5,603 | 850 |
+| register unit, BIST controller, synchronizers and top | 1,264 | 392 |
+| SRAM macros | 24 | |
+| total | 90,691 | 22,559 |
 
-- setup misses by 8.2 ps at SS on three endpoints in sign-off, and the static drop on VSS is 2.56% against 2.4%;
-- 46 router markers after the ECO, in one area where a south-band channel meets the middle band, which also give 16 LVS shorts;
-- the clock tree: clock-pin slew at the typical corner, and the SRAM clock lead, which is met only for the macros nearest their root gate;
-- chain 11 of the scan check, whose bits all arrive inverted against the polarity that the trace counts;
-- R = 2 is not built: the store and decision units are written for four lanes, so the cell count (90,691 synthesized at R = 4, against the estimate of 74,000) was taken at R = 4 only.
+The BIST logic in the wrappers is about 13,600 cells of that.
+
+The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv):
+
+- routing and LVS: runs/closure_base.rst;
+- setup: read repeaters on long macro outputs and root-gate copies for the SRAM clock lead (runs/clock_read_lead.rst), and the ECO's SLVT swap on the routed block (runs/signoff_third.rst);
+- clock tree: gates sized by their flops' slew (runs/clock_slew.rst) and split in the ECO where their flops lie far apart (runs/closure_final.rst);
+- static IR: M8 and M9 straps of 2.0 um every 6.25 um, centred between the bumps (runs/grid_upper_straps.rst);
+- test: the scan trace counts clock inverters, the place stage writes the chain description (`build/dbf/reports/scan_chains.txt`), and BIST runs on the routed netlist (runs/test_scan_polarity.rst, runs/test_bist.rst);
+- function on netlists and mutants: runs/mutants_survivors.rst, runs/mutants_gatesim.rst;
+- whole sign-off runs: runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_third.rst, runs/signoff_closing.rst.
+
+Open:
+
+- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run (leads from -40.6 to +32.1 ps), after 17 of 24 in run `clock_read_lead`. The lead is our own target (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst and runs/clock_slew.rst; it stays in `signoff/pending` as `check-clocks`.
+- Macro timing and power rest on typical-only SRAM models and are estimates.
+- R = 2 is not built, because the RTL is written for four lanes.
+- The mutant count over all modules sits at its limit (26 of 30), so a change that moves sign-off's draw can fail it (doc/verification.rst).
 
 The design is flat, so there is no hierarchy to time flat.
+
+## Release 1.0
+
+Release 1.0 is cut from the layout of commit 50e16c0; the commits after it change only documents, run records and the pending list.
+
+- The closing `make signoff` at 50e16c0 gave `SIGNOFF PASS dbf: 29 passed` with the figures in the table above (runs/signoff_closing.rst, runs/signoff.csv).
+  Its flow stages were made in the working build folder; a CI run on a clean clone of the same commit rebuilt the flow through the ECO in 23 minutes, and its ECO DEF and netlist are byte for byte those that were signed off.
+- `signoff run signoff/dbf.toml --release` on that build: @@RELVERDICT@@
+- The own checks (`make checks`) pass but for the SRAM clock lead, which is listed in `signoff/pending` and under Open above.
+
+Hand-off views, built by `make views` into `build/dbf/views/` (and by `make signoff`):
+
+| View | File |
+|---|---|
+| GDS | `dbf.gds` |
+| LEF abstract (die-sized, pins on their layers, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed) | `dbf.lef`, committed as `handoff/dbf.lef` |
+| Liberty timing model at SS, TT and FF | `dbf_SS.lib`, `dbf_TT.lib`, `dbf_FF.lib`, committed in `handoff/` |
+| netlist without and with physical-only cells | `dbf.v`, `dbf_physical.v` |
+| SPEF at each corner (one set of extraction rules serves all three) | `dbf_SS.spef`, `dbf_TT.spef`, `dbf_FF.spef` |
+| SDC of each mode for the top level | `dbf_func.sdc`, `dbf_shift.sdc`, `dbf_bist.sdc` |
+
+Sign-off's rebuilt check shows that the committed LEF and models equal a fresh build, and `make check-model` holds each port of the SS and FF models within 2 ps of the block's own timing.
+The notes for the top level (outline, straps and bumps, IR budget, pins, clocks, resets, input order, port budgets, scan, BIST, power and what is estimated) are in doc/integration.rst.
+
+Still open at release: the SRAM clock lead (own check), and the estimates that rest on the typical-only SRAM models.
+
 
 ## Building
 
@@ -71,13 +126,15 @@ The project needs the installed tools named in tools/README.rst and the sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench and mutants through sign-off, the flow at full size through the hold ECO and its gate, the early sign-off run on the placed layout, the floorplan check and equivalence |
-| `make bench`, `make mutants` | the testbench runs, and the mutants with them, through sign-off |
+| `make ci` | the test command: the testbench, coverage and mutants through sign-off beside the flow at full size through the ECO and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence |
+| `make bench`, `make mutants`, `make function` | the testbench runs, with mutants and coverage, through sign-off |
 | `make synth floorplan scan place cts route eco gds` | the flow stage by stage, each from the database of the stage before and only when an input's content changed |
+| `make views` | the hand-off views in build/dbf/views: GDS, LEF abstract, Liberty model at SS, TT and FF, netlists with and without physical-only cells, SPEF per corner and each mode's SDC |
+| `make handoff` | copies the fresh LEF and Liberty models into handoff/, which sign-off's rebuilt check compares with every new build |
 | `make checks` | the project's own checks (doc/own_checks.rst) |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run and the own checks |
+| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run with `--record`, and the own checks |
 
 ## Documents
 
-The specification starts at doc/specification.rst, and the ports, formats and registers are in doc/interface.rst.
-The run records are in runs/, with one row each in runs/runs.csv.
+The specification starts at doc/specification.rst, the ports, formats and registers are in doc/interface.rst, and the notes for the top level are in doc/integration.rst.
+The run records are in runs/, with one row each in runs/runs.csv, and runs/signoff.csv holds the figures of the last recorded sign-off run.
