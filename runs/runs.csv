@@ -61,3 +61,4 @@ signoff_third (commit 0bf6391; whole run),sign-off,7.8,,9.2,,0,71571
 closure_final (gate split in the ECO; extracted per corner),ECO and fill,0.3,0.0,0.4,,0,
 closure_final (split gates and second hold round; commit 2b66e6e; extracted per corner),ECO and fill,0.3,0.0,9.0,,0,
 signoff_closing (make signoff at commit 50e16c0; whole run),sign-off,7.8,,9.2,,0,
+signoff_release (signoff --release on the build of 50e16c0),sign-off,7.8,,9.2,,0,

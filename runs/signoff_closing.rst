@@ -50,3 +50,15 @@ Sign-off took 37 minutes, with a clean-clone CI run of the same commit beside it
 
 The DRC deck ran on 258 rules over the windows that sign-off draws, and its markers in the 14 rule classes that stock blocks also break were not judged, as sign-off reports.
 The power and IR figures take the macros from their typical-only models and the ``[power]`` macro allowance, so they are estimates.
+
+Release run
+-----------
+
+``signoff run signoff/dbf.toml --release`` on the same build, started once the closing run had ended, took 32 minutes:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dbf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks of the closing run all passed but ``check-clocks``, whose SRAM lead misses on 22 of 24 macros (-40.6 to +32.1 ps at FF) and stands in ``signoff/pending``.

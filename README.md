@@ -99,7 +99,7 @@ Release 1.0 is cut from the layout of commit 50e16c0; the commits after it chang
 
 - The closing `make signoff` at 50e16c0 gave `SIGNOFF PASS dbf: 29 passed` with the figures in the table above (runs/signoff_closing.rst, runs/signoff.csv).
   Its flow stages were made in the working build folder; a CI run on a clean clone of the same commit rebuilt the flow through the ECO in 23 minutes, and its ECO DEF and netlist are byte for byte those that were signed off.
-- `signoff run signoff/dbf.toml --release` on that build: @@RELVERDICT@@
+- `signoff run signoff/dbf.toml --release` on that build: `SIGNOFF PASS dbf: 30 passed`, with the record check holding every main figure within 2% of runs/signoff.csv (21 of 21), and frozen, antenna, levels and faults not applicable.
 - The own checks (`make checks`) pass but for the SRAM clock lead, which is listed in `signoff/pending` and under Open above.
 
 Hand-off views, built by `make views` into `build/dbf/views/` (and by `make signoff`):
