@@ -15,6 +15,10 @@ SETTINGS = flow/settings.tcl $(wildcard tools/hooks/*.tcl)
 update_stamp = mkdir -p $(@D); md5sum $(1) > $@.new; \
   if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
+# A stage that fails prints the end of its log, so that a CI run's output
+# shows why.
+run_stage = $(RUN_LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; false; }
+
 $(STAMPS)/%.md5: FORCE
 	@$(call update_stamp,$(STAGE_INPUTS))
 
@@ -22,27 +26,28 @@ $(STAMPS)/%.md5: FORCE
 $(STAMPS)/synth.md5: STAGE_INPUTS = $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS)
 $(DBF_BUILD)/synth/dbf.v: $(STAMPS)/synth.md5
 	@mkdir -p $(@D) $(LOGS)
-	$(RUN_SYNTHESIS) $@ constraints/func.sdc $(DBF_BUILD)/synth $(FLOW_THREADS) $(RTL_SOURCES) > $(LOGS)/synth.log 2>&1
+	$(RUN_SYNTHESIS) $@ constraints/func.sdc $(DBF_BUILD)/synth $(FLOW_THREADS) $(RTL_SOURCES) > $(LOGS)/synth.log 2>&1 \
+	  || { tail -40 $(LOGS)/synth.log; false; }
 
 # FLOORPLAN, MACROS, PINS, TAPS AND POWER GRID
 $(STAMPS)/floorplan.md5: STAGE_INPUTS = $(DBF_BUILD)/synth/dbf.v flow/floorplan.tcl flow/pdn.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/floorplan.md5: | $(DBF_BUILD)/synth/dbf.v
 $(DBF_BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	@mkdir -p $(LOGS)
-	$(RUN_LAYOUT) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+	$(call run_stage,floorplan)
 
 # SCAN FLOPS
 $(STAMPS)/scan.md5: STAGE_INPUTS = $(DBF_BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/scan.md5: | $(DBF_BUILD)/floorplan.odb
 $(DBF_BUILD)/scan.odb: $(STAMPS)/scan.md5
-	$(RUN_LAYOUT) flow/scan.tcl > $(LOGS)/scan.log 2>&1
+	$(call run_stage,scan)
 
 # PLACEMENT AND SCAN CHAINS
 $(STAMPS)/place.md5: STAGE_INPUTS = $(DBF_BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/place.md5: | $(DBF_BUILD)/scan.odb
 $(DBF_BUILD)/place.odb: $(STAMPS)/place.md5
 	@mkdir -p $(DBF_BUILD)/reports
-	$(RUN_LAYOUT) flow/place.tcl > $(LOGS)/place.log 2>&1
+	$(call run_stage,place)
 
 $(DBF_BUILD)/place.def $(DBF_BUILD)/placed.def: $(DBF_BUILD)/place.odb ;
 
@@ -50,19 +55,19 @@ $(DBF_BUILD)/place.def $(DBF_BUILD)/placed.def: $(DBF_BUILD)/place.odb ;
 $(STAMPS)/cts.md5: STAGE_INPUTS = $(DBF_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/cts.md5: | $(DBF_BUILD)/place.odb
 $(DBF_BUILD)/cts.odb: $(STAMPS)/cts.md5
-	$(RUN_LAYOUT) flow/cts.tcl > $(LOGS)/cts.log 2>&1
+	$(call run_stage,cts)
 
 # ROUTING AND FILL
 $(STAMPS)/route.md5: STAGE_INPUTS = $(DBF_BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/route.md5: | $(DBF_BUILD)/cts.odb
 $(DBF_BUILD)/route.odb: $(STAMPS)/route.md5
-	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1
+	$(call run_stage,route)
 
 # HOLD AND ELECTRICAL ECO ON EXTRACTED WIRES
 $(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/eco.md5: | $(DBF_BUILD)/route.odb
 $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
-	$(RUN_LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	$(call run_stage,eco)
 	$(MAKE) --no-print-directory timing TIMING_STAGE=eco
 
 # TIMING BY MODE AND CORNER
