@@ -62,3 +62,7 @@ closure_final (gate split in the ECO; extracted per corner),ECO and fill,0.3,0.0
 closure_final (split gates and second hold round; commit 2b66e6e; extracted per corner),ECO and fill,0.3,0.0,9.0,,0,
 signoff_closing (make signoff at commit 50e16c0; whole run),sign-off,7.8,,9.2,,0,
 signoff_release (signoff --release on the build of 50e16c0),sign-off,7.8,,9.2,,0,
+lead_repair_first (setup repair before the macro clocks; from the placement of bf6a782; extracted per corner),ECO and fill,5.3,0.0,9.3,,0,
+lead_margin_10 (as lead_repair_first with a 10 ps gate-copy margin; extracted per corner),ECO and fill,-8.6,-16.5,8.9,,0,
+ci_release (CI of fe278a2; flow failed in the ECO stage after 574 s, most likely a full disk),CI,,,,,,
+ci_release_clone (.ci/run on a clean clone of fe278a2 with an empty HOME; 6 of 6 steps passed in 13 min),CI,0.3,0.0,9.0,,0,

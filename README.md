@@ -86,7 +86,7 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 
 Open:
 
-- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run (leads from -40.6 to +32.1 ps), after 17 of 24 in run `clock_read_lead`. The lead is our own target (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst and runs/clock_slew.rst; it stays in `signoff/pending` as `check-clocks`.
+- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run (leads from -40.6 to +32.1 ps), after 17 of 24 in run `clock_read_lead`. The lead is our own target (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst, runs/clock_slew.rst and runs/clock_lead_copies.rst: the root gates' enables start at registers at the end of the gated tree, so a gate copy early enough for the far macros has no enable slack left, and meeting the lead on every macro needs a change of the wake logic after RTL freeze, which was not made. It stays in `signoff/pending` as `check-clocks`.
 - Macro timing and power rest on typical-only SRAM models and are estimates.
 - R = 2 is not built, because the RTL is written for four lanes.
 - The mutant count over all modules sits at its limit (26 of 30), so a change that moves sign-off's draw can fail it (doc/verification.rst).
