@@ -135,7 +135,7 @@ For the others the taps lie too far apart, and letting a chain take up to three 
 Every path into and out of these macros meets setup at SS and hold at FF in run ``clock_read_lead``.
 
 On the final netlist both gate copies are refused: the ``u_bs`` copy would need 33.8 ps of enable slack where the clock tree step reads 10.6 ps after the margin, and the ``u_store`` copy 42.3 ps where it reads 37.7 ps.
-The closing layout therefore meets the lead on 2 of 24 macros (-40.6 to +32.1 ps, runs/signoff_closing.rst).
+The closing layout therefore meets the lead on 2 of 24 macros, and the other 22 lie from -40.6 to +32.1 ps (runs/signoff_closing.rst).
 The root gates' enables start at registers at the end of the gated tree, about 220 ps after the gates' own clock pins at SS, and that is what leaves a copy so little slack.
 Reading the budget after a first setup repair takes the ``u_bs`` copy, and a margin of 10 ps also takes the ``u_store`` copy, but neither brings more than 5 of 24 macros inside the window, and the second puts ``g_work[1]`` at a lead of 60.5 ps, whose write path then misses setup at SS by 8.56 ps (runs/clock_lead_copies.rst).
 The lead on every macro needs enables from registers on the ungated tree, which is a change of the wake logic after RTL freeze and was not made; the lead stays open in ``signoff/pending``.

@@ -8,6 +8,7 @@ The ports and registers themselves are in Interface, and the clocking in Clocks,
 
 The layout figures come from the closing run, which is the flow of commit a34175d with its ECO stage run again at commit 2b66e6e (a second hold round), and the sign-off figures from the whole sign-off run on that layout, called the closing sign-off run below.
 A figure from an earlier run names that run.
+The whole ``make signoff`` from a clean checkout of commit bf6a782 rebuilt the same layout (its ECO DEF byte for byte) and gave the same sign-off and own-check figures (runs/signoff_clean.rst).
 
 Outline and supply
 ------------------

@@ -17,7 +17,7 @@ The clock tree step prints, for each root gate with macros below it, the nets of
    SRAM CLOCK u_store_clock_gate.u_cell: net clknet_1_0__f_clk_core 42.3 ps ahead, enable budget 37.7 ps
 
 Both copies were refused, so every macro chain starts at a trunk buffer beside its root gate.
-The registers below a root gate reach their clock pins through four tree levels (171 ps at SS from the gate's output to ``u_store.u_move.state[1]``), and a chain of three to six buffers over 60 to 290 um to a macro takes about as long, so the far macros lag their registers (the leads run from -40.6 to +32.1 ps).
+The registers below a root gate reach their clock pins through four tree levels (171 ps at SS from the gate's output to ``u_store.u_move.state[1]``), and a chain of three to six buffers over 60 to 290 um to a macro takes about as long, so the far macros lag their registers (the leads of the 22 macros outside the window run from -40.6 to +32.1 ps).
 The enable budget is short because the root gates' enables start at registers at the end of the gated tree: the worst path into ``u_store_clock_gate.u_cell/ENA`` starts at ``u_store.u_move.state[1]``, whose clock arrives at 348 ps at SS, against about 130 ps at the gate's own clock pin (a timing session of our own on the routed closing layout, SS, ``func``).
 The budget was also read on the placement estimates before any setup repair: the same enable path has +107 ps at ``u_bs_clock_gate.u_cell`` on the routed layout, against the 35.6 ps that the clock tree step read.
 
@@ -44,12 +44,12 @@ Figures are from ``make timing`` and ``make check-clocks`` on each run's ECO dat
      - 2 of 24
      - 2 of 24
      - 5 of 24
-   * - lead range at FF (ps)
-     - -40.6 to +32.1
+   * - lead range at FF, all 24 macros (ps)
+     - -40.6 to +42.5
      - -17.6 to +45.9
      - -16.4 to +61.9
    * - ``u_bs`` macros, lead range (ps)
-     - -40.6 to -3.3
+     - -40.6 to +2.3
      - -15.0 to +28.4
      - -16.4 to +26.4
    * - setup WNS at SS, ``func`` (ps)

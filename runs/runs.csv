@@ -66,3 +66,5 @@ lead_repair_first (setup repair before the macro clocks; from the placement of b
 lead_margin_10 (as lead_repair_first with a 10 ps gate-copy margin; extracted per corner),ECO and fill,-8.6,-16.5,8.9,,0,
 ci_release (CI of fe278a2; flow failed in the ECO stage after 574 s, most likely a full disk),CI,,,,,,
 ci_release_clone (.ci/run on a clean clone of fe278a2 with an empty HOME; 6 of 6 steps passed in 13 min),CI,0.3,0.0,9.0,,0,
+signoff_clean (make signoff on a clean checkout of bf6a782; whole run from an empty build),sign-off,7.8,,9.2,,0,
+signoff_clean_release (signoff --release on the build of signoff_clean),sign-off,7.8,,9.2,,0,

@@ -8,11 +8,11 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the closing layout's GDS by `make picture` (flow/picture.py).
 
-**The block is signed off at level `dbf`:** the closing `make signoff` run at commit 50e16c0 ended in `SIGNOFF PASS dbf: 29 passed` (runs/signoff_closing.rst). One target of the specification that sign-off does not measure, the SRAM clock lead, is missed and stays open in `signoff/pending` (see Open), so `make checks` does not pass.
+**The block is signed off at level `dbf`:** `make signoff` from a clean checkout of commit bf6a782 ended in `SIGNOFF PASS dbf: 29 passed` (runs/signoff_clean.rst), on the same layout, byte for byte, as the closing run at commit 50e16c0 (runs/signoff_closing.rst). One target of the specification that sign-off does not measure, the SRAM clock lead, is missed and stays open in `signoff/pending` (see Open), so `make checks` does not pass.
 
 ## Targets and measured results
 
-Every figure comes from the closing run, `make signoff` at commit 50e16c0 (runs/signoff_closing.rst), unless the row names another run.
+Every figure comes from `make signoff` on a clean checkout of commit bf6a782 (runs/signoff_clean.rst), whose figures equal those of the closing run at commit 50e16c0 (runs/signoff_closing.rst), unless the row names another run.
 Figures on paths through a macro, and the macro share of power and IR drop, rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -39,7 +39,7 @@ Figures on paths through a macro, and the macro share of power and IR drop, rest
 | scan shift through every chain | all 16 | 16 of 16, as the chain description gives them | `make check-scan` |
 | memory BIST on the routed netlist | every macro passes | 24 of 24 pass | `make check-bist` |
 | no control output unknown after reset | none | none, on the netlist and the RTL | `make check-xprop` |
-| SRAM clock lead at FF | 40 to 60 ps | **missed:** 2 of 24 macros inside, -40.6 to +32.1 ps; every macro path meets setup and hold in sign-off | `make check-clocks` |
+| SRAM clock lead at FF | 40 to 60 ps | **missed:** 2 of 24 macros inside, the other 22 from -40.6 to +32.1 ps; every macro path meets setup and hold in sign-off | `make check-clocks` |
 | timing model against the block, SS and FF | within 2 ps per port | -0.92 ps worst at SS, -0.54 ps at FF | `make check-model` |
 
 The power table for the top level (standard cells, clock tree and macros at TT and SS, full load, quarter rate and idle) is in doc/integration.rst, section Power.
@@ -82,11 +82,12 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 - static IR: M8 and M9 straps of 2.0 um every 6.25 um, centred between the bumps (runs/grid_upper_straps.rst);
 - test: the scan trace counts clock inverters, the place stage writes the chain description (`build/dbf/reports/scan_chains.txt`), and BIST runs on the routed netlist (runs/test_scan_polarity.rst, runs/test_bist.rst);
 - function on netlists and mutants: runs/mutants_survivors.rst, runs/mutants_gatesim.rst;
-- whole sign-off runs: runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_third.rst, runs/signoff_closing.rst.
+- whole sign-off runs: runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_third.rst, runs/signoff_closing.rst, and from a clean checkout runs/signoff_clean.rst;
+- CI: runs/ci_release.rst (a CI run that failed in the ECO stage, most likely on a full disk, and the same commit passing on a clean clone).
 
 Open:
 
-- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run (leads from -40.6 to +32.1 ps), after 17 of 24 in run `clock_read_lead`. The lead is our own target (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst, runs/clock_slew.rst and runs/clock_lead_copies.rst: the root gates' enables start at registers at the end of the gated tree, so a gate copy early enough for the far macros has no enable slack left, and meeting the lead on every macro needs a change of the wake logic after RTL freeze, which was not made. It stays in `signoff/pending` as `check-clocks`.
+- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run, and the other 22 lie from -40.6 to +32.1 ps, after 17 of 24 in run `clock_read_lead`. The lead is our own target (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst, runs/clock_slew.rst and runs/clock_lead_copies.rst: the root gates' enables start at registers at the end of the gated tree, so a gate copy early enough for the far macros has no enable slack left, and meeting the lead on every macro needs a change of the wake logic after RTL freeze, which was not made. It stays in `signoff/pending` as `check-clocks`.
 - Macro timing and power rest on typical-only SRAM models and are estimates.
 - R = 2 is not built, because the RTL is written for four lanes.
 - The mutant count over all modules sits at its limit (26 of 30), so a change that moves sign-off's draw can fail it (doc/verification.rst).
@@ -95,10 +96,9 @@ The design is flat, so there is no hierarchy to time flat.
 
 ## Release 1.0
 
-Release 1.0 is cut from the layout of commit 50e16c0; the commits after it change only documents, run records and the pending list.
+Release 1.0 is cut from commit bf6a782, whose layout is that of the closing run at 50e16c0; the commits after bf6a782 change only documents and run records.
 
-- The closing `make signoff` at 50e16c0 gave `SIGNOFF PASS dbf: 29 passed` with the figures in the table above (runs/signoff_closing.rst, runs/signoff.csv).
-  Its flow stages were made in the working build folder; a CI run on a clean clone of the same commit rebuilt the flow through the ECO in 23 minutes, and its ECO DEF and netlist are byte for byte those that were signed off.
+- `make signoff` on a clean checkout of bf6a782, with an empty build folder, rebuilt every stage, the GDS and the views in 50 minutes and gave `SIGNOFF PASS dbf: 29 passed` with the figures in the table above (runs/signoff_clean.rst, runs/signoff.csv). Its ECO DEF is byte for byte that of the closing run at 50e16c0, and its record left runs/signoff.csv unchanged.
 - `signoff run signoff/dbf.toml --release` on that build: `SIGNOFF PASS dbf: 30 passed`, with the record check holding every main figure within 2% of runs/signoff.csv (21 of 21), and frozen, antenna, levels and faults not applicable.
 - The own checks (`make checks`) pass but for the SRAM clock lead, which is listed in `signoff/pending` and under Open above.
 
