@@ -35,8 +35,8 @@ test_bist (ECO of the RTL of d17189e; 24 of 24 macros pass),BIST check,,,,,,
 closure_base (RTL of d17189e; extracted per corner),ECO and fill,-31.3,-62.7,9.9,,0,71833
 views_handoff (ECO of the RTL of d17189e; SS and FF models within 0.89 ps of the block),hand-off views,,,,,,
 power_handoff (ECO database of 94f22da; typical and SS),power figures,,,,,,71833
-docs_cell_count (synthesis of commit 9ebbdd8; 90,691 cells),synthesis estimate,0,,,,,66921
-docs_cell_count (synthesis of commit d17189e; 89,812 cells),synthesis estimate,1,,,,,66509
+docs_cell_count (synthesis of commit 9ebbdd8; 90691 cells),synthesis estimate,0,,,,,66921
+docs_cell_count (synthesis of commit d17189e; 89812 cells),synthesis estimate,1,,,,,66509
 docs_picture (GDS of final_rtl_freeze),picture,,,,,,
 fifo_params (d17189e),synthesis estimate,1,,,,,66509
 fifo_params (unit FIFO removed),synthesis estimate,2,,,,,66200
@@ -64,7 +64,7 @@ signoff_closing (make signoff at commit 50e16c0; whole run),sign-off,7.8,,9.2,,0
 signoff_release (signoff --release on the build of 50e16c0),sign-off,7.8,,9.2,,0,
 lead_repair_first (setup repair before the macro clocks; from the placement of bf6a782; extracted per corner),ECO and fill,5.3,0.0,9.3,,0,
 lead_margin_10 (as lead_repair_first with a 10 ps gate-copy margin; extracted per corner),ECO and fill,-8.6,-16.5,8.9,,0,
-ci_release (CI of fe278a2; flow failed in the ECO stage after 574 s, most likely a full disk),CI,,,,,,
+ci_release (CI of fe278a2; flow failed in the ECO stage after 574 s; most likely a full disk),CI,,,,,,
 ci_release_clone (.ci/run on a clean clone of fe278a2 with an empty HOME; 6 of 6 steps passed in 13 min),CI,0.3,0.0,9.0,,0,
 signoff_clean (make signoff on a clean checkout of bf6a782; whole run from an empty build),sign-off,7.8,,9.2,,0,
 signoff_clean_release (signoff --release on the build of signoff_clean),sign-off,7.8,,9.2,,0,
