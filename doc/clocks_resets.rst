@@ -138,7 +138,9 @@ On the final netlist both gate copies are refused: the ``u_bs`` copy would need 
 The closing layout therefore meets the lead on 2 of 24 macros, and the other 22 lie from -40.6 to +32.1 ps (runs/signoff_closing.rst).
 The root gates' enables start at registers at the end of the gated tree, about 220 ps after the gates' own clock pins at SS, and that is what leaves a copy so little slack.
 Reading the budget after a first setup repair takes the ``u_bs`` copy, and a margin of 10 ps also takes the ``u_store`` copy, but neither brings more than 5 of 24 macros inside the window, and the second puts ``g_work[1]`` at a lead of 60.5 ps, whose write path then misses setup at SS by 8.56 ps (runs/clock_lead_copies.rst).
-The lead on every macro needs enables from registers on the ungated tree, which is a change of the wake logic after RTL freeze and was not made; the lead stays open in ``signoff/pending``.
+A copy at the end of each chain instead, fed from the ungated tree just ahead of the pin buffer, has a later clock than its gate and so no enable limit; it brings 12 of 24 macros inside the window, but leaves the north-east corner's ``g_above_line[7]`` at 6.1 ps, about 560 um from the clock port, and puts the working store at 60 to 83 ps, where its write paths miss setup at SS by up to 32.13 ps (runs/clock_lead_copies.rst).
+On the final netlist the write data into the working store takes the time that this plan gave to the read path: in the closing layout ``g_work[1]`` has +0.26 ps of write setup and +34.21 ps of read setup at SS, at a lead of 29.6 ps.
+The lead on every macro therefore needs a shorter write data path into the working store as well as faster chains to the far corner, which is a change after RTL freeze and was not made; the lead stays open in ``signoff/pending``, and the window of 40 to 60 ps is kept as the plan's figure although the working store's paths no longer suit it.
 
 Resets
 ------
