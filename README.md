@@ -8,7 +8,7 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the closing layout's GDS by `make picture` (flow/picture.py).
 
-**The block is signed off at level `dbf`:** `make signoff` from a clean checkout of commit bf6a782 ended in `SIGNOFF PASS dbf: 29 passed` (runs/signoff_clean.rst), on the same layout, byte for byte, as the closing run at commit 50e16c0 (runs/signoff_closing.rst). One target of the specification that sign-off does not measure, the SRAM clock lead, is missed and stays open in `signoff/pending` (see Open), so `make checks` does not pass.
+**Sign-off passes at level `dbf`, but the block is not signed off at every target.** `make signoff` from a clean checkout of commit bf6a782 ended in `SIGNOFF PASS dbf: 29 passed` (runs/signoff_clean.rst), on the same layout, byte for byte, as the closing run at commit 50e16c0 (runs/signoff_closing.rst). One target of the specification that sign-off does not measure, the SRAM clock lead, is still missed after four attempts and stays open in `signoff/pending` (see Open), so `make checks` does not pass.
 
 ## Targets and measured results
 
@@ -116,7 +116,7 @@ Hand-off views, built by `make views` into `build/dbf/views/` (and by `make sign
 Sign-off's rebuilt check shows that the committed LEF and models equal a fresh build, and `make check-model` holds each port of the SS and FF models within 2 ps of the block's own timing.
 The notes for the top level (outline, straps and bumps, IR budget, pins, clocks, resets, input order, port budgets, scan, BIST, power and what is estimated) are in doc/integration.rst.
 
-Still open at release: the SRAM clock lead (own check), and the estimates that rest on the typical-only SRAM models.
+Still open at release: the SRAM clock lead (own check), so release 1.0 goes out with SIGNOFF PASS but not signed off at every target, and the estimates that rest on the typical-only SRAM models.
 
 
 ## Building
