@@ -87,7 +87,7 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 
 Open:
 
-- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run, and the other 22 lie from -40.6 to +32.1 ps, after 17 of 24 in run `clock_read_lead`. The lead is our own target (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst, runs/clock_slew.rst and runs/clock_lead_copies.rst: a gate copy at the end of each chain brings 12 of 24 macros inside the window, but the far north-east macros stay below it and the working store's write paths then miss setup at SS by up to 32 ps, because on the final netlist the write data into the working store takes the time the plan gave to the read path. Meeting the lead on every macro needs a shorter write data path into the working store, a change after RTL freeze that was not made. It stays in `signoff/pending` as `check-clocks`.
+- The SRAM clock lead of 40 to 60 ps at FF is met on 2 of 24 macros in the closing run, and the other 22 lie from -40.6 to +32.1 ps, after 17 of 24 in run `clock_read_lead`. The lead is a target of the specification that sign-off does not measure (doc/clocks_resets.rst), and every path into and out of every macro meets setup at SS and hold at FF in sign-off, so no timing target rests on it. The attempts are in runs/clock_read_lead.rst, runs/clock_slew.rst and runs/clock_lead_copies.rst: a gate copy at the end of each chain brings 12 of 24 macros inside the window, but the far north-east macros stay below it and the working store's write paths then miss setup at SS by up to 32 ps, because on the final netlist the write data into the working store takes the time the plan gave to the read path. Meeting the lead on every macro needs a shorter write data path into the working store, a change after RTL freeze that was not made. It stays in `signoff/pending` as `check-clocks`.
 - Macro timing and power rest on typical-only SRAM models and are estimates.
 - R = 2 is not built, because the RTL is written for four lanes.
 - The mutant count over all modules sits at its limit (26 of 30), so a change that moves sign-off's draw can fail it (doc/verification.rst).
@@ -96,7 +96,7 @@ The design is flat, so there is no hierarchy to time flat.
 
 ## Release 1.0
 
-Release 1.0 is cut from commit bf6a782, whose layout is that of the closing run at 50e16c0; the commits after bf6a782 change only documents and run records.
+Release 1.0 is cut from commit bf6a782, whose layout is that of the closing run at 50e16c0; the commits after bf6a782 change only documents, run records and the wording of the pending list.
 
 - `make signoff` on a clean checkout of bf6a782, with an empty build folder, rebuilt every stage, the GDS and the views in 50 minutes and gave `SIGNOFF PASS dbf: 29 passed` with the figures in the table above (runs/signoff_clean.rst, runs/signoff.csv). Its ECO DEF is byte for byte that of the closing run at 50e16c0, and its record left runs/signoff.csv unchanged.
 - `signoff run signoff/dbf.toml --release` on that build: `SIGNOFF PASS dbf: 30 passed`, with the record check holding every main figure within 2% of runs/signoff.csv (21 of 21), and frozen, antenna, levels and faults not applicable.
