@@ -18,7 +18,7 @@ What was run to find the cause
 
 * The flow of fe278a2 in three clean clones at three, four and five threads, the four-thread one limited to six processors: every stage's DEF, through the ECO, is byte for byte that of the closing run, and each flow gate passes (setup +0.3 ps, hold +9.0 ps, 0 router markers). The flow repeats exactly whatever the thread or processor count.
 * ``.ci/run`` on a clean clone of fe278a2 at ``/check/work/main``, with an empty ``HOME`` and ``build/`` a folder of the clone: ``ci: 6 passed, 0 failed`` in 13 min 11 s.
-* On that clone, the CI's build folder took 2.9 GB at the end, and the ECO stage writes its database, DEF, netlist and SPEF at its end, which matches the time of the failure (the ECO stage takes about 80 s, and the flow reached it at about 490 s on that run's timing).
+* On that clone, the CI's build folder took 2.9 GB at the end, and the ECO stage writes its database, DEF, netlist and SPEF at its end, which fits the time of the failure: on the clean-clone run the flow step took 637 s, of which the ECO stage and its timing took the last 95 s or so, and the failing run stopped at 574 s.
 * After the failing run, the root file system of the build machine had 2.2 GB free, with 117 GB taken by earlier build folders in its cache; whether the CI run used that file system was not read.
 
 Cause and fix
