@@ -90,11 +90,309 @@ The ECO on the routed block therefore splits an inferred gate whose worst flop c
 The split adds a copy of the gate on the same clock, enable and test enable net, placed at the centre of the half of the flops that lies on the far side of their median, and moves that half to it.
 Both halves then see about the same insertion delay, and only the tree net that feeds the gate takes one more load.
 
-SRAM clock lead
-~~~~~~~~~~~~~~~
+SRAM clocks
+~~~~~~~~~~~
 
-Each macro clock pin leads the mean clock arrival at its interface registers by 40 to 60 ps at FF.
-The lead moves slack from the paths into the macro to its read paths, and it covers the macro's input hold.
+The macros' clocks follow this rule, from release 1.1 on:
+
+* Each macro's clock pin hangs below the root gate of its unit, and so do all its interface registers: the registers that drive its inputs and those that take its read data, through any logic but no other register.
+  A gate therefore opens and shuts for both ends of every macro path at the same edge, and its insertion delay is common to both ends.
+  Two kinds of interface register are exempt, by name: the BIST select ``u_bist.bist_select_q``, which both ``func`` and ``bist`` hold constant by case analysis, and the core's picture configuration ``picture_config_q``, on the ungated clock and loaded only between pictures (design review R9).
+* No lead is fixed.
+  Every path into and out of a macro is timed in sign-off, in every mode at SS and FF on extracted wires with 5% OCV, with the macro's own arcs (50 ps setup and 50 ps hold on every input, 218 ps from clock to read data) and the 10% derate on its typical-only view, so the lead of each macro is whatever its paths need, and sign-off judges them.
+* ``make check-clocks`` holds the structure above and requires every signal pin of every macro to be timed in ``func``, for setup at SS and for hold at FF.
+  It reports, for each macro, the lead at SS and at FF with the read and write setup slack at SS, the input and read hold slack at FF, and the hold-repair cells that feed only the macro's inputs, as figures without a limit.
+  It does not judge slack, which is sign-off's.
+
+The flow's tap choice still aims each macro clock pin at a lead of 50 ps at FF (Floorplan, section Clock tree), because a lead saves hold-repair cells on the macro inputs, as the table below shows; that is the build's aim, not a limit.
+
+Timing reason
+^^^^^^^^^^^^^
+
+The lead L of a macro is the mean clock arrival at its interface registers less the arrival at its clock pin, so the pin sees its edge L earlier than the registers.
+To first order each path class moves with it:
+
+* write paths (address, data, enables into the macro) lose L of setup, since their capture edge comes L earlier;
+* read paths (read data into the registers) gain L of setup, since their launch edge comes L earlier;
+* input hold gains L, and the read data's hold loses L.
+
+The plan set the lead to 40 to 60 ps at FF for two reasons: it covers the macros' 55 ps of derated input hold with one buffer or none per pin, and it gives the read path, whose 218 ps from clock to data plus the wire to the read multiplexer were estimated at about 656 ps of the 709 ps period at SS, the same time.
+On the final netlist the working store's tight side is the write data, not the read: its write data has 0.3 to 14.9 ps of setup at SS and its read data 34.2 to 102.4 ps, at leads of 9.6 to 42.5 ps at FF.
+Raising every working-store macro to a lead of 40 ps at FF would take the added lead, times each macro's own ratio of SS to FF lead in the table (1.6 to 2.1), from its write data at SS, which puts ``g_work[0]``, ``[1]``, ``[2]`` and ``[5]`` near -49, -18, -3 and -33 ps: the window and the working store's write setup cannot both hold. That is an estimate from the table; the fourth attempt measured -32.1 ps at SS with the working store at leads of 60 to 83 ps (runs/clock_lead_copies.rst).
+The read margin is not thin anywhere: 34.2 ps is the least read setup at SS, and the read data's hold at FF is at least 158.7 ps.
+What a late macro clock costs is hold repair on its inputs: the macros whose lead at FF lies below about 5 ps carry 21 to 161 hold-repair cells each that feed nothing but their own inputs, 594 cells and 47.2 um2 in all, which is 4.9% of the block's 12,174 hold-repair cells and 0.04% of its die area.
+Hold-repair cells that also drive other registers are not counted.
+So the window was not needed for hold or for the read path, and a fixed window would only repeat, less exactly, what sign-off already times on every macro path; the rule therefore fixes the structure and leaves the lead free.
+
+Had the table called for the window, the change that would let it stand is a write register stage beside each working-store macro, so that the write data's long wire lies before a register and not in front of the macro: 256 data, 8 address and 2 enable flops a macro, 1,596 flops for the six, one more cycle between a write and a read of the same word in the store's schedule (or a bypass for it), and a whole new closure after an RTL change past freeze.
+It is not made, because no macro path needs it and every path meets setup at SS and hold at FF in sign-off.
+
+Per-macro figures
+^^^^^^^^^^^^^^^^^
+
+From ``make check-clocks`` on the signed-off layout (release 1.0's ECO DEF, md5 490f3322d5e62217988a6574a1e0713e), in the flow's timer on its own extraction, with the constraints' derates for slack and none for the lead (runs/macro_clock_rule.rst).
+The flow's extraction is not sign-off's: the flow reads the block's worst setup at +0.3 ps on ``g_work[1]``'s write data, where sign-off reads +7.8 ps on its own worst path, so the slack here is for comparing macros, and sign-off's figures are the ones that are signed.
+The hold-repair cells are those of the flow (``hold*``) that lie in the fan-in of the macro's inputs and drive nothing but that macro's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 8 8 8 8 8
+
+   * - Macro
+     - lead FF
+     - lead SS
+     - read setup SS
+     - address setup SS
+     - data setup SS
+     - enables setup SS
+     - input hold FF
+     - read hold FF
+     - hold cells (um2)
+   * - ``u_bs.g_above_mode[0]``
+     - -26.7
+     - -31.0
+     - 114.6
+     - 125.7
+     - 126.2
+     - 137.2
+     - 30.1
+     - 238.2
+     - 74 (5.86)
+   * - ``u_bs.g_above_mode[1]``
+     - -27.1
+     - -37.0
+     - 122.5
+     - 111.2
+     - 133.1
+     - 139.1
+     - 26.7
+     - 239.5
+     - 25 (2.06)
+   * - ``u_bs.g_above_mode[2]``
+     - -26.9
+     - -36.8
+     - 114.4
+     - 95.5
+     - 123.6
+     - 137.9
+     - 27.5
+     - 235.9
+     - 22 (1.72)
+   * - ``u_bs.g_above_mode[3]``
+     - -40.6
+     - -56.5
+     - 93.8
+     - 119.2
+     - 121.5
+     - 135.2
+     - 26.7
+     - 257.6
+     - 56 (4.49)
+   * - ``u_bs.g_mode_map[0]``
+     - -5.7
+     - -2.2
+     - 87.9
+     - 93.0
+     - 139.2
+     - 82.3
+     - 27.8
+     - 235.4
+     - 56 (4.52)
+   * - ``u_bs.g_mode_map[1]``
+     - 0.8
+     - 7.8
+     - 106.2
+     - 119.5
+     - 163.9
+     - 152.1
+     - 21.1
+     - 233.5
+     - 28 (2.36)
+   * - ``u_bs.g_mode_map[2]``
+     - 2.3
+     - 10.1
+     - 107.2
+     - 119.9
+     - 159.9
+     - 126.2
+     - 27.8
+     - 227.9
+     - 21 (1.82)
+   * - ``u_bs.g_mode_map[3]``
+     - -10.1
+     - -8.6
+     - 87.5
+     - 98.7
+     - 123.9
+     - 63.5
+     - 48.6
+     - 231.9
+     - 54 (4.34)
+   * - ``u_store.g_above_line[0]``
+     - -11.4
+     - -4.9
+     - 49.2
+     - 113.8
+     - 64.0
+     - 126.0
+     - 26.5
+     - 224.0
+     - 80 (6.02)
+   * - ``u_store.g_above_line[1]``
+     - 5.4
+     - 18.3
+     - 65.4
+     - 88.4
+     - 95.8
+     - 134.9
+     - 54.4
+     - 202.0
+     - 4 (0.29)
+   * - ``u_store.g_above_line[2]``
+     - 4.9
+     - 17.3
+     - 90.3
+     - 69.4
+     - 105.0
+     - 112.4
+     - 58.4
+     - 215.2
+     - 0 (0.00)
+   * - ``u_store.g_above_line[3]``
+     - 24.7
+     - 46.5
+     - 114.4
+     - 99.5
+     - 122.5
+     - 106.3
+     - 50.0
+     - 186.5
+     - 0 (0.00)
+   * - ``u_store.g_above_line[4]``
+     - 23.9
+     - 44.9
+     - 144.6
+     - 100.9
+     - 97.2
+     - 146.8
+     - 24.7
+     - 187.3
+     - 0 (0.00)
+   * - ``u_store.g_above_line[5]``
+     - -2.7
+     - 8.6
+     - 61.3
+     - 100.2
+     - 122.8
+     - 114.8
+     - 26.5
+     - 215.3
+     - 9 (0.69)
+   * - ``u_store.g_above_line[6]``
+     - 0.7
+     - 12.3
+     - 57.1
+     - 79.6
+     - 69.2
+     - 119.8
+     - 33.3
+     - 216.3
+     - 2 (0.17)
+   * - ``u_store.g_above_line[7]``
+     - -18.1
+     - -15.2
+     - 60.6
+     - 79.7
+     - 82.9
+     - 99.1
+     - 30.6
+     - 219.8
+     - 161 (12.74)
+   * - ``u_store.g_left_column[0]``
+     - 4.7
+     - 13.4
+     - 40.4
+     - 81.2
+     - 56.4
+     - 87.6
+     - 32.1
+     - 186.2
+     - 1 (0.07)
+   * - ``u_store.g_left_column[1]``
+     - -8.6
+     - -5.4
+     - 37.3
+     - 83.1
+     - 49.1
+     - 62.9
+     - 25.8
+     - 208.5
+     - 0 (0.00)
+   * - ``u_store.g_work[0]``
+     - 9.6
+     - 20.0
+     - 41.9
+     - 59.5
+     - 14.4
+     - 57.7
+     - 31.1
+     - 215.0
+     - 1 (0.07)
+   * - ``u_store.g_work[1]``
+     - 29.6
+     - 50.8
+     - 34.2
+     - 34.6
+     - 0.3
+     - 50.3
+     - 37.5
+     - 212.8
+     - 0 (0.00)
+   * - ``u_store.g_work[2]``
+     - 32.1
+     - 53.6
+     - 81.3
+     - 69.8
+     - 10.0
+     - 94.9
+     - 49.9
+     - 188.7
+     - 0 (0.00)
+   * - ``u_store.g_work[3]``
+     - 42.5
+     - 67.9
+     - 102.4
+     - 30.4
+     - 12.5
+     - 74.3
+     - 66.3
+     - 174.2
+     - 0 (0.00)
+   * - ``u_store.g_work[4]``
+     - 42.1
+     - 67.1
+     - 91.0
+     - 21.8
+     - 14.9
+     - 21.6
+     - 64.1
+     - 158.7
+     - 0 (0.00)
+   * - ``u_store.g_work[5]``
+     - 17.3
+     - 32.6
+     - 55.9
+     - 20.9
+     - 9.6
+     - 38.6
+     - 31.7
+     - 202.7
+     - 0 (0.00)
+
+The plan's window and the attempts to meet it
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Up to release 1.0 the rule was a lead of 40 to 60 ps at FF on every macro, which ``make check-clocks`` held and which stayed open in the pending list.
 The macros are taken off the tree while it is built and hung back on afterwards, each on a chain of buffers from a tap of its own root gate.
 
 A chain that starts at the root gate cannot give the lead to a far macro, because 150 to 300 um of chain take as long as the registers' own tree below the gate.
@@ -107,7 +405,7 @@ The flow builds and times the eight candidates nearest the aim and keeps the bes
 The lead alone could not close the working store's read paths.
 In the flow of commit 94f22da the read data of ``g_work[0]`` ran about 200 um unbuffered from the pin edge to the read multiplexer, and its wire took 421 ps where the global-route estimate had priced it at about 300 ps.
 Its paths at SS then had 12.8 ps into the macro and -31.3 ps out of it, which sum to -18.5 ps, so no lead closes both.
-Placement now puts a buffer on every macro output net with a load more than 120 um from the pin (runs/clock_read_lead.rst).
+Placement puts a buffer on every macro output net with a load more than 120 um from the pin (runs/clock_read_lead.rst).
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +426,7 @@ Placement now puts a buffer on every macro output net with a load more than 120 
      - 41 (worst 74.8 ps)
      - 11 (worst 79.9 ps)
 
-The working store now leads by 49 to 55 ps at FF, and both its write and its read paths meet setup at SS (17.9 and 66.0 ps for ``g_work[0]``), so the window of 40 to 60 ps stays.
+In that run the working store led by 49 to 55 ps at FF, and both its write and its read paths met setup at SS (17.9 and 66.0 ps for ``g_work[0]``), so the window of 40 to 60 ps was kept.
 Seven macros remain outside it in run ``clock_read_lead``: ``g_above_mode[1]`` and ``[2]`` at 22.9 and 22.3 ps, ``g_above_line[7]`` at 28.7 ps, ``g_mode_map[3]`` and ``g_left_column[0]`` at 38.3 and 39.4 ps, and ``g_above_mode[3]`` and ``[0]`` at 63.0 and 73.1 ps.
 ``g_above_line[7]`` lies 300 um of chain from its tap, and even the copy on the tree's first net, next to the clock port, leaves it at 28.7 ps.
 For the others the taps lie too far apart, and letting a chain take up to three extra buffers brought the four above-mode macros inside in a later run (runs/clock_slew.rst).
@@ -140,7 +438,7 @@ The root gates' enables start at registers at the end of the gated tree, about 2
 Reading the budget after a first setup repair takes the ``u_bs`` copy, and a margin of 10 ps also takes the ``u_store`` copy, but neither brings more than 5 of 24 macros inside the window, and the second puts ``g_work[1]`` at a lead of 60.5 ps, whose write path then misses setup at SS by 8.56 ps (runs/clock_lead_copies.rst).
 A copy at the end of each chain instead, fed from the ungated tree just ahead of the pin buffer, has a later clock than its gate and so no enable limit; it brings 12 of 24 macros inside the window, but leaves the north-east corner's ``g_above_line[7]`` at 6.1 ps, about 560 um from the clock port, and puts the working store at 60 to 83 ps, where its write paths miss setup at SS by up to 32.13 ps (runs/clock_lead_copies.rst).
 On the final netlist the write data into the working store takes the time that this plan gave to the read path: in the closing layout ``g_work[1]`` has +0.26 ps of write setup and +34.21 ps of read setup at SS, at a lead of 29.6 ps.
-The lead on every macro therefore needs a shorter write data path into the working store as well as faster chains to the far corner, which is a change after RTL freeze and was not made; the lead stays open in ``signoff/pending``, and the window of 40 to 60 ps is kept as the plan's figure although the working store's paths no longer suit it.
+The lead on every macro therefore needs a shorter write data path into the working store as well as faster chains to the far corner, which is a change after RTL freeze and was not made; release 1.0 went out with the lead open in the pending list, and release 1.1 replaces the window by the rule at the head of this section.
 
 Resets
 ------

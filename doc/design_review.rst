@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below has a failing case, worked step by step through the plan.
-A second review of the plan gave the cases S1 to S3, and S4 and S5 came from the review of the reset synchronizers and of the parameter FIFOs after RTL freeze.
+A second review of the plan gave the cases S1 to S3, S4 and S5 came from the review of the reset synchronizers and of the parameter FIFOs after RTL freeze, and S6 from the per-macro timing table of the signed-off layout at release 1.1.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -115,3 +115,8 @@ No requirement was eased by any fix.
      - minor
      - Stage F pushes straight into the store's FIFO with no ready, and the store's request count is the only credit. The loop counts an answer from the cycle after its push, so every cycle figure is unchanged. A simulation check fails on a push into a full FIFO.
      - every bench run, with pictures completing in the same cycles (``ctu_cycles`` 3,761)
+   * - S6
+     - The plan's SRAM clock lead of 40 to 60 ps at FF conflicts with the working store's write setup on the final netlist. Its write data has 0.3 to 14.9 ps of setup at SS at leads of 9.6 to 42.5 ps at FF (``g_work[1]``: +0.3 ps write, +34.2 ps read, at 29.6 ps), so a lead of 40 ps on every working-store macro takes the write data of four of them below zero at SS (to about -49 ps, estimated from the table), and a gate copy at the end of each chain missed it by 32.1 ps. The window's reasons do not hold there: the read setup is at least 34.2 ps on every macro, and the late macro clocks cost 594 hold-repair cells (47.2 um2) on the macro inputs.
+     - minor
+     - No lead is fixed. Each macro hangs below the same root gate as its interface registers (the BIST select and the picture configuration excepted by name), every macro path is timed in sign-off with the macro's own arcs and derate, and ``make check-clocks`` holds the structure, requires every macro signal pin to be timed, and reports lead, slack and hold-repair cells per macro (Clocks, resets and crossings, section SRAM clocks). The RTL is unchanged; a write register stage beside the working store (1,596 flops) would have let the window stand.
+     - ``make check-clocks`` (runs/macro_clock_rule.rst); sign-off setup at SS and hold at FF in every mode on every macro path

@@ -163,6 +163,7 @@ Each macro is fed from its own root gate's tree, never from below an inferred ga
 * a BUFx24 beside the pin, because a macro clock pin is 25 fF.
 
 The tap is chosen for each macro among the trunk, the tree nets of its root gate and the trunks of the gate's copies above it, so that the pin leads the mean of its interface registers by 50 ps at FF.
+That is the build's aim, not a limit: no lead is fixed for the macros, and every macro path is timed in sign-off (Clocks, resets and crossings, section SRAM clocks).
 The interface registers are those that drive the macro's inputs or take its read data, through any logic but no other register, which is the definition of ``make check-clocks``.
 Each candidate is built and timed in turn, and the one nearest the aim is kept.
 The copies, the channel buffers and the slew of the inferred gates are described in Clocks, resets and crossings, section Clock tree.

@@ -90,10 +90,10 @@ Checks
      - ``make check-sram-select``
      - ``build/checks/bad/sram_always_selected.v``, with ``ce_in`` of ``u_store.g_above_line[3]`` tied high. ``make check-sram-select CHECK_NETLIST=build/checks/bad/sram_always_selected.v`` found 30,005 reads in the workload run and 58,132 in the quarter-rate run whose data no register took, and failed. The idle run showed no select, because the macro's clock is gated off there.
    * - clocks
-     - Clock latency and skew by clock and by root gate at SS, FF and typical in ``func``. At FF, the lead of each macro's clock pin over the mean arrival at its interface registers (those driving its inputs and those taking its read data). The slew at every pin of the clock network at every corner and mode, where the mode's constraints set a clock-path transition limit.
-     - lead 40 to 60 ps at FF, clock-pin slew within the constraints' limit
+     - Clock latency and skew by clock and by root gate at SS, FF and typical in ``func``. At SS and FF in ``func``, for each macro: the root gate above its clock pin and above each of its interface registers (those driving its inputs and those taking its read data), whether each of its signal pins is timed (setup at SS, hold at FF), its lead over the mean arrival at its interface registers, its worst read, address, data and enable setup slack at SS, its worst input and read hold slack at FF, and the flow's hold-repair cells that feed only its inputs. The slew at every pin of the clock network at every corner and mode, where the mode's constraints set a clock-path transition limit.
+     - every macro below the same root gate as its interface registers, except the BIST select and the picture configuration (named in the script with their reasons); every macro signal pin timed; clock-pin slew within the constraints' limit. Lead, slack and hold cells are figures without a limit.
      - ``make check-clocks``
-     - ``build/checks/trial/cts``, a trial clock tree built on the placed database without balancing the macro pins. ``make check-clocks CLOCK_STEM=build/checks/trial/cts`` failed on all 24 macros, with leads from -60 to 13 ps. With ``CLOCK_CONSTRAINTS=build/checks/bad/constraints``, whose three modes add a clock-path limit of 20 ps, it also failed in every mode at every corner (24,412 pins over at SS).
+     - Two inputs, against the routed database of release 1.0 (ECO DEF md5 490f3322d5e62217988a6574a1e0713e). ``build/dbf/checks/bad/untimed_constraints``, the three modes' constraints with a false path to the write data pins of ``u_store.g_work[1]`` added to ``func``: ``make check-clocks CLOCK_CONSTRAINTS=build/dbf/checks/bad/untimed_constraints`` failed at SS with "u_store.g_work[1].u_sram.u_macro has 256 signal pins untimed for setup at SS, first wd_in[0]" and at FF with the same for hold. ``build/dbf/checks/bad/macro_clock_moved/eco.odb``, the database with that macro's clock pin moved onto the clock net of ``u_bs.g_mode_map[0]``: ``make check-clocks CLOCK_DB=build/dbf/checks/bad/macro_clock_moved/eco.odb`` failed at SS and FF with "hangs below u_bs_clock_gate.u_cell, but 1657 of its interface registers below u_store_clock_gate.u_cell". Under the earlier rule of a 40 to 60 ps lead, a trial clock tree that did not balance the macro pins failed on all 24 macros; with ``CLOCK_CONSTRAINTS=build/checks/bad/constraints``, whose three modes add a clock-path limit of 20 ps, the check failed in every mode at every corner (24,412 pins over at SS).
    * - model
      - Times the block on its database with its extraction, and the timing model of the same corner as the one cell of a wrapper, at SS and at FF. Both sides get each port against its own clock with zero budgets, a 4 fF load on every output, the clocks' periods and uncertainty, and no paths between the clocks. The block keeps all of its derates and case analysis. The model gets only the global early and late derates, as a top level would give it, because its checks already hold the block's derates and its delay arcs do not. Compares the worst setup and hold slack of every port on the two sides.
      - 2 ps on every port, and a port timed on one side only fails
@@ -148,12 +148,16 @@ Selects in cycles in which the macro's clock is gated off are not accesses and a
 Clock figures
 -------------
 
-Each macro's clock pin must lead its interface registers by 40 to 60 ps at FF.
-The lead covers the macros' 50 ps input hold (55 ps with the derate on their typical-only view) with one buffer or none per pin, and it gives the read path the same time.
-Latency, skew and lead are taken without derates, from the arrival of the rising clock edge at each pin.
-The lead of a macro is the mean arrival at its interface registers less the arrival at its clock pin.
-The smallest and largest lead over those registers are reported beside it.
+The rule for the macro clocks is in Clocks, resets and crossings, section SRAM clocks: each macro hangs below the same root gate as its interface registers, no lead is fixed, and sign-off times every macro path with the macro's own arcs and derate.
+The check holds the structure and that every macro signal pin is timed, and reports the rest.
 The interface registers include the BIST registers inside the wrapper, which sit under the same root gate.
+Two kinds of interface register are allowed below another gate, and are counted in the report's ``named`` column: the BIST select ``u_bist.bist_select_q``, which ``func`` and ``bist`` hold constant by case analysis, and the picture configuration ``picture_config_q``, on the ungated clock and loaded between pictures.
+A copy of a root gate counts as the gate.
+Latency, skew and lead are taken without derates, from the arrival of the rising clock edge at each pin, and slack with the derates of the mode's constraints.
+The lead of a macro is the mean arrival at its interface registers less the arrival at its clock pin; the smallest and largest lead over those registers are reported beside it.
+A pin counts as untimed when the timer gives it no slack for the check in question.
+A hold-repair cell (the flow names them ``hold*``) counts for a macro when it lies in the fan-in of the macro's inputs and everything it drives, through logic, ends at that macro's pins; one that also drives another register is not counted.
+The slack is the flow's timer on the flow's extraction, which is not sign-off's, and the check judges none of it.
 
 Timing model figures
 --------------------

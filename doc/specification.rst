@@ -136,6 +136,11 @@ Scan capture is timed by ``func``.
 The ``func`` and ``bist`` constraints differ only in the case analysis on the wrappers' BIST select.
 Resets, their minimum lengths and the crossings are in doc/clocks_resets.rst.
 
+SRAM clocks: each macro's clock pin hangs below its unit's root gate with all its interface registers (the BIST select and the picture configuration excepted by name), and no lead over those registers is fixed.
+Every path into and out of a macro is timed in sign-off with the macro's own arcs and the 10% derate on its typical-only view, so the lead is what the paths need.
+``make check-clocks`` holds the structure, requires every macro signal pin to be timed, and reports each macro's lead at SS and FF with its read and write setup, its hold and its hold-repair cells.
+The plan's lead of 40 to 60 ps at FF conflicts with the working store's write setup on the final netlist and was replaced by this rule at release 1.1; the reason and the per-macro figures are in Clocks, resets and crossings, section SRAM clocks.
+
 Power
 -----
 

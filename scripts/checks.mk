@@ -166,8 +166,9 @@ check-sram-select: $(POWER_DIR)/workload.log $(POWER_DIR)/quarter.log $(POWER_DI
 	@tclsh scripts/checks/sram_select.tcl $(POWER_DIR) $(CHECKS_BUILD)/sram_select.txt
 
 # CLOCK TREE
-# Latency, skew and the SRAM lead are read in the function mode at every
-# corner. The other modes are read only for a clock-path slew limit.
+# Latency and skew are read in the function mode at every corner, and the
+# macro clocks (lead, structure, timed pins and slack) at SS and FF. The
+# other modes are read only for a clock-path slew limit.
 CLOCK_DIR = $(CHECKS_BUILD)/clocks
 check-clocks:
 	@mkdir -p $(CLOCK_DIR)
@@ -182,7 +183,7 @@ check-clocks:
 	      timeout 900 env $(RUN_LAYOUT) scripts/checks/clocks.tcl > $$log 2>&1 || { tail -n 30 $$log; status=1; }; \
 	  done; \
 	done; \
-	cat $(CLOCK_DIR)/func.FF.txt; \
+	cat $(CLOCK_DIR)/func.SS.txt $(CLOCK_DIR)/func.FF.txt; \
 	exit $$status
 
 # TIMING MODEL AGAINST THE ROUTED BLOCK
