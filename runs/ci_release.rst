@@ -29,3 +29,23 @@ Two changes follow:
 
 * Each flow stage now prints the last 40 lines of its log when it fails (``run_stage`` in flow/flow.mk), so a CI run shows the stage's own message.
 * Earlier build folders in the cache are removed before CI runs, so that the run has the disk it needs (86 GB free after the removal).
+
+The CI of the landing at 2932d47 (documents and run records after release 1.0) passed in 873 s; its step lines were not kept.
+
+Release 1.1
+-----------
+
+``.ci/run`` on a clean clone of 813a3ed (the release commit of 1.1) at ``/check/work/main``, with an empty ``HOME``, only ``PATH`` and ``FLOW_HOME`` passed in, and ``build/`` a folder of the clone, while ``make signoff`` of the same commit ran beside it: ``ci: 6 passed, 0 failed`` in 13 min 53 s.
+
+.. code-block:: text
+
+   === flow passed in 669 s
+   === flow-gate passed in 2 s
+   === floorplan-check passed in 1 s
+   === equivalence passed in 46 s
+   === early passed in 160 s
+   === function passed in 296 s
+   ci: 6 passed, 0 failed
+
+The function step runs beside the flow, so the steps add up to more than the whole run.
+The CI flow's ECO DEF has the md5 of the release 1.0 layout (490f3322d5e62217988a6574a1e0713e).
