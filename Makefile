@@ -1,7 +1,12 @@
 # Bradingo-DBF block build
 SHELL := /bin/bash
 SIGNOFF ?= signoff
-CONFIG = signoff/dbf.toml
+
+# CONFIGURATION
+# dbf is the product at four rows per cycle, and dbf_r2 the derivative at
+# two. Each has its own sign-off configuration and build folder.
+DBF_CONFIG ?= dbf
+CONFIG = signoff/$(DBF_CONFIG).toml
 
 include tools/tools.mk
 include flow/flow.mk

@@ -3,7 +3,7 @@
 # Each depends on a stamp of md5 sums that is rewritten only when the sums
 # differ, and the stage before it is only an order-only prerequisite of
 # that stamp.
-DBF_BUILD ?= build/dbf
+DBF_BUILD ?= build/$(DBF_CONFIG)
 STAMPS = $(DBF_BUILD)/stamps
 LOGS = $(DBF_BUILD)/logs
 

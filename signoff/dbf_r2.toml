@@ -1,0 +1,7 @@
+include = ["signoff/dbf_r2.limits.toml", "signoff/dbf_common.toml"]
+design = "designs/dbf_r2.json"
+
+[files]
+synth = "build/dbf_r2/synth/dbf.v"
+def = "build/dbf_r2/final/dbf.def"
+gds = "build/dbf_r2/final/dbf.gds"
