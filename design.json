@@ -20,6 +20,7 @@
     "rtl/dbf_decision_lane.sv",
     "rtl/dbf_decision_table.sv",
     "rtl/dbf_filter.sv",
+    "rtl/dbf_filter_halves.sv",
     "rtl/dbf_filter_lane.sv",
     "rtl/dbf_sram_256x128.sv",
     "rtl/dbf_sram_256x256.sv",
