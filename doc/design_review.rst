@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below has a failing case, worked step by step through the plan.
 A second review of the plan gave the cases S1 to S3, S4 and S5 came from the review of the reset synchronizers and of the parameter FIFOs after RTL freeze, and S6 from the per-macro timing table of the signed-off layout at release 1.1.
+T1 to T8 came from the review of the R = 2 architecture (Specification, sections Two rows per cycle and Throughput), given only the requirements and the specification's loop, memory and throughput sections, which worked the loop with freezes, 4:2:0 halves, 64 and partial CTUs, a picture change, a reset and BIST.
+Four of its five serious cases were faults of the text, where the RTL already did what the fixed text says, and the bench at R = 2 (its twelve runs, bit-exact against the model) covers them.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -120,3 +122,44 @@ No requirement was eased by any fix.
      - minor
      - No lead is fixed. Each macro hangs below the same root gate as its interface registers (the BIST select and the picture configuration excepted by name), every macro path is timed in sign-off with the macro's own arcs and derate, and ``make check-clocks`` holds the structure, requires every macro signal pin to be timed, and reports lead, slack and hold-repair cells per macro (Clocks, resets and crossings, section SRAM clocks). The RTL is unchanged; a write register stage beside the working store (1,596 flops) would have let the window stand.
      - ``make check-clocks`` (runs/macro_clock_rule.rst); sign-off setup at SS and hold at FF in every mode on every macro path
+   * - T1
+     - The text had the two-lane array keep the first half's result at the end of cycle 6 and said that the lanes move on in every cycle. Read literally, rows 0 and 1 reach the lanes' S5 in cycle 5, the register of cycle 6 catches rows 2 and 3, and the segment result mixes rows 2 and 3 of one segment with rows 0 and 1 of the next, with the next segment's decisions.
+     - serious (text)
+     - A table by cycle and by half: rows 0 and 1 in the lanes' S2 to S5 in cycles 2 to 5, rows 2 and 3 one cycle behind, the first half kept from the lane result register at the end of cycle 6, the segment registered at the end of cycle 7. The lanes register all that S5 needs at the end of S4, so S5 reads no decision register.
+     - bench at R = 2, all twelve runs bit-exact (``signoff run signoff/dbf_r2.toml --only lock,design,bench``)
+   * - T2
+     - Loop reads act in a step's second beat, so the far word of a segment reaches the read-data register in the first beat of S1, and the next segment's word in the first beat of S2. If a first beat is not a freeze for the skid rule, S2 takes the next segment's far word.
+     - serious (text)
+     - For every store and decision register a first beat is a frozen cycle, so the read-data register loads as after a freeze and S2 keeps its words through both beats from the read-data or skid registers.
+     - bench at R = 2, all twelve runs bit-exact
+   * - T3
+     - 8K in 64x64 CTUs: a 64 CTU inside a row takes about 1,023 steps (16 strips of 8 edges, each with its end segment, two bubble slots in the last round), so a frame needs about 8.3 million steps, and R = 2 gives about 85 Hz, not the 90 Hz of 128x128 CTUs.
+     - serious (rating)
+     - The specification derives both CTU sizes and rates the derivative at 90 Hz in 128x128 CTUs and about 85 Hz in 64x64 CTUs, and R = 4 at about 170 Hz in 64x64 CTUs. The worst-case CTU of the throughput goal is the 128x128 one.
+     - derivation in Specification, section Throughput; not measured
+   * - T4
+     - A pass with an odd number of strips (4:2:0 chroma in a partial CTU row, such as 1,080 rows) has a bubble in the last odd slot. The text said that a bubble touches no macro, and the pair write belongs to the odd slot, so the last strip would never be written back.
+     - serious (text, also at R = 4)
+     - An odd slot that is a bubble still writes its even partner's pair at S8 and S9 (the step's pair flag marks an odd slot whose even partner is active). Store controller, section Schedule, says so.
+     - bench run ``partial`` (4:2:0 pictures with 5 and 1 chroma strips in the last CTU row) and ``pictures`` (136x136 4:2:0), bit-exact at both R
+   * - T5
+     - The freeze rule judged in a first beat could be read as checking a step whose answer is already popped. The last request step of a picture would then wait in its first beat for an answer that never comes, and the loop would hang at the end of a stream.
+     - serious (text)
+     - The answer is popped when the step leaves S0 at the end of its second beat, so a first beat that finds no answer waits for the same step's answer, which the second beat needs anyway. A first beat pushes no output word and pops nothing.
+     - bench at R = 2, every picture of the twelve runs completes
+   * - T6
+     - The throughput section still derived 576 cycles a pass and 3,456 a CTU from the plan, against the store's 612 steps a pass and 3,732 a CTU.
+     - minor
+     - The section now derives 612 and 3,732 as the store does, and the margin of 108 cycles at R = 4.
+     - bench run ``workload`` (``ctu_cycles`` 3,761 at R = 4, 7,470 at R = 2)
+   * - T7
+     - The reset state of the beat and of the filter's hold and result registers was not given, so a reset in mid-CTU that left the beat at the second could cut the first step to one cycle.
+     - minor
+     - At a core reset the beat is the first and the hold and result registers are empty (their valid bits are reset).
+     - bench run ``resets`` at R = 2
+   * - T8
+     - The text did not say whether the hold register is the store's S2 registers or a register of its own, nor the size of the derivative.
+     - minor
+     - The hold register is 512 sample bits of its own in ``dbf_filter_halves`` (Decision unit and filter array, section Two lanes at R = 2), and the cell count of both R is given by unit.
+     - runs/cells_by_unit.rst
+

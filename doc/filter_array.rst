@@ -180,7 +180,7 @@ The strong sums were first placed in S4 and moved to S3 once the shares left S3 
      - 5,758
 
 A filter lane is about 6,000 cells.
-At ``ROWS`` = 2 the array would shrink by about 12,000 cells, and the decision unit would stay the same size.
+At ``ROWS`` = 2 the array would shrink by about 12,000 cells, and the decision unit would stay the same size (section Two lanes at R = 2 gives what was built).
 
 After the clock tree
 ~~~~~~~~~~~~~~~~~~~~
@@ -218,6 +218,41 @@ Both columns come from the same flow, on placement wire estimates, so the figure
    * - ``dec_strong``
      - -17.1
      - +46.2
+
+Two lanes at R = 2
+------------------
+
+At R = 2 the decision unit is the same module with four lanes, and the filter array is the same module with two.
+``dbf_filter_halves`` sits between them and the store, in the filter's clock domain, and turns each segment into two beats (Specification, section Two rows per cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads
+     - Bits
+   * - lane samples, rows 0 and 1, then rows 2 and 3
+     - when the loop moves a valid segment on from S2, and again at the end of the first beat
+     - 256
+   * - next samples, rows 2 and 3
+     - with the segment
+     - 256
+   * - current and next half parameters, direction, component, CTU boundary, tag, valid
+     - with the segment
+     - 128
+   * - first half's result
+     - at the end of the first beat, when the lanes' result is valid
+     - 256
+   * - segment result, tag and valid
+     - when the loop moves on
+     - 545
+   * - beat copies
+     - every cycle
+     - 2
+
+The lanes' S2 therefore starts from a register at R = 2, not from the store's near-side select.
+The decisions reach S4 through a 2:1 select on a beat copy, which is the one stage that is longer than at R = 4.
+Their per-half signals are given to both halves of the two-lane array, so each lane uses the half of its beat.
 
 Special cases
 -------------

@@ -231,6 +231,10 @@ The accesses of S0, S8 and S9 are decoded into one-hot macro selects one stage e
 * the output FIFO could not take the words of the next two cycles (at most three words a cycle), or
 * the step that S0 will hold needs parameters and the parameter FIFO will be empty, counting only the answers already in it.
 
+At R = 2 that flag becomes ``beat_advance``, the lanes' flag, and ``loop_advance`` and its copies are registered high only for a cycle that is also a step's second beat.
+The beat toggles at the end of every cycle with ``beat_advance`` high, so a freeze holds it.
+Every store register therefore sees a first beat as one more frozen cycle, and the read-data and skid registers keep S2's words for the second beat as they do in a freeze.
+
 The read-data registers load in the cycle after every read, frozen or not.
 A read-data register that loads while S2 is frozen first moves its word into its skid register, and S2 reads the skid until the loop moves on.
 Each skid flag is kept in 16 equal registers, and each copy selects 16 bits of the lanes, because one flag for all 256 bits left too little time for the decision unit's S2 terms.
@@ -280,7 +284,8 @@ Schedule
 For each CTU the passes run in this order: Y vertical, Y horizontal, Cb vertical, Cb horizontal, Cr vertical, Cr horizontal.
 A pass of S strips (or column groups) runs in rounds of six.
 In a round, slot j handles strip 6r + j, and the round issues its steps edge by edge, slot by slot, so the edges of one strip issue exactly six steps apart.
-A slot without a strip is a bubble: it sends no request and touches no macro.
+A slot without a strip is a bubble: it sends no request and reads no macro.
+An odd slot that is a bubble still writes the pair of its even partner at S8 and S9, because the pair write belongs to the odd slot, so a pass with an odd number of strips (4:2:0 chroma in a partial CTU row) writes its last strip back.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 Units and their connections
 ===========================
 
-The block is one flat level, top module ``dbf`` with the parameter ``ROWS`` (R, rows per cycle).
-R is 4, and the loop below is written for 4 lanes.
+The block is one flat level, top module ``dbf`` with the parameter ``ROWS`` (R, rows per cycle), 2 or 4.
+The loop below is that of R = 4, and Specification, section Two rows per cycle, gives how R = 2 differs.
 Shared types are in the package ``dbf_pkg``.
 
 .. list-table::
@@ -23,7 +23,11 @@ Shared types are in the package ``dbf_pkg``.
    * - ``u_filter``
      - ``dbf_filter``
      - gated ``clk_core``
-     - sample pipeline, filter candidates, final select and clip
+     - sample pipeline, filter candidates, final select and clip, in ``ROWS`` lanes
+   * - ``g_two_rows.u_filter_halves`` (R = 2 only)
+     - ``dbf_filter_halves``
+     - gated ``clk_core``, the filter's gate
+     - segment hold, one half a beat to the two lanes, decision select by beat, result assembly
    * - ``u_store``
      - ``dbf_store``
      - gated ``clk_core``
@@ -80,7 +84,7 @@ The read-data register is the one exception: it loads in the cycle after every r
 Lanes
 -----
 
-The store presents an edge segment as ``ROWS`` lanes of 16 samples.
+The store presents an edge segment as four lanes of 16 samples (``SEGMENT_ROWS`` in ``dbf_pkg``) at every R.
 ``lanes_p[l][i]`` is the sample at distance i from the edge on the P side (left or above) of lane l, ``lanes_q[l][i]`` the same on the Q side, for i from 0 to 7.
 For a vertical edge lane l is row l of the segment.
 For a horizontal edge lane l is column l of the 4-column group.
@@ -108,11 +112,14 @@ Store to decision and filter, during S2:
    * - ``loop_advance``
      - logic
      - every loop register loads
+   * - ``beat_advance``, ``beat``
+     - logic
+     - R = 2 only: the filter lanes move on, and the second beat of a step
    * - ``seg_valid``
      - logic
      - a segment is in S2 (0 for a bubble)
    * - ``seg_lanes_p``, ``seg_lanes_q``
-     - ``logic [ROWS-1:0][7:0][7:0]``
+     - ``logic [3:0][7:0][7:0]``
      - lane, distance, sample bits
    * - ``seg_params``
      - ``dbf_segment_params_t``
@@ -125,6 +132,7 @@ Both units also read the latched configuration ``cfg``.
 Decision to filter, registered at the end of S3, is internal to those two units (doc/filter_array.rst).
 
 Filter to store, registered at the end of S5: ``res_valid``, ``res_lanes_p``, ``res_lanes_q`` and ``res_tag``, in the same types.
+At R = 2 the lanes' results go to ``u_filter_halves``, whose segment result register gives the store the same signals at S6.
 
 Segment requests
 ----------------

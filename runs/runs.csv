@@ -72,3 +72,4 @@ lead_late_copies (root-gate copy at the end of each macro chain; from the placem
 macro_clock_rule (make check-clocks by the release 1.1 rule on the build of release 1.0; per-macro lead and slack at SS and FF),own check,0.3,,21.1,,,
 signoff_release11 (make signoff on a clean checkout of 813a3ed; release 1.1; whole run from an empty build),sign-off,7.8,,9.2,,0,
 ci_release11_clone (.ci/run on a clean clone of 813a3ed with an empty HOME; 6 of 6 steps passed in 13 min 53 s),CI,0.3,0.0,9.0,,0,
+cells_by_unit (cells by unit of the R = 4 and R = 2 netlists of commit 494d982; 88,101 and 76,201 cells),synthesis,,,,,,
