@@ -317,6 +317,39 @@ Every word of a picture leaves before any word of the next picture.
      - reserved
      - 0
 
+Latency
+-------
+
+The latency of a CTU is counted in ``clk_core`` cycles from the later of its last sample word and its last mode record to the last output word of its window.
+The window is the CTU less the samples that may leave with a later CTU: the last 8 columns (16 in the 2x16 rows) when a CTU lies to its right, and the last 4 rows when a CTU lies below.
+No input of a later CTU is needed for the window, so the latency is finite for every CTU, also for the last CTU of a picture, whose window is the whole CTU.
+Cycles in which ``smp_out_valid`` is high and ``smp_out_ready`` is low are not counted, because the SAO stage holds the output then.
+A window that is complete before the CTU's last input word counts as 0.
+
+The latency of every CTU must stay within the bound for the block's R.
+The bound is the longest latency that the testbench measures at that R, which is the workload run's, plus a margin of 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - Measured latency
+     - Bound
+     - Margin
+     - Run
+   * - 4
+     - 3,257 cycles (2.31 us)
+     - 3,582 cycles
+     - 325 cycles (10%)
+     - ``bench_latency``
+   * - 2
+     - 6,966 cycles (4.94 us)
+     - 7,662 cycles
+     - 696 cycles (10%)
+     - ``r2_function``
+
+At R = 4 the first CTU of a picture, which meets an empty block, takes 2,660 cycles in the same run, and the longest latency comes from CTUs that wait behind the one before.
+
 Registers
 ---------
 

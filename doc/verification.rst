@@ -20,9 +20,9 @@ Testbench
    * - File
      - Contents
    * - ``tb/dbf_tb.sv``
-     - top: clocks, resets, the port rules, the output monitor, the watchdog and the twelve runs
+     - top: clocks, resets, the port rules, the port monitor, the figures by R, the watchdog and the twelve runs
    * - ``tb/dbf_tb_source.sv``
-     - valid/ready source for the sample and mode-record inputs, with random gaps and timed release of words
+     - valid/ready source for the sample and mode-record inputs, with random or fixed gaps and timed release of words
    * - ``tb/dbf_tb_sink.sv``
      - ``smp_out_ready`` with random and periodic stalls, and the output hold rule
    * - ``tb/dbf_tb_csr_master.sv``
@@ -32,7 +32,7 @@ Testbench
    * - ``tb/dbf_tb_generator_pkg.sv``
      - random partitions, mode records and textures, the directed layout, and a census of the edges
    * - ``tb/dbf_tb_scoreboard_pkg.sv``
-     - output check and CTU timing
+     - output check, CTU timing and CTU latency
    * - ``tb/dbf_tb_reference_pkg.sv``
      - calls the reference model for a whole picture, and counts the filters that it applies
 
@@ -86,6 +86,12 @@ The expected output of such a picture is the model's result for a source whose s
 The CTU timing counts, for each CTU, the samples whose whole output word lies in the CTU's own window, which is the CTU less the 8 columns (16 in the 2x16 chroma rows) that leave with the CTU to its right and the 4 rows that leave with the CTU below.
 A CTU is done when its last such word has left, and ``ctu_cycles`` is the longest interval between successive CTUs of the workload after the first.
 
+The CTU latency of Interface, section Latency, is counted on the same window.
+The port monitor notes the cycle at which each CTU's last sample word and last mode record are taken, and when the CTU's window is complete the scoreboard takes the cycles since the later of the two, less the cycles in which a word was offered on the output and ``smp_out_ready`` was low.
+Every CTU of every complete picture is checked against the bound for R as soon as its window is complete, and the first CTU over the bound fails the run.
+A picture dropped by a core reset has no latency.
+At R = 4 no window was complete before its input in any run (run ``bench_latency``).
+
 Port rules
 ----------
 
@@ -120,7 +126,8 @@ After a core reset each input holds at its next picture-start mark and the input
 Once the ports are quiet the testbench works out the picture of the later of the two marks still waiting in its sources, drops every picture before it, and expects that picture and those after it exactly.
 The picture in flight may have left any number of words before the reset, and none may follow it.
 
-The watchdog ends a run after 1,000,000 ``clk_core`` cycles (``+watchdog_cycles``), or after 40,000 cycles without an output word while a picture is due.
+The watchdog ends a run after 4,000,000 / R ``clk_core`` cycles (``+watchdog_cycles``), or after 160,000 / R cycles without an output word while a picture is due, which is 1,000,000 and 40,000 cycles at R = 4.
+Until the run has read ``ID`` both limits are 10,000 cycles, which covers the power-on resets and one register read.
 
 Runs
 ----
@@ -157,7 +164,7 @@ Runs
      - HEVC-SCC pictures: 4:4:4 and 4:2:0 with 64 CTUs, 4:4:4 with 128 CTUs, and 4:4:4 with 64 CTUs, QP from 46 to 51 and slice offsets from 1 to 3, so that the beta and tC indices pass the ends of the HEVC tables
      -
    * - ``stalls``
-     - random gaps on both inputs and output stalls that change every 1,500 cycles between random bursts and periods of 5, 6, 7, 11 and 13 cycles, so stalls meet every phase of the six-cycle loop
+     - random gaps on both inputs and output stalls that change every 1,500 cycles between random bursts and periods of 5, 6, 7, 11 and 13 cycles, so stalls meet every phase of the six-cycle loop; then a 256x128 4:4:4 picture with samples at full rate and one record every 16 / R cycles, without stalls
      - R5, R6
    * - ``bist``
      - register reset values, writable fields and unmapped addresses; a passing BIST with a second start written during the test; a core reset during a test (done, pass low); a register reset during a test (result when it ends); a picture afterwards; a passing test must take at least the 5,120 cycles of March C-
@@ -181,15 +188,85 @@ Either case fails if the block does not take the next picture's first word withi
 The BIST run times each passing test from the write of ``BIST_CONTROL`` to the poll that reads done.
 A result before 5,120 ``clk_core`` cycles means that operations were skipped, and with them the reads that would find a faulty macro.
 
+The records-behind picture at the end of the ``stalls`` run checks that the block starts on the rows whose records are in.
+Its 1,024 records a CTU take 4,096 x 4 / R cycles, more than the loop needs for the CTU, so the last record arrives when most of the CTU could already be filtered.
+A block that waits for a CTU's whole record set needs the full CTU time after that record, and its latency then exceeds the bound.
+A word after a gap is taken one cycle after valid rises, so the source's gap is 16 / R - 2 cycles.
+
+Every run checks the CTU latency in the form that its traffic allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Latency check
+   * - ``workload``
+     - eight CTUs back to back, each against the bound; the longest must also lie within 1% of the table's entry
+   * - ``quarter``
+     - three CTUs, each meeting an empty block
+   * - ``idle``
+     - no CTU, so only the table entry for R (the run fails at its read of ``ID`` without one) and no output word
+   * - ``format420``, ``partial``, ``ctu64``, ``scc``, ``hevc``, ``bist``, ``pictures``
+     - every CTU of every picture, with the output never stalled
+   * - ``stalls``
+     - the two stalled pictures less the cycles in which the sink held a word, then the records-behind picture in full
+   * - ``resets``
+     - every picture that completes; a picture dropped by a core reset has no latency
+
+Rows per cycle
+--------------
+
+The testbench and the model serve every R.
+Each run reads ``ID`` after the power-on resets and before it waits on the block, and every figure that depends on R follows the rows field from then on.
+A run at an R for which the testbench's tables have no entry fails at that read, and a run that never reads ``ID`` fails at its end.
+The model filters whole four-row segments, as the filtering rules decide them, and holds no figure that depends on R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - At R = 4
+   * - ``ctu_cycles`` of the workload
+     - table of measured values by R; the workload fails if its figure is more than 1% off
+     - 3,761
+   * - quarter-rate interval
+     - four times the table's ``ctu_cycles``, or ``+ctu_interval``
+     - 15,044
+   * - longest CTU latency
+     - table of measured values by R; the workload fails if its figure is more than 1% off
+     - 3,257
+   * - latency bound
+     - the table's latency plus 10%
+     - 3,582
+   * - watchdog
+     - 4,000,000 / R cycles, or ``+watchdog_cycles``
+     - 1,000,000
+   * - cycles without an output word while a picture is due
+     - 160,000 / R, plus twice the interval in the quarter-rate run
+     - 40,000 and 70,088
+   * - record period of the records-behind picture
+     - 16 / R cycles
+     - 4
+
+The quarter-rate run fixes its start cycle before it reads ``ID``, so its first CTU leaves the source one register read late, and the power window, which starts with the second CTU, stays where the interval puts it.
+
+The other limits do not depend on R.
+A BIST takes 5,120 cycles on the 256-word macros at any R.
+While one input is held in the records-ahead and samples-ahead cases no segment is filtered, so the 4,000 cycles for the other input to reach the next picture count only input transfers.
+The register port's limits are counted in ``clk_reg`` edges.
+The stall periods of 5, 7, 11 and 13 cycles are prime to the six-step loop, which takes 6 cycles at R = 4 and 12 at R = 2.
+
 Figures
 -------
 
 The workload prints ``FIGURE ctu_cycles`` and ``FIGURE rows_per_cycle``, which sign-off multiplies for the goal of at most 15,360.
 The three power runs print ``FIGURE window_from_ns`` and ``FIGURE window_to_ns``: from the first to the last output word (workload), over the second and third CTU periods (quarter rate), and over the 4,000 idle cycles (idle).
-The quarter-rate run prints ``FIGURE quarter_interval``.
-Its default interval is four times the measured ``ctu_cycles``, and it must be raised with ``+ctu_interval=N`` when that figure changes.
+The quarter-rate run prints ``FIGURE quarter_interval``, four times the table's ``ctu_cycles`` for R unless ``+ctu_interval=N`` gives another.
+Every run with a CTU prints ``FIGURE ctu_latency``, its longest CTU latency, and sign-off records the workload's.
 
-Results from a zero start state in Verilator, with the testbench as it now stands:
+Results from a zero start state in Verilator, with the testbench as it now stands (run ``bench_latency``):
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +281,10 @@ Results from a zero start state in Verilator, with the testbench as it now stand
      - 15,044, goal at most 15,360
    * - ``quarter_interval``
      - 15,044
+   * - ``ctu_latency``
+     - 3,257, bound 3,582
 
-The cycles and seconds come from sign-off's bench check on commit d17189e with the high-QP HEVC picture added (run ``mutants_survivors``, last check), where the seconds are the processor time that Verilator reports for each run.
+The cycles, seconds and latencies come from sign-off's bench check at R = 4 on commit 494d982 (run ``bench_latency``), where the seconds are the processor time that Verilator reports for each run.
 
 .. list-table::
    :header-rows: 1
@@ -214,58 +293,72 @@ The cycles and seconds come from sign-off's bench check on commit d17189e with t
      - Pictures checked
      - ``clk_core`` cycles
      - Seconds
+     - Longest CTU latency
    * - ``workload``
      - 1
      - 30,474
      - 1.4
+     - 3,257
    * - ``quarter``
      - 1
      - 45,336
-     - 1.6
+     - 1.5
+     - 2,966
    * - ``idle``
      - 0
      - 4,463
      - 0.1
+     - none
    * - ``format420``
      - 2
-     - 17,140
-     - 0.8
+     - 17,189
+     - 0.7
+     - 1,885
    * - ``partial``
      - 6
-     - 134,426
-     - 6.3
+     - 134,468
+     - 5.9
+     - 3,244
    * - ``ctu64``
      - 2
-     - 16,017
+     - 16,059
      - 0.7
+     - 910
    * - ``scc``
      - 2
-     - 19,968
+     - 20,010
      - 0.9
+     - 3,249
    * - ``hevc``
      - 4
-     - 27,920
-     - 1.3
+     - 27,962
+     - 1.6
+     - 3,235
    * - ``stalls``
-     - 2
-     - 30,289
-     - 1.3
+     - 3
+     - 41,920
+     - 1.8
+     - 3,152
    * - ``bist``
      - 1
      - 15,545
      - 0.5
+     - 592
    * - ``resets``
      - 118
-     - 105,505
-     - 4.0
+     - 105,547
+     - 4.1
+     - 3,235
    * - ``pictures``
      - 9
-     - 30,105
+     - 30,147
      - 1.3
+     - 3,235
 
-The twelve runs take 20.2 seconds together, against a limit of 40, and the new HEVC picture adds 0.4 seconds and 8,405 cycles to the ``hevc`` run.
+The twelve runs take 20.5 seconds together, against a limit of 40.
+The records-behind picture adds 11,631 cycles and 0.5 seconds to the ``stalls`` run, and the read of ``ID`` adds 42 cycles to each run that did not read it before, the quarter-rate run aside.
 The full-width picture costs about 105,000 cycles and 5.6 seconds of the ``partial`` run.
-All of them also passed from an unknown start state in the four-state simulator.
+All of them also passed from an unknown start state in the four-state simulator, and with the latency check they passed there again with the same figures, and in Verilator with seeds 2 to 5 with the same latencies (run ``bench_latency``).
 ``ctu64`` also passed with seeds 1 to 10, and ``partial``, ``resets`` and ``bist`` with seeds 2 to 4.
 Before the cases for the mutant check were added, ``format420`` and ``scc`` passed with seeds 1 to 10, and ``partial``, ``ctu64``, ``hevc``, ``stalls``, ``resets`` and ``pictures`` with seeds 2 to 8.
 The block's assertions are held off until both resets have acted, and with that every run also passed from a random start state in Verilator on commit d17189e (run ``mutants_gatesim``, with the bench check's build).
@@ -286,6 +379,7 @@ Coverage
 
 Sign-off's coverage check counts the lines and branches of the RTL that the twelve runs reach, with a bar of 90% for each.
 On commit d17189e (run ``mutants_survivors``) they reached 98.8% of the lines and 97.6% of the branches, with no exclusion, before and after the high-QP HEVC picture was added.
+With the latency check and the records-behind picture the figures are the same at R = 4 on commit 494d982 (run ``bench_latency``).
 
 Mutants
 -------
@@ -338,7 +432,8 @@ The other survivors of that draw are:
 * bit 0 of the long filter's p0 bound in the lower half, which changes a sample only when tC is odd and the long filter moves p0 by 3 x tC or more,
 * the luma flag of a request, which we did not analyse.
 
-The nine survivors of the check's own draw change nothing that the ports can show, or only the latency, which the specification does not bound.
+The nine survivors of the check's own draw change nothing that the ports can show, or only the latency, which the specification did not bound at the time.
+With the latency check the same draw on commit 494d982 at R = 4 catches 27 of 30 over all modules and 16 of 20 in control logic, because the ``stalls`` run now catches 13 and 101 (run ``bench_latency``).
 They are listed by their number in that run:
 
 * 10, ``dbf_bs_copy.sv`` line 191, inverts bit 35 of the record words that the copy reads from the above-row macros.
@@ -350,13 +445,26 @@ They are listed by their number in that run:
   A read of the current map then waits for the whole CTU's records instead of the rows that it needs.
   The position is only ever behind the true one, so no read comes early.
   With either mutant on, the workload's first output word left 279 cycles later (1,363.1 ns against 1,165.2 ns), and every interval between CTUs was unchanged, so ``ctu_cycles`` stayed 3,761.
+  The latency bound of Interface, section Latency, does not see this in the workload, because its longest latency belongs to CTUs that wait behind the one before, whose records are already in, and its first CTU only rises from 2,660 to 2,938 cycles.
+  The records-behind picture of the ``stalls`` run catches both.
+  With mutant 101 applied by hand to a copy of the RTL, sign-off's bench check fails that run with the line below, and the mutant check fails it with the same line for 13 and for 101 (run ``bench_latency``).
+
+  .. code-block:: text
+
+     BENCH FAIL: CTU 0 of records behind left its last window word 4123 cycles after its last input word, the bound is 3582
+
 * 30, ``dbf_decision_table.sv`` line 193, holds bit 3 of 10 x tC at 1 in the table of half 1.
   That table is selected only for 4:2:0 chroma with split halves, and 10 x tC is used only by the luma weak-filter decision.
-* 31, ``dbf_filter.sv`` line 51, holds the filter's ``res_valid`` at 0.
-  That flag feeds only the filter's busy term, besides an RTL assertion that the check leaves out.
-  It is high only while a segment is at S6, and segments are in the loop only while the store controller is in its run state, which ends when the picture's last word has left.
-  The store's own busy flag is therefore high in every cycle in which ``res_valid`` is, and the clock-gate enables and ``STATUS`` core busy do not change.
-  The workload's figures were unchanged with it on.
+* 31, ``dbf_filter.sv`` line 51, holds the filter's ``res_valid`` at 0, and no test at the ports can catch it.
+  ``res_valid`` has two readers.
+  The store's check that the result tag matches its own step at S6 is an assertion, which the mutant check leaves out.
+  The other is the filter's ``busy`` term, which the top ORs with the store's and the decision unit's busy flags into ``loop_enable``.
+  ``loop_enable`` opens the decision and filter clock gates, keeps the store and boundary-strength gates open, and feeds ``STATUS`` core busy through a synchronizer, and nothing else that reaches a port depends on ``res_valid``.
+  ``res_valid`` follows the store's own step registers, and is high only while an active step is at S6.
+  Steps are issued only in the store control's run state, which it leaves only when the picture's last output word has left, and that word is written back after every step of the picture has passed S6.
+  A core reset clears the control state and ``res_valid`` in the same cycle.
+  So the store's busy flag is high in every cycle in which ``res_valid`` is, ``loop_enable`` is the same with the mutant as without it in every cycle, and every register and port follows.
+  In the twelve runs at R = 4 on the release 1.1 RTL with a probe added, ``res_valid`` was high in 298,430 cycles, in 12,422 of them as the filter's only busy term, and the store's busy flag was high in every one, with no step in the loop at any of the 149 picture ends (run ``bench_latency``).
 * 96, ``dbf_csr.sv`` line 173, loads the configuration shadow in every ``clk_reg`` cycle except the load itself.
   The core takes the shadow within three ``clk_core`` cycles of the acknowledge, before the next ``clk_reg`` edge, so it gets the registers as they were one ``clk_reg`` edge before the load.
   That is still one consistent set of register values, and it differs from the right one only if a configuration register was written at that edge.
@@ -395,7 +503,9 @@ Not covered
   Each BIST case costs a full test of 5,135 cycles, so the runs hold one core reset and one register reset during a test.
 * Scan shift and capture, and ``test_mode``; these are checked by their own scripts on the netlist.
 * ``STATUS`` core busy during a picture, which only lags the core by design.
-* The sizing parameter is not overridden, so only R = 4 is run.
+* The testbench overrides no parameter, so each configuration runs at its own R.
+  The tables have no entry for R = 2 yet, so every run of the derivative fails at its read of ``ID`` until its ``ctu_cycles`` and latency are measured.
+* Under output stalls the latency is judged less the cycles in which the sink held a word, so a loop that lost a few extra cycles at each restart after a stall would pass within the margin.
 
 Running
 -------

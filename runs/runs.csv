@@ -73,3 +73,5 @@ macro_clock_rule (make check-clocks by the release 1.1 rule on the build of rele
 signoff_release11 (make signoff on a clean checkout of 813a3ed; release 1.1; whole run from an empty build),sign-off,7.8,,9.2,,0,
 ci_release11_clone (.ci/run on a clean clone of 813a3ed with an empty HOME; 6 of 6 steps passed in 13 min 53 s),CI,0.3,0.0,9.0,,0,
 cells_by_unit (cells by unit of the R = 4 and R = 2 netlists of commit 494d982; 88,101 and 76,201 cells),synthesis,,,,,,
+r2_function (sign-off function checks of dbf_r2 at commit 494d982; bench 16 of 16, coverage, mutants 28 of 30 and 16 of 20),function,,,,,,
+bench_latency (testbench figures by R and the CTU latency bound at R = 4; mutants 27 of 30 and 16 of 20),function,,,,,,
