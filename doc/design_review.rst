@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below has a failing case, worked step by step through the plan.
 A second review of the plan gave the cases S1 to S3, S4 and S5 came from the review of the reset synchronizers and of the parameter FIFOs after RTL freeze, and S6 from the per-macro timing table of the signed-off layout at release 1.1.
-T1 to T8 came from the review of the R = 2 architecture (Specification, sections Two rows per cycle and Throughput), given only the requirements and the specification's loop, memory and throughput sections, which worked the loop with freezes, 4:2:0 halves, 64 and partial CTUs, a picture change, a reset and BIST.
+T1 to T8 came from the review of the R = 2 architecture, and M1 from the mutant check (Specification, sections Two rows per cycle and Throughput), given only the requirements and the specification's loop, memory and throughput sections, which worked the loop with freezes, 4:2:0 halves, 64 and partial CTUs, a picture change, a reset and BIST.
 Four of its five serious cases were faults of the text, where the RTL already did what the fixed text says, and the bench at R = 2 (its twelve runs, bit-exact against the model) covers them.
 No requirement was eased by any fix.
 
@@ -162,4 +162,9 @@ No requirement was eased by any fix.
      - minor
      - The hold register is 512 sample bits of its own in ``dbf_filter_halves`` (Decision unit and filter array, section Two lanes at R = 2), and the cell count of both R is given by unit.
      - runs/cells_by_unit.rst
+   * - M1
+     - At R = 4 the filter's ``res_valid`` held at 0 (mutant 31 of release 1.1) changes no port. Its readers are the store's tag assertion, which the mutant check leaves out, and the filter's busy term into ``loop_enable``. It is high only while a store step is at S6, and steps exist only while the store control runs a picture, so the store's busy flag covers every such cycle (in the release RTL's twelve runs ``res_valid`` was high in 298,430 cycles, 12,422 of them as the filter's only busy term, with the store busy in every one).
+     - minor
+     - Nothing is removed. At R = 4 the register serves the tag assertion and a busy term that the store's covers. At R = 2 the same register of the two-lane array loads the first half's result and the segment result register, so there a mutant on it changes the output.
+     - runs/bench_latency.rst (the reading and the probe); at R = 2 every bench run that filters a segment
 
