@@ -434,12 +434,57 @@ The other survivors of that draw are:
 
 The nine survivors of the check's own draw change nothing that the ports can show, or only the latency, which the specification did not bound at the time.
 With the latency check the same draw on commit 494d982 at R = 4 catches 27 of 30 over all modules and 16 of 20 in control logic, because the ``stalls`` run now catches 13 and 101 (run ``bench_latency``).
-They are listed by their number in that run:
+The draw of the derivative at R = 2 catches 28 of 30 and 16 of 20 (run ``r2_function``).
+Both draws leave the same mutants, apart from 31, which is drawn only at R = 4, and number them differently:
 
-* 10, ``dbf_bs_copy.sv`` line 191, inverts bit 35 of the record words that the copy reads from the above-row macros.
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - R = 4
+     - R = 2
+   * - ``dbf_bs_copy.sv`` line 191
+     - bit 35 of the above-row read into ``above_write_data`` inverted
+     - 10
+     - 10
+   * - ``dbf_decision_table.sv`` line 193
+     - bit 3 of ``tc_entry`` held at 1 in ``g_table[1]``
+     - 30
+     - 31
+   * - ``dbf_filter.sv`` line 51
+     - ``res_valid`` held at 0
+     - 31
+     - not drawn
+   * - ``dbf_csr.sv`` line 173
+     - condition of the shadow load inverted
+     - 96
+     - 95
+   * - ``dbf_bs_request.sv`` line 163
+     - ``p_exists`` held at 1 in ``row_boundary``
+     - 99
+     - 98
+   * - ``dbf_bs_request.sv`` line 502
+     - ``word_valid[3]`` held at 1 in ``g_uses_above``
+     - 106
+     - 106
+   * - ``dbf_sram_256x128.sv`` line 26
+     - ``bist_we_q`` inverted in ``u_bs.g_mode_map[0].u_sram``
+     - 108
+     - 107
+
+We applied each of them by hand to a scratch copy of the RTL, built the testbench at each R as the bench check does, and ran the twelve runs (run ``mutants_r2``).
+Every run passed at both R, and apart from the file paths every line of every run log was the same as without the mutant.
+That includes each picture's completion cycle, every interval between CTUs and every CTU latency, so none of them moves an output word by a cycle in these runs.
+No test at the ports can catch any of them, for the reasons below, so no case was added for them.
+With the testbench unchanged, the check on the same RTL again caught 27 of 30 and 16 of 20 at R = 4, and 28 of 30 and 16 of 20 at R = 2, with the same survivors (run ``mutants_r2``).
+They are listed by their number at R = 4, with the number at R = 2 in parentheses:
+
+* 10 (10), ``dbf_bs_copy.sv`` line 191, inverts bit 35 of the record words that the copy reads from the above-row macros.
   That bit is the upper bit of the transform width class of the even block of a pair.
   Only the copy's first step reads there, when it moves the bottom right pairs of the CTU before the previous one from the copy slots into the above mode row.
-  The above mode row is read only by horizontal edges, which use the height class, so the width class written there is never used.
+  The slots themselves, which the vertical edges on a CTU's left side read, are not changed.
+  The above mode row is read only by horizontal edges on a CTU row boundary, which take the height class, and their 4-grid P word two rows up is switched off there, so the width class written into that row is never used.
   The ``format420``, ``partial``, ``ctu64`` and ``scc`` runs with seeds 1 to 4 did not show it either.
 * 13 and 101, ``dbf_bs_record_input.sv`` lines 275 and 291, keep the written-row position at 0.
   A read of the current map then waits for the whole CTU's records instead of the rows that it needs.
@@ -453,8 +498,10 @@ They are listed by their number in that run:
 
      BENCH FAIL: CTU 0 of records behind left its last window word 4123 cycles after its last input word, the bound is 3582
 
-* 30, ``dbf_decision_table.sv`` line 193, holds bit 3 of 10 x tC at 1 in the table of half 1.
-  That table is selected only for 4:2:0 chroma with split halves, and 10 x tC is used only by the luma weak-filter decision.
+* 30 (31), ``dbf_decision_table.sv`` line 193, holds bit 3 of 10 x tC at 1 in the table of half 1.
+  The decision unit takes half 1's tC and bounds from that table only for 4:2:0 chroma with split halves, and from the table of half 0 otherwise.
+  The filter lanes use 10 x tC only in the luma weak-filter decision, so the changed bit reaches no sample.
+  At R = 2 the second beat of a segment takes half 1's value, which for luma is still half 0's table.
 * 31, ``dbf_filter.sv`` line 51, holds the filter's ``res_valid`` at 0, and no test at the ports can catch it.
   ``res_valid`` has two readers.
   The store's check that the result tag matches its own step at S6 is an assertion, which the mutant check leaves out.
@@ -465,17 +512,23 @@ They are listed by their number in that run:
   A core reset clears the control state and ``res_valid`` in the same cycle.
   So the store's busy flag is high in every cycle in which ``res_valid`` is, ``loop_enable`` is the same with the mutant as without it in every cycle, and every register and port follows.
   In the twelve runs at R = 4 on the release 1.1 RTL with a probe added, ``res_valid`` was high in 298,430 cycles, in 12,422 of them as the filter's only busy term, and the store's busy flag was high in every one, with no step in the loop at any of the 149 picture ends (run ``bench_latency``).
-* 96, ``dbf_csr.sv`` line 173, loads the configuration shadow in every ``clk_reg`` cycle except the load itself.
-  The core takes the shadow within three ``clk_core`` cycles of the acknowledge, before the next ``clk_reg`` edge, so it gets the registers as they were one ``clk_reg`` edge before the load.
-  That is still one consistent set of register values, and it differs from the right one only if a configuration register was written at that edge.
-  While ``CONTROL`` enable is low a request waits, and the load then comes one edge after the write of enable, which is not in the shadow.
-  A request that arrives with enable high is placed by the core's own progress, so the testbench cannot put a write at the edge before its load from the ports, and the register rules leave the result of such a write open.
-* 99, ``dbf_bs_request.sv`` line 164, marks horizontal segments at y = 0 as lying on a CTU row boundary.
-  Those segments have no P side, so their strength is 0 and the changed filter lengths are never used.
-* 106, ``dbf_bs_request.sv`` line 503, counts an unused word of bottom-row requests as an above-row word, so those requests wait for the copy.
-  With it on, the workload's first output word, every interval between CTUs and the last output word were unchanged.
-* 108, ``dbf_sram_256x128.sv`` line 26, inverts the registered BIST write enable inside one mode-map wrapper.
-  The macro then writes where the BIST reads, and the wrapper never compares, so the test still passes on a good macro.
+* 96 (95), ``dbf_csr.sv`` line 173, loads the configuration shadow in every ``clk_reg`` cycle except the load itself, reset cycles included.
+  At the load edge the shadow therefore keeps the registers as they were one edge before, and from the next edge on it follows the registers.
+  The core loads ``picture_config_q`` at the third ``clk_core`` edge after the acknowledge rises at the latest, within 2.13 ns, which is before the next ``clk_reg`` edge at 5.0 ns, so it never sees the shadow follow.
+  It gets one consistent set of register values, which differs from the right one only if a configuration register was written at the edge before the load.
+  While ``CONTROL`` enable is low a request waits, and the load comes one edge after the write of enable, which is not in the shadow.
+  A request that arrives with enable high is placed by the core's own progress, and the specification gives no port event from which that edge follows, so the testbench cannot place a write there.
+  Only a ``clk_reg`` period of less than about three core cycles would let the core see the shadow follow the registers, and the specification fixes both periods.
+* 99 (98), ``dbf_bs_request.sv`` line 163, marks horizontal segments at y = 0 as lying on a CTU row boundary.
+  At y = 0 none of the four record words of a horizontal segment is valid, because each needs a P side, so the request reads nothing and both its main and its 4-grid edge are off.
+  The boundary flag then changes only the filter lengths of an edge of strength 0, which no lane uses.
+* 106 (106), ``dbf_bs_request.sv`` line 502, counts word 3 of every request as an above-row word when it lies outside the current and previous CTU.
+  Word 3 is one block row down, so the requests of a CTU's bottom block row then wait until the copy for the previous CTU has written the above mode row.
+  That copy starts when the CTU becomes current, and its two above-row steps are over long before the walk reaches the CTU's bottom row, and in the runs at either R the wait moved no output word by a cycle.
+  A wait can only delay an issue and never lets a read come early, so no sample can change, and the delay is at most those two steps, far inside the latency margin (325 cycles at R = 4, 696 at R = 2).
+* 108 (107), ``dbf_sram_256x128.sv`` line 26, inverts the registered BIST write enable inside the wrapper of mode map 0.
+  The macro then reads where the BIST writes and writes the expected pattern where it reads.
+  The wrapper compares only when the BIST's check flag, which is set on reads, and its own read flag, which now is set on writes, are high together, so it never compares and the test passes on a good macro.
   Only a faulty macro would differ, and no fault can be put into a macro from the ports.
   In functional mode the wrapper's port select passes the core's own enables, so the mutant has no effect there.
 
@@ -503,8 +556,8 @@ Not covered
   Each BIST case costs a full test of 5,135 cycles, so the runs hold one core reset and one register reset during a test.
 * Scan shift and capture, and ``test_mode``; these are checked by their own scripts on the netlist.
 * ``STATUS`` core busy during a picture, which only lags the core by design.
-* The testbench overrides no parameter, so each configuration runs at its own R.
-  The tables have no entry for R = 2 yet, so every run of the derivative fails at its read of ``ID`` until its ``ctu_cycles`` and latency are measured.
+* The testbench overrides no parameter, so each configuration runs only at its own R.
+* A configuration write at the ``clk_reg`` edge just before the shadow load, whose place the core's progress decides and the ports do not show.
 * Under output stalls the latency is judged less the cycles in which the sink held a word, so a loop that lost a few extra cycles at each restart after a stall would pass within the margin.
 
 Running

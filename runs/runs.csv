@@ -75,3 +75,4 @@ ci_release11_clone (.ci/run on a clean clone of 813a3ed with an empty HOME; 6 of
 cells_by_unit (cells by unit of the R = 4 and R = 2 netlists of commit 494d982; 88,101 and 76,201 cells),synthesis,,,,,,
 r2_function (sign-off function checks of dbf_r2 at commit 494d982; bench 16 of 16, coverage, mutants 28 of 30 and 16 of 20),function,,,,,,
 bench_latency (testbench figures by R and the CTU latency bound at R = 4; mutants 27 of 30 and 16 of 20),function,,,,,,
+mutants_r2 (each survivor at R = 4 and R = 2 applied by hand, twelve runs each; function checks: 27 of 30 and 16 of 20 at R = 4, 28 of 30 and 16 of 20 at R = 2),function,,,,,,
