@@ -1,7 +1,11 @@
 # EQUIVALENCE OF THE LAST NETLIST TO THE RTL
-DBF_BUILD ?= build/dbf
+DBF_BUILD ?= build/$(DBF_CONFIG)
 RUN_EQUIVALENCE ?= eqcheck --config
 RUN_REFERENCE = gatesyn ref
+
+# The reference takes the defines that synthesis read. Without them a
+# derivative's netlist would be compared with the product's RTL.
+EQUIVALENCE_DEFINES ?= $(DBF_DEFINES)
 
 EQUIVALENCE_DIR ?= $(DBF_BUILD)/equivalence
 EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(addprefix $(DBF_BUILD)/,final.v eco.v route.v cts.v place.v)))
@@ -39,13 +43,14 @@ endef
 equivalence:
 	@test -n "$(EQUIVALENCE_NETLIST)" || { echo "equivalence: no placed or later netlist in $(DBF_BUILD)"; exit 1; }
 	@test -f $(EQUIVALENCE_HINTS)/hints.lec || { echo "equivalence: synthesis left no stages in $(EQUIVALENCE_HINTS)"; exit 1; }
-	@echo "equivalence: $(EQUIVALENCE_NETLIST) against $(EQUIVALENCE_SYNTH) and the RTL"
+	@echo "equivalence: $(EQUIVALENCE_NETLIST) against $(EQUIVALENCE_SYNTH), and that against the RTL$(if \
+	  $(EQUIVALENCE_DEFINES), with $(EQUIVALENCE_DEFINES))"
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
 
 # INPUTS
-	$(RUN_REFERENCE) --top dbf $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/ref.v \
+	$(RUN_REFERENCE) --top dbf $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(addprefix -D ,$(EQUIVALENCE_DEFINES)) \
+	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/ref.v \
 	  $(RTL_SOURCES) > $(EQUIVALENCE_DIR)/reference.out 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.out; exit 1; }
 	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_SYNTH) $(EQUIVALENCE_DIR)/inputs/synth.v
 	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
@@ -54,7 +59,12 @@ equivalence:
 	@$(call write_job,layout)
 	$(call run_job,layout)
 
-# RTL AGAINST LAYOUT
+# RTL AGAINST SYNTHESIS
+# The rtl job proves the synthesized netlist, which its hints describe, and
+# the layout job carries the proof on to the layout netlist. Run on the
+# layout netlist, the rtl job found no register relation (exit 2) once the
+# clock tree had copied a root gate onto SRAM clocks, as at R = 2, because
+# cloned_gates acts on paired registers only and mode replace frees them.
 	@$(call write_job,rtl)
 	@echo "hints: ['$$(realpath $(EQUIVALENCE_HINTS))']" >> $(EQUIVALENCE_DIR)/rtl.yaml
 	@echo "budget_wall_s: $(EQUIVALENCE_WALL_S)" >> $(EQUIVALENCE_DIR)/rtl.yaml

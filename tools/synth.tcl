@@ -1,7 +1,7 @@
-# Words: netlist, constraints, report folder, thread count, then the sources in
-# compilation order.
-lassign $argv netlist constraints reports threads
-set sources [lrange $argv 4 end]
+# Words: netlist, constraints, report folder, thread count, the defines as one
+# word, then the sources in compilation order.
+lassign $argv netlist constraints reports threads defines
+set sources [lrange $argv 5 end]
 file mkdir $reports
 
 # LIBRARIES
@@ -44,7 +44,11 @@ set_design_rules -same_polarity -keep_macros
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4 -max_bits 16
 
 # DESIGN
-read_rtl -top dbf {*}$sources
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top dbf {*}$define_options {*}$sources
 link_design
 set root_gates [get_cells -hierarchical *clock_gate.u_cell]
 puts "root clock gates: [llength $root_gates]"

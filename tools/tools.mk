@@ -4,7 +4,7 @@
 FLOW_THREADS ?= 4
 
 RUN_SYNTHESIS = gatesyn tools/synth.tcl
-RUN_LAYOUT = DBF_BUILD=$(DBF_BUILD) DBF_LAYOUT_HOOKS=tools/hooks \
+RUN_LAYOUT = DBF_BUILD=$(DBF_BUILD) DBF_CONFIG=$(DBF_CONFIG) DBF_LAYOUT_HOOKS=tools/hooks \
   laypnr -exit -no_splash -threads $(FLOW_THREADS)
 RUN_EQUIVALENCE = eqcheck --config
 
@@ -26,7 +26,7 @@ EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),"constants: {scan_en: 0$(comma) test_
 
 eqcheck:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top dbf $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	gatesyn ref --top dbf $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -D ,$(DBF_DEFINES)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/strip_port.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/dbf.v
 	cp -r $(DBF_BUILD)/synth/stages $(EQ_DIR)/in/stages
