@@ -190,10 +190,78 @@ Extraction uses the kit's rules with the via resistances of ``setRC.tcl``, which
 The extracted wires reach the timer through a SPEF file, and every mode and corner is then timed in a session of its own (``make timing``).
 With both corners in one session the port budgets take another reference register, which read setup 17 ps worse than sign-off (run ``closure_modes``).
 
+Derivative at R = 2
+-------------------
+
+The derivative (``dbf_r2``) is the same block at two rows per cycle, with the same top, clocks, modes, ports, pin sides and 24 macros.
+Its layout follows every rule above but two, its outline and its macro arrangement, which the flow's settings choose by configuration.
+
+Its outline comes from the same formula on its own netlist at its RTL freeze, commit 494d982 (76,201 cells, 19,338 flops, run ``r2_floorplan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cell area, scan flops counted
+     - 13,398 um2
+   * - core
+     - 402.624 x 252.72 um (101,751 um2)
+   * - die
+     - 406.944 x 257.04 um (104,601 um2)
+   * - aspect
+     - 1.59
+   * - utilization at the floorplan
+     - 65.7%
+
+The macros keep their 53,450 um2, so the die is only 3.5% smaller than the product's while the netlist has 16% fewer cells.
+The logic band is 84.72 um high.
+
+The units stay where the data flow put them in the product: above mode row and above-line store north, mode maps, working store and left columns south, in the same order from west to east.
+The bands are still 332.88 um wide, which is 82.7% of the core width.
+Back to back, their seven channels would be 9.94 um wide, below the 11.07 um that the product routed.
+The derivative therefore turns each pair face to face, with the first macro FN and the second N, and puts neighbouring pairs back to back:
+
+* each of the six channels lies between two pin edges of the same unit, and none faces the core edge;
+* the outermost macros stand with their backs on the core edge;
+* the channels are (402.624 - 332.88) / 6 = 11.61 um wide, rounded down to a site;
+* the channels of the two bands line up, because the macro widths run in the same order in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - North band
+     - South band
+   * - 1
+     - above mode row 0-1
+     - mode maps 0-1
+   * - 2
+     - above mode row 2-3
+     - mode maps 2-3
+   * - 3
+     - above-line store 0-1
+     - working store 0-1
+   * - 4
+     - above-line store 2-3
+     - working store 2-3
+   * - 5
+     - above-line store 4-5
+     - working store 4-5
+   * - 6
+     - above-line store 6-7
+     - left columns 0-1
+
+The south pins are centred where the last mode map and the first working-store macro stand back to back (x = 92.26 um), so their 80 um stretch reaches the two channels on either side.
+
+On the placed layout the channels carry only taps and a few interface registers (3% to 7% of their rows), and the global route overflows at the mouths of the working store's and the above-line store's channels, as in the product but about three times as much (run ``r2_floorplan``).
+The back-to-back arrangement on the same netlist read within 10% of it at the route stage's global route, while two placements of like inputs differed by a factor of two, so the choice rests on the channel width.
+The first full pass routed with no router marker, and sign-off's slack, routing and macro checks passed on it, with +12.2 ps of setup and +8.8 ps of hold, while one port register missed the port skew (run ``r2_first_pass``).
+
 Checks
 ------
 
-``make check-floorplan`` reads ``build/dbf/placed.def`` and fails on any of:
+``make check-floorplan`` reads ``placed.def`` in the configuration's build folder and fails on any of:
 
 * a starting utilization other than 66% in the flow's settings, a placed utilization outside 65.5% to 75%, or an aspect outside 1.5 to 1.7;
 * a macro that is not N or FN, or whose pin edge lies within 6 um of another macro or the core edge;

@@ -138,9 +138,13 @@ The bumps form a grid of 8 columns by 5 rows over the frozen 414.72 x 261.36 um 
 A bump is VDD where its column and row numbers add up to an even number and VSS otherwise, which gives 20 of each.
 Sign-off takes each pad as three feed points on every M9 strap of its own net under it, 6 um apart along the strap, which makes 9 points a pad and 180 on each net.
 The IR run on the floorplan takes the pad's footprint on those straps instead (a square source of 16 um).
-``flow/bumps.tcl`` writes both from the floorplan database, and ``make bumps`` copies the feed points to ``signoff/bumps.toml``, which the sign-off configuration includes.
+``flow/bumps.tcl`` writes both from the floorplan database, and ``make bumps`` copies the feed points to the bumps file that the sign-off configuration includes (``signoff/bumps.toml`` for the product).
 The generator stops if the pads of one net cover different numbers of straps, or if a VDD pad and a VSS pad differ, so that the grid and the bump plan cannot drift apart unnoticed.
 The points follow the die size and the strap offsets, so the file must be written again whenever the outline changes.
+
+The derivative at R = 2 has a die of 406.944 x 257.04 um (Floorplan, section Derivative at R = 2).
+The same rules give it a grid of 8 columns by 5 rows, 40 bumps, on the same 50 um pitch, with the strap offsets computed from its own die, so that again three M9 straps of its own net lie under every pad and each net has 180 feed points.
+``make DBF_CONFIG=dbf_r2 bumps`` writes them to ``signoff/bumps_r2.toml``, which the derivative's sign-off configuration includes (run ``r2_first_pass``).
 
 Static drop
 -----------

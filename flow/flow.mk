@@ -7,12 +7,22 @@ DBF_BUILD ?= build/$(DBF_CONFIG)
 STAMPS = $(DBF_BUILD)/stamps
 LOGS = $(DBF_BUILD)/logs
 
-RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
-  echo rtl/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv,$(wildcard rtl/*.sv)))
+# CONFIGURATION
+# The sign-off configuration names the design description, whose file list
+# and defines synthesis reads, and among its includes the bumps file. The
+# layout scripts find the rest of a configuration in flow/settings.tcl by
+# DBF_CONFIG.
+DESIGN := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' $(CONFIG))
+BUMPS_FILE := $(filter signoff/bumps%.toml,$(shell python3 -c \
+  'import sys, tomllib; print(" ".join(tomllib.load(open(sys.argv[1], "rb")).get("include", [])))' $(CONFIG)))
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2], [])))' $(DESIGN) $(1))
+DBF_DEFINES ?= $(call design_list,defines)
+RTL_SOURCES := $(or $(call design_list,files),rtl/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv,$(wildcard rtl/*.sv)))
+
 CONSTRAINTS = constraints/common.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 SETTINGS = flow/settings.tcl $(wildcard tools/hooks/*.tcl)
 
-update_stamp = mkdir -p $(@D); md5sum $(1) > $@.new; \
+update_stamp = mkdir -p $(@D); { md5sum $(1); $(if $(STAGE_WORDS),echo '$(STAGE_WORDS)';) } > $@.new; \
   if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 # A stage that fails prints the end of its log, so that a CI run's output
@@ -23,10 +33,13 @@ $(STAMPS)/%.md5: FORCE
 	@$(call update_stamp,$(STAGE_INPUTS))
 
 # SYNTHESIS
+# The defines reach the stamp as words, so that a change of them alone,
+# from the design description or the command line, synthesizes again.
 $(STAMPS)/synth.md5: STAGE_INPUTS = $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS)
+$(STAMPS)/synth.md5: STAGE_WORDS = defines $(DBF_DEFINES)
 $(DBF_BUILD)/synth/dbf.v: $(STAMPS)/synth.md5
 	@mkdir -p $(@D) $(LOGS)
-	$(RUN_SYNTHESIS) $@ constraints/func.sdc $(DBF_BUILD)/synth $(FLOW_THREADS) $(RTL_SOURCES) > $(LOGS)/synth.log 2>&1 \
+	$(RUN_SYNTHESIS) $@ constraints/func.sdc $(DBF_BUILD)/synth $(FLOW_THREADS) '$(DBF_DEFINES)' $(RTL_SOURCES) > $(LOGS)/synth.log 2>&1 \
 	  || { tail -40 $(LOGS)/synth.log; false; }
 
 # FLOORPLAN, MACROS, PINS, TAPS AND POWER GRID
@@ -97,9 +110,9 @@ $(DBF_BUILD)/final/dbf.gds: $(DBF_BUILD)/eco.odb flow/gds.py
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1
 
 # BUMPS
-# The feed points follow the die and the M9 straps, so sign-off's copy in
-# signoff/bumps.toml is written again by `make bumps` whenever the outline
-# changes.
+# The feed points follow the die and the M9 straps, so sign-off's copy, the
+# bumps file that the configuration includes, is written again by
+# `make bumps` whenever the outline changes.
 $(STAMPS)/bumps.md5: STAGE_INPUTS = $(DBF_BUILD)/floorplan.odb flow/bumps.tcl $(SETTINGS)
 $(STAMPS)/bumps.md5: | $(DBF_BUILD)/floorplan.odb
 $(DBF_BUILD)/ir/bumps.toml: $(STAMPS)/bumps.md5
@@ -107,7 +120,8 @@ $(DBF_BUILD)/ir/bumps.toml: $(STAMPS)/bumps.md5
 	$(RUN_LAYOUT) flow/bumps.tcl > $(LOGS)/bumps.log 2>&1
 
 bumps: $(DBF_BUILD)/ir/bumps.toml
-	cp $< signoff/bumps.toml
+	@test -n "$(BUMPS_FILE)" || { echo "$(CONFIG) includes no signoff/bumps*.toml"; false; }
+	cp $< $(BUMPS_FILE)
 
 # IR DROP ON THE FLOORPLAN
 $(STAMPS)/ir-floorplan.md5: STAGE_INPUTS = $(DBF_BUILD)/floorplan.odb $(DBF_BUILD)/ir/bumps.toml flow/ir.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -115,6 +129,13 @@ $(STAMPS)/ir-floorplan.md5: | $(DBF_BUILD)/ir/bumps.toml
 $(DBF_BUILD)/ir/floorplan.rpt: $(STAMPS)/ir-floorplan.md5
 	@mkdir -p $(@D)
 	$(RUN_LAYOUT) flow/ir.tcl > $(LOGS)/ir-floorplan.log 2>&1
+
+# CHANNELS ON THE PLACED LAYOUT
+# Width, pin edges, cell density and global-route overflow of every macro
+# channel and its mouth.
+channels: $(DBF_BUILD)/place.odb
+	$(RUN_LAYOUT) flow/channels.tcl > $(LOGS)/channels.log 2>&1 || { tail -40 $(LOGS)/channels.log; false; }
+	@cat $(DBF_BUILD)/reports/channels.txt
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan:
@@ -131,7 +152,7 @@ eco: $(DBF_BUILD)/eco.odb
 gds: $(DBF_BUILD)/final/dbf.gds
 ir-floorplan: $(DBF_BUILD)/ir/floorplan.rpt
 
-.PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan timing bumps
+.PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan timing bumps channels
 
 # HAND-OFF VIEWS
 # The views are written from the ECO database and its extraction. The

@@ -113,8 +113,25 @@ proc write_stage {stage} {
 # FLOORPLAN
 set start_utilization 0.66
 set aspect_ratio 1.6                  ;# width over height
-set frozen_core_width 410.40         ;# outline at RTL freeze (e6082c2)
-set frozen_core_height 257.04
+
+# Each configuration has its own outline, frozen at its RTL freeze, and its
+# own macro arrangement (doc/floorplan.rst).
+set config [expr {[info exists ::env(DBF_CONFIG)] ? $::env(DBF_CONFIG) : "dbf"}]
+switch $config {
+  dbf {
+    set frozen_core_width 410.40      ;# RTL freeze at e6082c2
+    set frozen_core_height 257.04
+    set macro_arrangement back_to_back
+  }
+  dbf_r2 {
+    set frozen_core_width 402.624     ;# RTL of 494d982, run r2_floorplan
+    set frozen_core_height 252.72
+    set macro_arrangement face_to_face
+  }
+  default {
+    error "no floorplan settings for configuration '$config'"
+  }
+}
 set core_margin 2.16                  ;# die edge to core, 8 rows and 45 M4 tracks
 set row_height 0.27
 set site_width 0.054

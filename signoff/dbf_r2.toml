@@ -1,4 +1,4 @@
-include = ["signoff/dbf_r2.limits.toml", "signoff/dbf_common.toml"]
+include = ["signoff/dbf_r2.limits.toml", "signoff/bumps_r2.toml", "signoff/dbf_common.toml"]
 design = "designs/dbf_r2.json"
 
 [files]
