@@ -42,6 +42,8 @@ signoff: all views
 	exit $$status
 
 # CONTINUOUS INTEGRATION
+# Both configurations (CI_CONFIGS) side by side, each with its function
+# step, flow, gate, floorplan check, early sign-off and equivalence.
 ci:
 	bash scripts/ci.sh
 
@@ -62,8 +64,11 @@ flow-gate:
 .PHONY: ci-flow flow-gate
 
 # PICTURE
-# doc/images/layout.png is generated from the GDS by this target.
+# The product's picture is doc/images/layout.png, and the derivative's
+# takes the rest of its configuration name (layout_r2.png).
+PICTURE = doc/images/layout$(DBF_CONFIG:dbf%=%).png
+
 picture: $(DBF_BUILD)/final/dbf.gds
-	klayout -zz -r flow/picture.py -rd gds=$< -rd png=doc/images/layout.png
+	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$(PICTURE)
 
 .PHONY: picture

@@ -7,6 +7,10 @@ Every check reads the final layout's netlist and database.
 While the flow has not reached the end, a check reads the last stage that exists and prints a note that the views are not final.
 The clock check needs a clock tree and fails until one exists.
 
+The checks serve both configurations of the block, chosen by ``DBF_CONFIG`` alone: ``dbf``, the product at R = 4, and ``dbf_r2``, the derivative at R = 2 (``make DBF_CONFIG=dbf_r2 checks``).
+The configuration's sign-off file names its design description, which gives the RTL, its defines (``DBF_ROWS=2`` for the derivative) and the testbench, and the configuration's build folder ``build/CONFIG`` holds the layout that the checks read.
+A check that simulates the RTL reads it with the same defines as synthesis, and every limit below applies to both configurations alike.
+
 The limits are those of the specification, sections Power and Test, and the reset lengths those of Clocks, resets and crossings, section Minimum reset length.
 A check passes only when it ran to its end and every figure is within its limit.
 A missing file, an unread line, a report without the expected section, a crash or a time-out ends the check with a non-zero exit, and so does a testbench run that does not end in ``BENCH PASS``.
@@ -21,10 +25,12 @@ The checks find their inputs through make variables, which can be set on the com
 
    * - Variable
      - Default
+   * - ``DBF_CONFIG``
+     - ``dbf``, or ``dbf_r2`` for the derivative
    * - ``FINAL_STEM``
-     - ``build/dbf/eco``, the final layout
+     - ``build/CONFIG/eco``, the final layout
    * - ``CHECK_STEM``
-     - ``FINAL_STEM``, else ``route``, ``cts`` or ``place`` under ``build/dbf``, whichever exists first
+     - ``FINAL_STEM``, else ``route``, ``cts`` or ``place`` under ``build/CONFIG``, whichever exists first
    * - ``CHECK_NETLIST``, ``CHECK_DB``, ``CHECK_SPEF``
      - the stem's ``.v``, ``.odb`` and ``.spef``, the last only if it exists
    * - ``CLOCK_STEM``, ``CLOCK_DB``, ``CLOCK_SPEF``
@@ -35,12 +41,18 @@ The checks find their inputs through make variables, which can be set on the com
      - ``reports/scan_chains.txt`` in the stem's folder, written by the place stage
    * - ``BIST_MODELS``
      - the three macro models in ``models/``
+   * - ``CHECK_DESIGN``
+     - the design description that the configuration's sign-off file names (``design.json``, ``designs/dbf_r2.json``)
+   * - ``CHECK_DEFINES``
+     - the defines that synthesis reads, from the design description
+   * - ``CHECK_ROWS``
+     - R of the configuration, from ``DBF_ROWS`` in the defines, else 4
    * - ``CHECKS_BUILD``
-     - ``build/dbf/checks``, for every log, report and generated file
+     - ``build/CONFIG/checks``, for every log, report and generated file
    * - ``MODEL_VIEWS``
-     - ``build/dbf/views``, the folder of the timing models ``dbf_SS.lib`` and ``dbf_FF.lib``
+     - ``build/CONFIG/views``, the folder of the timing models ``dbf_SS.lib`` and ``dbf_FF.lib``
    * - ``MODEL_CONSTRAINTS``
-     - ``build/dbf/views/dbf_func.sdc``, the written func constraints that give the clocks, each port's clock and the derates
+     - ``build/CONFIG/views/dbf_func.sdc``, the written func constraints that give the clocks, each port's clock and the derates
 
 Checks
 ------
@@ -68,27 +80,27 @@ Checks
      - Starts the netlist and the RTL from an all-unknown state in a four-state simulation, holds both resets for their minimum lengths with the clocks running (``rst_core_n`` 15 ns, ``rst_reg_n`` 30 ns) and every other input at 0, and reads the control outputs from the end of each reset for 64 ``clk_reg`` cycles.
      - ``smp_in_ready``, ``mode_in_ready``, ``smp_out_valid`` and ``csr_ack`` never unknown
      - ``make check-xprop``
-     - ``build/checks/bad/ack_unknown.v``, with the output buffer of ``csr_ack`` fed from an undriven net. ``make check-xprop CHECK_NETLIST=build/checks/bad/ack_unknown.v`` ended in ``XPROP FAIL`` with 128 unknown ``clk_reg`` samples, the first at 31.3 ns.
+     - ``build/checks/bad/ack_unknown.v``, with the output buffer of ``csr_ack`` fed from an undriven net. ``make check-xprop CHECK_NETLIST=build/checks/bad/ack_unknown.v`` ended in ``XPROP FAIL`` with 128 unknown ``clk_reg`` samples, the first at 31.3 ns. ``build/checks-own-r4-bad/no_files.json``, the product's design description without its file list: ``make check-xprop CHECK_DESIGN=build/checks-own-r4-bad/no_files.json`` stopped before simulating with "no RTL or testbench read from the design description".
    * - slvt
      - Counts the standard cells of the netlist by threshold. Taps, fillers, decaps and macros are left out of the count.
      - SLVT at most 35% of cells
      - ``make check-slvt``
      - ``build/checks/bad/slvt_inflated.v``, with every RVT and LVT logic cell renamed to its SLVT twin. ``make check-slvt CHECK_NETLIST=build/checks/bad/slvt_inflated.v`` gave 78.95% and failed. A netlist that does not exist (``missing.v``) failed with "does not exist".
    * - gating
-     - Follows the clock pin of every flop and macro back to its port through buffers, inverters and clock gates. A flop counts as gated when a gate with a non-constant enable lies on that path. Each unit's flops and macros must reach the port through the unit's root gate (``u_NAME_clock_gate.u_cell``) as the first gate, and the root gate's clock must come from the port through buffers alone.
+     - Follows the clock pin of every flop and macro back to its port through buffers, inverters and clock gates. A flop counts as gated when a gate with a non-constant enable lies on that path. Each unit's flops and macros must reach the port through the unit's root gate (``u_NAME_clock_gate.u_cell``) as the first gate, and the root gate's clock must come from the port through buffers alone. A gate on the root gate's enable and test enable nets, also fed from the port through buffers alone, is a copy that the clock tree makes for the SRAM clocks, and counts as the root gate, as in the clock check.
      - at least 95% of flops gated, and a root gate per unit
      - ``make check-gating``
-     - ``build/checks/bad/gate_bypassed.v``, with the flops of ``u_decision`` on ``clk_core`` and their root gate driving an open net. ``make check-gating CHECK_NETLIST=build/checks/bad/gate_bypassed.v`` failed on 850 flops that are not behind the root gate of ``u_decision``.
+     - ``build/checks/bad/gate_bypassed.v``, with the flops of ``u_decision`` on ``clk_core`` and their root gate driving an open net. ``make check-gating CHECK_NETLIST=build/checks/bad/gate_bypassed.v`` failed on 850 flops that are not behind the root gate of ``u_decision``. ``build/checks-own-r2-bad/copy_other_enable.v``, the first ECO netlist of the derivative with the enable of ``sram_clock_gate_1``, the copy of the root gate of ``u_bs`` above its eight macros, moved to the enable of ``u_store``: ``make DBF_CONFIG=dbf_r2 check-gating CHECK_NETLIST=build/checks-own-r2-bad/copy_other_enable.v`` failed on the eight macros, each "not behind the root gate of u_bs". Because the root gates of ``u_decision`` and ``u_filter`` share their enable, neither counts as a copy of the other: ``build/checks-own-r4-bad/filter_flop_on_decision_gate.v``, the release netlist with the clock pin of one ``u_filter`` flop moved to the output of the root gate of ``u_decision``, failed with that flop "not behind the root gate of u_filter".
    * - power
      - Standard-cell power (total less macros and pads) at the typical corner, from the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs on the netlist inside each run's power window. The same run writes the hand-off figures to ``power_figures.txt``, which are not judged.
      - idle at most 15% and quarter rate at most 40% of full load
      - ``make check-power``
-     - Activities in ``build/checks/bad/power_idle_busy`` whose ``idle.vcd`` is the workload's dump. The power script, run by the layout tool as ``check-power`` runs it with ``CHECK_DIR`` set to that folder, gave idle at 100.0% of full load and failed. The script that also writes the hand-off figures failed the same way.
+     - Activities in ``build/checks/bad/power_idle_busy`` whose ``idle.vcd`` is the workload's dump. The power script, run by the layout tool as ``check-power`` runs it with ``CHECK_DIR`` set to that folder, gave idle at 100.0% of full load and failed. The script that also writes the hand-off figures failed the same way. ``build/checks-own-r4-bad/quarter``, the runs of the release build with the quarter log's ``FIGURE quarter_interval`` halved to 7522: ``make check-power CHECKS_BUILD=build/checks-own-r4-bad/quarter`` stopped before the power script with "the quarter run took one CTU every 7522 cycles, not four times 3761".
    * - sram-select
      - In the same three runs, counts at each macro's clock edge the cycles with ``ce_in`` high, the writes and the reads, and checks that the registers which take a read's data are clocked in the next cycle.
      - no macro selected while idle, every select a write or a read whose data a register takes, no unknown select
      - ``make check-sram-select``
-     - ``build/checks/bad/sram_always_selected.v``, with ``ce_in`` of ``u_store.g_above_line[3]`` tied high. ``make check-sram-select CHECK_NETLIST=build/checks/bad/sram_always_selected.v`` found 30,005 reads in the workload run and 58,132 in the quarter-rate run whose data no register took, and failed. The idle run showed no select, because the macro's clock is gated off there.
+     - ``build/checks/bad/sram_always_selected.v``, with ``ce_in`` of ``u_store.g_above_line[3]`` tied high. ``make check-sram-select CHECK_NETLIST=build/checks/bad/sram_always_selected.v`` found 30,005 reads in the workload run and 58,132 in the quarter-rate run whose data no register took, and failed. The idle run showed no select, because the macro's clock is gated off there. On the runs of the release build, ``make check-sram-select CHECK_ROWS=2`` stopped with "the workload run is at R = 4, the configuration dbf at R = 2".
    * - clocks
      - Clock latency and skew by clock and by root gate at SS, FF and typical in ``func``. At SS and FF in ``func``, for each macro: the root gate above its clock pin and above each of its interface registers (those driving its inputs and those taking its read data), whether each of its signal pins is timed (setup at SS, hold at FF), its lead over the mean arrival at its interface registers, its worst read, address, data and enable setup slack at SS, its worst input and read hold slack at FF, and the flow's hold-repair cells that feed only its inputs. The slew at every pin of the clock network at every corner and mode, where the mode's constraints set a clock-path transition limit.
      - every macro below the same root gate as its interface registers, except the BIST select and the picture configuration (named in the script with their reasons); every macro signal pin timed; clock-pin slew within the constraints' limit. Lead, slack and hold cells are figures without a limit.
@@ -110,7 +122,8 @@ Power runs
 Each power run is simulated twice on the netlist.
 The first run is the whole testbench run, which must end in ``BENCH PASS``, and it also counts the SRAM selects.
 The second run stops at the end of the power window that the testbench prints (``window_from_ns`` and ``window_to_ns``) and dumps the activity of the netlist's own nets inside it.
-The quarter-rate run takes one CTU every four times the ``ctu_cycles`` of the workload run.
+The quarter-rate run takes one CTU every four times the ``ctu_cycles`` of the workload run on the same netlist, so at R = 2 both the full load and the quarter rate are the derivative's own.
+Before either check reads the runs, the workload run must report the configuration's R (``FIGURE rows_per_cycle``) and the quarter run the interval that it was given (``FIGURE quarter_interval``), or the check fails.
 A run that ends before its window's end is refused (``DUMP CUT``), and so is a dump whose last time step falls short of it.
 
 The power and clock checks read ``CHECK_SPEF`` where it is given.
@@ -166,3 +179,49 @@ The model check allows 2 ps on each port's slack.
 The model's clock-to-output arcs are tables over the load, read between their index points, and on the routed database of main's run at d17189e they differed from the block by up to 0.89 ps at SS and 0.74 ps at FF, while every input check agreed within 0.01 ps.
 A band of 2 ps leaves room for that and is a quarter of the 8 ps hold uncertainty.
 The ports ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so neither side times them, and the four unread inputs and three constant outputs have no arcs on either side.
+
+Continuous integration
+----------------------
+
+``make ci``, which ``.ci/run`` calls on a clean checkout, builds and checks both configurations side by side.
+Each configuration has six steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Holds
+   * - function
+     - ``make function``
+     - testbench, coverage and mutants through sign-off
+   * - flow
+     - ``make ci-flow``
+     - synthesis to the ECO on the routed layout, at the flow's pinned thread count, so that the layout is the one a release run makes
+   * - flow-gate
+     - ``make flow-gate``
+     - macros, placement, supplies, routing, router markers and slack of the ECO database
+   * - floorplan-check
+     - ``make check-floorplan``
+     - outline, macros, keep-outs, pin sides, routing layers and scan chains of the placed layout
+   * - early
+     - ``make early``
+     - early sign-off of the constraints and taps on the placed layout
+   * - equivalence
+     - ``make equivalence``
+     - the last layout netlist against the synthesized one register by register, and the synthesized netlist against the RTL read with the configuration's defines
+
+Both function steps and both configurations' layout steps start together.
+Within a configuration the layout steps follow one another, and early sign-off and equivalence run side by side at the end.
+Every step runs even when an earlier one failed, and a step that ends without a result counts as failed.
+A step writes its output to ``build/ci/CONFIG-STEP.log``.
+The end of each step is printed as it happens, and once all have ended the logs follow in order, then a table of verdicts and times and the line ``ci: N passed, N failed``.
+``CI_CONFIGS`` limits a run to some of the configurations.
+
+The flow gate takes a pending row only under its own configuration's name (``dbf_r2:slack``), so a row for one configuration never covers the other.
+
+The parts of CI that follow the configuration were each seen to fail on a bad input:
+
+* Equivalence, with the release netlist (``build/dbf/eco.v``) and its synthesized netlist proved against the RTL read with ``DBF_ROWS=2``: ``make equivalence EQUIVALENCE_DEFINES=DBF_ROWS=2 EQUIVALENCE_DIR=build/checks-own-r4-bad/equivalence`` passed the layout job and ended the RTL job not equivalent (exit 1) on bits 9 and 10 of ``u_csr.csr_rdata``, where the rows field of the ID register reads 4 in the netlist and 2 in the RTL. Without the define the same netlists passed both jobs in 54 s on two threads, and so did the first routed layout of the derivative against the RTL read with ``DBF_ROWS=2`` (47 s).
+* The flow gate, on ``build/checks-own-r4-bad/gate``, the release database with its timing summary changed to -12.0 ps of setup slack in ``func`` at SS. With a pending row ``dbf:slack``, ``make flow-gate`` passed for ``DBF_CONFIG=dbf`` and failed for ``DBF_CONFIG=dbf_r2`` with "setup slack -12.0 ps, not listed in signoff/pending". Without the row it failed for ``dbf`` as well.
+* The CI script, with a stand-in for make that failed the derivative's flow gate and killed its early sign-off: the run printed both logs, listed ``dbf_r2-flow-gate FAILED`` and ``dbf_r2-early FAILED (no result)``, ended with ``ci: 10 passed, 2 failed`` and exited 1.

@@ -1,5 +1,5 @@
 # Holds a placed layout and the flow's settings to the floorplan and scan
-# targets. Reads DEF (default build/dbf/placed.def, or env DBF_CHECK_DEF).
+# targets. Reads DEF (default placed.def in the build folder, or env DBF_CHECK_DEF).
 source flow/settings.tcl
 read_views
 set def_file [expr {[info exists ::env(DBF_CHECK_DEF)] ? $::env(DBF_CHECK_DEF) : "$build_dir/placed.def"}]

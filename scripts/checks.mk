@@ -26,11 +26,21 @@ $(CHECKS_BUILD)/%: FLOW_THREADS = $(CHECK_THREADS)
 logged = $(1) > $(2) 2>&1 || { tail -n 25 $(2); echo "failed, log in $(2)"; exit 1; }
 
 # SOURCES
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
-  echo $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-CHECK_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' \
-  2>/dev/null || echo tb/dbf_tb_pkg.sv model/dbf_model_pkg.sv tb/dbf_tb_reference.sv tb/dbf_tb_generator_pkg.sv \
-  tb/dbf_tb_scoreboard_pkg.sv tb/dbf_tb_source.sv tb/dbf_tb_sink.sv tb/dbf_tb_csr_master.sv tb/dbf_tb.sv)
+# The RTL and the testbench come from the configuration's design
+# description, and the defines are those that synthesis reads. R is the
+# define's, else the RTL's own default of 4.
+CHECK_DESIGN ?= $(DESIGN)
+CHECK_DEFINES ?= $(DBF_DEFINES)
+design_field = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(1)))' \
+  $(CHECK_DESIGN) 2>/dev/null)
+CHECK_RTL = $(call design_field,design["files"])
+CHECK_BENCH = $(call design_field,design["bench"]["files"])
+CHECK_ROWS = $(or $(patsubst DBF_ROWS=%,%,$(filter DBF_ROWS=%,$(CHECK_DEFINES))),4)
+
+# A description that cannot be read fails the check, rather than leaving it
+# to a list of files that may miss the configuration's defines.
+design_read = $(if $(and $(CHECK_RTL),$(CHECK_BENCH)),true, \
+  echo "no RTL or testbench read from the design description '$(CHECK_DESIGN)'"; exit 1)
 MACRO_MODELS = models/fakeram7_256x256.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv
 CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
@@ -75,8 +85,9 @@ check-xprop: $(CELL_MODELS)
 	@$(call stage_note,$(CHECK_NETLIST))
 	@printf '%s\n' $$(cat $(CELL_MODELS)) $(MACRO_MODELS) $(CHECK_NETLIST) scripts/checks/dbf_xprop_harness.sv \
 	  > $(XPROP_DIR)/netlist.f
-	@printf '%s\n' $(CHECK_RTL) models/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS) scripts/checks/dbf_xprop_harness.sv \
-	  > $(XPROP_DIR)/rtl.f
+	@$(design_read)
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(CHECK_RTL) models/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS) \
+	  scripts/checks/dbf_xprop_harness.sv > $(XPROP_DIR)/rtl.f
 	@for view in netlist rtl; do \
 	  $(call logged,timeout 600 env $(call check_simulation,$(XPROP_DIR)/$$view.f,dbf_xprop_harness), \
 	    $(XPROP_DIR)/$$view.log); \
@@ -117,8 +128,9 @@ $(POWER_DIR)/dbf_sram_monitors.sv: $(CHECK_NETLIST) scripts/checks/sram_monitors
 	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DIR=$(@D) timeout 600 env $(RUN_LAYOUT) \
 	  scripts/checks/sram_monitors.tcl,$(@D)/monitors.log)
 
-$(POWER_DIR)/sources.f: $(CELL_MODELS) $(POWER_SOURCES)
-	@printf '%s\n' $$(cat $(CELL_MODELS)) $(POWER_SOURCES) > $@
+$(POWER_DIR)/sources.f: $(CELL_MODELS) $(POWER_SOURCES) $(CHECK_DESIGN)
+	@$(design_read)
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $$(cat $(CELL_MODELS)) $(POWER_SOURCES) > $@
 
 $(POWER_DIR)/workload.f $(POWER_DIR)/idle.f: $(POWER_DIR)/sources.f
 	@{ cat $<; echo +test=$(basename $(@F)); } > $@
@@ -145,11 +157,24 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log
 
 .PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd
 
+# R AND RATE OF THE POWER RUNS
+# Full load is the workload run at the configuration's own R, and the
+# quarter run must have taken the interval that it was given.
+power_runs_read = rows=$$(tclsh scripts/checks/figure.tcl $(POWER_DIR)/workload.log rows_per_cycle) && \
+  cycles=$$(tclsh scripts/checks/figure.tcl $(POWER_DIR)/workload.log ctu_cycles) && \
+  interval=$$(tclsh scripts/checks/figure.tcl $(POWER_DIR)/quarter.log quarter_interval) || exit 1; \
+  echo "power runs at R = $$rows, workload ctu_cycles $$cycles, quarter rate one CTU every $$interval cycles"; \
+  if [ "$$rows" != "$(CHECK_ROWS)" ]; then \
+    echo "the workload run is at R = $$rows, the configuration $(DBF_CONFIG) at R = $(CHECK_ROWS)"; exit 1; fi; \
+  if [ "$$interval" != "$$((4 * cycles))" ]; then \
+    echo "the quarter run took one CTU every $$interval cycles, not four times $$cycles"; exit 1; fi
+
 # STANDARD-CELL POWER AT IDLE AND QUARTER RATE
 # The same run writes the hand-off figures (cells, clock tree and macros
 # at the typical and slow corners) to power_figures.txt.
 check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idle.vcd
 	@$(call stage_note,$(CHECK_DB))
+	@$(power_runs_read)
 	@rm -f $(CHECKS_BUILD)/power.txt $(CHECKS_BUILD)/power_figures.txt
 	@$(call logged,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(POWER_DIR) \
 	  CHECK_VCD_OPTIONS="$(CHECK_VCD_OPTIONS)" CHECK_REPORT=$(CHECKS_BUILD)/power.txt \
@@ -163,6 +188,7 @@ check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idl
 # SRAM SELECTS IN THE POWER RUNS
 check-sram-select: $(POWER_DIR)/workload.log $(POWER_DIR)/quarter.log $(POWER_DIR)/idle.log
 	@$(call stage_note,$(CHECK_NETLIST))
+	@$(power_runs_read)
 	@tclsh scripts/checks/sram_select.tcl $(POWER_DIR) $(CHECKS_BUILD)/sram_select.txt
 
 # CLOCK TREE

@@ -2,71 +2,85 @@
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure. A step that cannot run counts as failed.
 set -u
-passed=0
-failed=0
-failures=""
+configs=${CI_CONFIGS:-dbf dbf_r2}
+results=build/ci
+rm -rf "$results"
+mkdir -p "$results"
 
+# STEPS
+# A step writes its output to its own log and its verdict and time to a
+# result file. The steps of both configurations run side by side, so only
+# the end of each step is printed as it happens, and the logs follow in
+# order once every step has ended.
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
+  local log=$results/$name.log
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name FAILED in $((SECONDS - start)) s"
-  fi
+  local verdict=passed
+  echo "=== $name: $*" > "$log"
+  "$@" >> "$log" 2>&1 || verdict=FAILED
+  echo "$verdict $((SECONDS - start))" > "$results/$name.result"
+  echo "=== $name $verdict in $((SECONDS - start)) s" | tee -a "$log"
+  [ "$verdict" = passed ]
 }
 
-# FUNCTION AND LAYOUT SIDE BY SIDE
-# The function step runs in the background with its output in a log, which
-# is printed once the flow's foreground steps are done. The flow keeps its
-# pinned thread count, so its layout is the one that a release run makes.
-mkdir -p build
-rm -f build/ci-function.log.result build/ci-early.log.result
-function_log=build/ci-function.log
-( passed=0; failed=0; failures=""
-  step function make ${CI_FUNCTION_TARGET:-function} > "$function_log" 2>&1
-  echo "$passed $failed$failures" > "$function_log.result" ) &
-function_pid=$!
-
-step flow make ci-flow
-step flow-gate make flow-gate
-step floorplan-check make check-floorplan
-
-# EARLY SIGN-OFF AND EQUIVALENCE SIDE BY SIDE
-early_log=build/ci-early.log
-( passed=0; failed=0; failures=""
-  step early make early > "$early_log" 2>&1
-  echo "$passed $failed$failures" > "$early_log.result" ) &
-early_pid=$!
-step equivalence make equivalence
-
-# RESULTS OF THE BACKGROUND STEPS
-# A background step adds its counts from the result file that it wrote. A
-# missing result file means that the step did not finish, which fails.
-collect() {
-  local pid=$1 log=$2 name=$3
-  wait "$pid"
-  cat "$log"
-  if [ -s "$log.result" ]; then
-    read -r step_passed step_failed step_failures < "$log.result"
-    passed=$((passed + step_passed))
-    failed=$((failed + step_failed))
-    [ "$step_failed" -gt 0 ] && failures="$failures $name"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name did not report a result"
-  fi
+# LAYOUT OF ONE CONFIGURATION
+# The flow keeps its pinned thread count, so its layout is the one that a
+# release run makes. Early sign-off and equivalence both read the finished
+# layout and run side by side.
+layout() {
+  local config=$1
+  step "$config-flow" make DBF_CONFIG="$config" ci-flow
+  step "$config-flow-gate" make DBF_CONFIG="$config" flow-gate
+  step "$config-floorplan-check" make DBF_CONFIG="$config" check-floorplan
+  step "$config-early" make DBF_CONFIG="$config" early &
+  step "$config-equivalence" make DBF_CONFIG="$config" equivalence
+  wait
 }
 
-collect "$early_pid" "$early_log" early
-collect "$function_pid" "$function_log" function
+# FUNCTION AND LAYOUT OF EVERY CONFIGURATION SIDE BY SIDE
+# The function steps would take every core, so they run at a lower
+# priority and fill what the flows, the longest path, leave idle.
+start=$SECONDS
+for config in $configs; do
+  step "$config-function" nice -n 10 make DBF_CONFIG="$config" "${CI_FUNCTION_TARGET:-function}" &
+  layout "$config" &
+done
+wait
 
+# RESULTS
+# A step without a result file did not finish, which fails.
+passed=0
+failed=0
+failures=""
+summary=""
+for config in $configs; do
+  for name in function flow flow-gate floorplan-check early equivalence; do
+    name=$config-$name
+    echo
+    if [ -f "$results/$name.log" ]; then
+      cat "$results/$name.log"
+    fi
+    if [ -s "$results/$name.result" ]; then
+      read -r verdict seconds < "$results/$name.result"
+    else
+      verdict="FAILED (no result)"
+      seconds="-"
+    fi
+    if [ "$verdict" = passed ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+    fi
+    summary+=$(printf '%-28s %-20s %6s s' "$name" "$verdict" "$seconds")$'\n'
+  done
+done
+
+echo
+printf '%s' "$summary"
+echo "whole run $((SECONDS - start)) s"
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

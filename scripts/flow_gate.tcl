@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
 set stage $::env(DBF_GATE_STAGE)
+set config $::env(DBF_CONFIG)
 set pending_file signoff/pending
 set failures {}
 
@@ -101,7 +102,7 @@ if {$routed_stage} {
     set markers [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
     puts "router DRC markers $markers"
-    if {$markers > 0 && ![pending_lists "dbf:routing"]} {
+    if {$markers > 0 && ![pending_lists "$config:routing"]} {
       fail "$markers router DRC markers, not listed in $pending_file"
     }
   }
@@ -155,15 +156,15 @@ if {$routed_stage} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-if {$setup < 0 && ![pending_lists "dbf:slack"]} {
+if {$setup < 0 && ![pending_lists "$config:slack"]} {
   fail [format "setup slack %.1f ps, not listed in %s" $setup $pending_file]
 }
-if {$hold < 0 && ![pending_lists "dbf:slack"]} {
+if {$hold < 0 && ![pending_lists "$config:slack"]} {
   fail [format "hold slack %.1f ps, not listed in %s" $hold $pending_file]
 }
 
 if {[llength $failures] > 0} {
-  puts "flow gate: [llength $failures] failures on $stage"
+  puts "flow gate: [llength $failures] failures on $stage of $config"
   exit 1
 }
-puts "flow gate: $stage passed"
+puts "flow gate: $stage of $config passed"

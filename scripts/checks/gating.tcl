@@ -10,7 +10,26 @@ set problems {}
 
 # ROOT GATES
 # Each unit's gate must hang straight off its clock port, with nothing but
-# clock buffers between them.
+# clock buffers between them. The clock tree may copy a root gate to clock
+# SRAMs earlier. A gate on the same enable and test enable nets, also fed
+# straight from the port, counts as the root gate, as in the clock check.
+# Root gates of two units can share an enable (u_decision and u_filter), so
+# another unit's root gate is never a copy.
+proc gate_copies {gate clock} {
+  set copies {}
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  foreach iterm [$enable getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $gate && [is_clock_gate $other] && [[$iterm getMTerm] getName] eq "ENA" &&
+        ![string match *_clock_gate.u_cell [$other getName]] && [[$other findITerm SE] getNet] eq $test_enable &&
+        [clock_path [[$other findITerm CLK] getNet]] eq [list $clock]} {
+      lappend copies $other
+    }
+  }
+  return $copies
+}
+
 set root_gates {}
 dict for {unit clock} $units {
   set gate [$block findInst "${unit}_clock_gate.u_cell"]
@@ -25,8 +44,10 @@ dict for {unit clock} $units {
   }
   if {[gate_is_tied $gate]} {
     lappend problems "root gate of $unit has a constant enable"
+    dict set root_gates $unit [list $gate]
+    continue
   }
-  dict set root_gates $unit $gate
+  dict set root_gates $unit [concat [list $gate] [gate_copies $gate $clock]]
 }
 
 # FLOPS AND MACROS
@@ -69,9 +90,10 @@ foreach inst [$block getInsts] {
   if {$root_clock ne [dict get $units $unit]} {
     lappend problems "$name of $unit is clocked from $root_clock"
   }
-  if {![dict exists $root_gates $unit] || [dict get $root_gates $unit] ni $gates} {
+  set unit_gates [expr {[dict exists $root_gates $unit] ? [dict get $root_gates $unit] : {}}]
+  if {![llength [lmap gate $gates { if {$gate ni $unit_gates} continue; set gate }]]} {
     lappend problems "$name is not behind the root gate of $unit"
-  } elseif {[lindex $gates 0] ne [dict get $root_gates $unit]} {
+  } elseif {[lindex $gates 0] ni $unit_gates} {
     lappend problems "$name reaches the root gate of $unit through [plain_name [lindex $gates 0]] first"
   } elseif {$flop} {
     dict incr root_flops $unit
