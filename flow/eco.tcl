@@ -206,6 +206,58 @@ read_mode bist
 swap_setup_paths $eco_setup_margin $eco_swap_hold_guard
 read_mode func
 
+# LAST SETUP MISSES
+# A miss that no threshold swap closes, on a path whose cells are SLVT
+# already (a macro pin driven from far away), is repaired with a few cells
+# in each mode that misses, and only the nets of the changed cells are
+# routed again.
+set misses {}
+foreach mode {func bist} {
+  read_mode $mode
+  if {[sta::worst_slack_cmd max] < 0} {
+    lappend misses $mode
+  }
+}
+read_mode func
+if {[llength $misses]} {
+  set standing {}
+  foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach mode $misses {
+    read_mode $mode
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_gate_cloning -skip_last_gasp
+  }
+  read_mode func
+  route_changes $standing
+  extract_wires $build_dir/eco.spef
+
+  # The router moves the wires of neighbouring nets too, so hold is
+  # repaired once more on the new extraction.
+  set standing {}
+  foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach mode {func bist shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  read_mode func
+  route_changes $standing
+  extract_wires $build_dir/eco.spef
+  puts "ECO repaired the last setup misses in [join $misses {, }]"
+  foreach mode {func bist shift} {
+    read_mode $mode
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+  read_mode func
+}
+
 source_hook eco
 write_stage eco
 
