@@ -76,3 +76,7 @@ cells_by_unit (cells by unit of the R = 4 and R = 2 netlists of commit 494d982; 
 r2_function (sign-off function checks of dbf_r2 at commit 494d982; bench 16 of 16, coverage, mutants 28 of 30 and 16 of 20),function,,,,,,
 bench_latency (testbench figures by R and the CTU latency bound at R = 4; mutants 27 of 30 and 16 of 20),function,,,,,,
 mutants_r2 (each survivor at R = 4 and R = 2 applied by hand, twelve runs each; function checks: 27 of 30 and 16 of 20 at R = 4, 28 of 30 and 16 of 20 at R = 2),function,,,,,,
+r2_signoff_first (signoff run of dbf_r2 on a clean clone of 55def61 with --record; 27 passed, clocks failed on one port register's skew),sign-off,14.5,,8.8,,0,
+r2_first_pass (derivative from floorplan to GDS on its own outline; flow -1.32 ps at SS before the ECO's setup repair),layout,-1.32,-1.32,8.4,14949,0,69953
+r2_floorplan (derivative outline at its RTL freeze and the macro arrangement by channel width),layout,18.1,0,,16720,,68150
+r2_config_flow (product rebuilt with the scripts for both configurations; every DEF equal to release 1.1),layout,0.26,0,9.02,,0,
