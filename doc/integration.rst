@@ -516,7 +516,7 @@ Open
 
 The closing sign-off run passed every check that applies to the block (``SIGNOFF PASS dbf: 29 passed``), with setup +7.8 ps at SS, hold +9.2 ps at FF, the worst register clock pin at 56.7 ps at the typical corner and no DRC, LVS or router fault.
 The pending list holds no row of the block from release 1.1 on. Its one row is that of the derivative at R = 2, which is not handed off.
-Its one row up to release 1.0, the SRAM clock lead of 40 to 60 ps at FF, is replaced by a rule that fixes no lead (Clocks, resets and crossings, section SRAM clocks): every macro hangs below the same root gate as its interface registers, every macro path is timed in sign-off, and the leads (-40.6 to +42.5 ps at FF) are reported as figures.
+The block's one row up to release 1.0, the SRAM clock lead of 40 to 60 ps at FF, is replaced by a rule that fixes no lead (Clocks, resets and crossings, section SRAM clocks): every macro hangs below the same root gate as its interface registers, every macro path is timed in sign-off, and the leads (-40.6 to +42.5 ps at FF) are reported as figures.
 The top level should take the macros' clock arrivals from the timing models.
 What remains open is that the macro figures rest on the typical-only SRAM views (Estimates above).
 
