@@ -161,3 +161,13 @@ Not checked
 * Gate-level simulation was not run with the new testbench.
 * The latency of the stalled pictures is checked less the held cycles, which leaves room for a slower restart after each stall.
 * The other survivors of the draw (10, 30, 96, 99, 106, 108) are unchanged and answered in Verification, section Mutants.
+
+The product's record had no row for the new figure, so the bench was run once more with ``--record`` on the commit that lands the derivative's sign-off record:
+
+.. code-block:: text
+
+   signoff run signoff/dbf.toml -j 4 --only lock,design,bench --record --out build/s-r4-bench-record
+   PASS  bench        16 of 16 items passed, 116 s
+   N/A   record       6 figures were written to runs/signoff.csv, not compared
+
+It added ``dbf,bench_ctu_latency,3257`` and wrote the other five bench figures with the values they had.

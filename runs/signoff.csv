@@ -1,5 +1,6 @@
 name,figure,value
 dbf,bench_ctu_cycles,3761
+dbf,bench_ctu_latency,3257
 dbf,bench_quarter_interval,15044
 dbf,bench_rows_per_cycle,4
 dbf,bench_window_from_ns,1165.2

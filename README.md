@@ -126,6 +126,7 @@ The derivative `dbf_r2` is the same block at two rows per cycle: the same top mo
 
 - Sign-off, on a clean clone of 55def61 built by `.ci/run`: `SIGNOFF FAIL dbf_r2 (not signed off): 27 passed; failed: clocks` (runs/r2_signoff_first.rst). The one failing item is the port skew of the first flop of scan chain 11, whose scan-input path makes it a port register; it stands in signoff/pending under `dbf_r2:` with its figure. That run's `--record` added the derivative's 20 main figures to runs/signoff.csv and left the product's unchanged. The outline's die area joined signoff/dbf_r2.toml as a goal (at most 104,610 um2) after that run, from the figure that it measured.
 - Layout: the flow of the product with the derivative's outline, a face-to-face macro arrangement (six channels of 11.61 um) and its own bumps file. The ECO closes the flow's last setup miss (-1.32 ps on a working-store address pin) with a few-cell repair and one more hold pass, which leaves the product's layout byte for byte as it was (runs/r2_first_pass.rst).
+- Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty, was +18.1 ps on the derivative's first placement (run `r2_floorplan`), so no RTL path at R = 2 needed a change.
 - The twelve bench runs take about 39 s together at R = 2, near the 40 s that sign-off asks for, and the quarter-rate power sits at 39.3% against 40%.
 
 ## Release 1.1
