@@ -80,3 +80,4 @@ r2_signoff_first (signoff run of dbf_r2 on a clean clone of 55def61 with --recor
 r2_first_pass (derivative from floorplan to GDS on its own outline; flow -1.32 ps at SS before the ECO's setup repair),layout,-1.32,-1.32,8.4,14949,0,69953
 r2_floorplan (derivative outline at its RTL freeze and the macro arrangement by channel width),layout,18.1,0,,16720,,68150
 r2_config_flow (product rebuilt with the scripts for both configurations; every DEF equal to release 1.1),layout,0.26,0,9.02,,0,
+ci_both (.ci/run on clean clones of 55def61 and 1acbd29 with both configurations; 12 of 12 steps in 20 min 34 s),CI,8.47,0.0,8.42,,0,

@@ -93,7 +93,7 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 - function on netlists and mutants: runs/mutants_survivors.rst, runs/mutants_gatesim.rst;
 - macro clocks: the per-macro table and the rule that replaced the plan's lead of 40 to 60 ps (runs/macro_clock_rule.rst);
 - whole sign-off runs: runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_third.rst, runs/signoff_closing.rst, and from a clean checkout runs/signoff_clean.rst (release 1.0) and runs/signoff_release11.rst (release 1.1);
-- CI: runs/ci_release.rst (a CI run that failed in the ECO stage, most likely on a full disk, the same commit passing on a clean clone, and the release 1.1 commit passing on a clean clone with each step's time).
+- CI: runs/ci_release.rst (a CI run that failed in the ECO stage, most likely on a full disk, the same commit passing on a clean clone, and the release 1.1 commit passing on a clean clone with each step's time); runs/ci_both.rst (both configurations side by side, 12 of 12 steps in 20 min 34 s on a clean clone of 1acbd29).
 
 Open:
 
@@ -124,6 +124,7 @@ The derivative `dbf_r2` is the same block at two rows per cycle: the same top mo
 | SLVT cells, flops behind clock gates | at most 35%, at least 95% | 22.1%, 99.49% | `make DBF_CONFIG=dbf_r2 checks` |
 | scan, BIST, four-state reset, SRAM select, macro clocks, timing model | as for `dbf` | all pass (16 chains, 24 of 24 macros, model within 0.97 ps) | `make DBF_CONFIG=dbf_r2 checks` |
 
+- CI builds and checks both configurations side by side: `ci: 12 passed, 0 failed` in 20 min 34 s on a clean clone of 1acbd29, whose later commits change only the README and run records (runs/ci_both.rst).
 - Sign-off, on a clean clone of 55def61 built by `.ci/run`: `SIGNOFF FAIL dbf_r2 (not signed off): 27 passed; failed: clocks` (runs/r2_signoff_first.rst). The one failing item is the port skew of the first flop of scan chain 11, whose scan-input path makes it a port register; it stands in signoff/pending under `dbf_r2:` with its figure. That run's `--record` added the derivative's 20 main figures to runs/signoff.csv and left the product's unchanged. The outline's die area joined signoff/dbf_r2.toml as a goal (at most 104,610 um2) after that run, from the figure that it measured.
 - Layout: the flow of the product with the derivative's outline, a face-to-face macro arrangement (six channels of 11.61 um) and its own bumps file. The ECO closes the flow's last setup miss (-1.32 ps on a working-store address pin) with a few-cell repair and one more hold pass, which leaves the product's layout byte for byte as it was (runs/r2_first_pass.rst).
 - Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty, was +18.1 ps on the derivative's first placement (run `r2_floorplan`), so no RTL path at R = 2 needed a change.
