@@ -83,3 +83,13 @@ A run of the clocks check alone with the row in place is recorded below.
 
 The project's own checks on the same build (``make DBF_CONFIG=dbf_r2 checks`` in the clone, 12 min 17 s) all passed: 16 scan chains shifted, BIST 24 of 24 within 5,317 cycles, no unknown control output after reset on the netlist or the RTL, SLVT 22.13%, 99.49% of flops behind clock gates, idle 2.4% and quarter rate 39.3% of the derivative's own full load (147.4 mW at TT with the macros estimated), no SRAM selected without an access, every macro below its unit's root gate with every pin timed, and the timing models within 0.97 ps at SS and 0.64 ps at FF.
 The hand-off views were built but not committed for the derivative, and the rebuilt check has no entry for it.
+
+With the row in place, the clocks check alone on the same build took it as open:
+
+.. code-block:: text
+
+   signoff run signoff/dbf_r2.toml -j 8 --only clocks --out build/s-r2-clocks
+   OPEN  clocks       22 of 24 items passed, 1670 s
+   SIGNOFF PARTIAL dbf_r2 (not signed off): 0 passed; open: clocks; not run: lock, design, bench, ...
+
+The whole run was not repeated with the row, so the derivative's verdict with it (``SIGNOFF OPEN``, if nothing else moves) is inferred, not run.
