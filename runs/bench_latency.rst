@@ -140,6 +140,16 @@ The workload with the mutant still gave ``ctu_latency`` 3,257 and moved its firs
 In the mutant check, mutants 13 and 101 were both caught by the ``stalls`` run with the same line.
 Without a mutant the records-behind picture gives 2,858 and 3,152 cycles for its two CTUs, and with mutant 101 4,123 and 3,752.
 
+The table check was seen to fail too, in a clone of commit 0c9be28 with the R = 4 entry of ``ctu_cycles`` changed from 3,761 to 3,700 (``signoff run signoff/dbf.toml -j 6 --only design,bench``):
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 84 s
+         fail run/test=workload: BENCH FAIL: ctu_cycles is 3761 at 4 rows per cycle, the table gives 3700 within 1%
+
+The quarter run passed there with an interval of four times 3,700, because the interval is checked against the workload's figure by the power check (``make check-power``), not by the bench.
+A run at an R without an entry was seen to fail at R = 2 before its entries were added, in every one of the twelve runs.
+
 Mutant 31
 ---------
 
