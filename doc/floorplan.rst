@@ -146,6 +146,16 @@ After the first global placement ``flow/stitch.tcl`` stitches 16 chains by locat
 * a chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge;
 * no chain ends on the first stage of a synchronizer (``meta_q``).
 
+A chain's first and last flops are port registers in every mode, since ``scan_in`` and ``scan_out`` reach them, so their clocks count in the port skew (at most 5% of the period, 35.45 ps in ``clk_core``).
+Stitching cannot see clock arrivals, which exist only after the tree, and the routed wires below a clock gate can make its flops arrive much later than the placement estimate said.
+The derivative's first pass put such a flop at the head of chain 11: it arrived 7.5 ps after the mean on the tree's placement estimate and 45.7 ps after it at sign-off, because its gate's output net came out 70% heavier when routed (runs/r2_chain_ends.rst).
+So the ECO checks every chain's ends on extracted wires, after the first routing of its repairs (``flow/scan_chains.tcl``):
+
+* an end whose clock arrives more than 25 ps from its domain's mean changes place with the nearest flop along the chain that arrives within 25 ps, which leaves 10.45 ps of the limit for the repair and routing that follow;
+* only SI pins and the scan output's own path move between nets, so every flop stays where it is, and an inverter is added where the scan output's path shared an inverted net with the old end's function;
+* the new last flop is never a synchronizer's first stage;
+* the ECO writes the chains it hands off to ``reports/scan_chains_eco.txt``.
+
 The frozen RTL gives chains of 1,593 to 1,594 flops in ``clk_core`` and 123 to 124 in ``clk_reg`` (``make check-scan`` on the ECO netlist of run ``final_rtl_freeze``).
 
 Clock tree

@@ -344,7 +344,8 @@ Chains 0 to 13 hold ``clk_core`` flops and chains 14 and 15 ``clk_reg`` flops, a
 The chains are stitched by location after the first placement.
 Each domain is cut into vertical strips of equal flop count, one a chain, and a chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge.
 No chain ends on the first stage of a synchronizer.
-The stitching step writes a chain description for test hand-off (``reports/scan_chains.txt`` in the build folder), which gives every chain's clock, length and polarity and every flop's position and polarity.
+On extracted wires the ECO moves a chain's first or last flop where its clock arrives more than 25 ps from the domain's mean, so that the scan ports' registers stay inside the port skew.
+The ECO writes the chain description for test hand-off (``reports/scan_chains_eco.txt`` in the build folder), which gives every chain's clock, length and polarity and every flop's position and polarity.
 ``make check-scan`` traces every chain from the netlist and compares it flop by flop with that description.
 On the ECO netlist of the closing run it found all 16 chains as described and shifted 96 bits through each.
 

@@ -38,7 +38,7 @@ The checks find their inputs through make variables, which can be set on the com
    * - ``CLOCK_CONSTRAINTS``
      - ``constraints``, the folder of the three modes' SDC files
    * - ``SCAN_DESCRIPTION``
-     - ``reports/scan_chains.txt`` in the stem's folder, written by the place stage
+     - ``reports/scan_chains_eco.txt`` in the stem's folder for the ECO's stem, written by the ECO, and ``reports/scan_chains.txt`` by the place stage for an earlier stem
    * - ``BIST_MODELS``
      - the three macro models in ``models/``
    * - ``CHECK_DESIGN``
@@ -67,7 +67,7 @@ Checks
      - Command
      - Seen to fail on
    * - scan
-     - Traces all 16 chains in the netlist from ``scan_in`` through SI and QN pins, buffers and inverters (``INV`` and ``CKINVDC`` cells) to ``scan_out``, and compares each chain's clock, length, flop order and polarity with the chain description that the place stage writes (``SCAN_DESCRIPTION``, by default ``reports/scan_chains.txt`` beside the checked stage). Then shifts a different pseudo-random sequence through every chain in a simulation of the netlist with the kit's cell models (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns), reads every flop's QN pin after every shift and compares 96 bits at each output. ``SCAN_OPTIONS=+single_one`` shifts a single 1 into every chain instead.
+     - Traces all 16 chains in the netlist from ``scan_in`` through SI and QN pins, buffers and inverters (``INV`` and ``CKINVDC`` cells) to ``scan_out``, and compares each chain's clock, length, flop order and polarity with the chain description of the checked stage (``SCAN_DESCRIPTION``). Then shifts a different pseudo-random sequence through every chain in a simulation of the netlist with the kit's cell models (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns), reads every flop's QN pin after every shift and compares 96 bits at each output. ``SCAN_OPTIONS=+single_one`` shifts a single 1 into every chain instead.
      - every chain intact, not empty, of one clock (chains 0 to 13 ``clk_core``, 14 and 15 ``clk_reg``) and as described, every scan flop on a chain, every flop and output bit right
      - ``make check-scan``
      - Five inputs, each against the routed netlist and description of the flow run on the RTL of commit d17189e. ``SCAN_OPTIONS=+wrong_polarity=11``, which expects chain 11 inverted against its trace, gave "96 of 96 bits wrong" and the first wrong flop at position 0 (``SCAN FAIL``). ``SCAN_DESCRIPTION=build/checks/bad/scan_chains_flipped.txt``, with chain 11 described as not inverting, stopped after the trace with "chain 11 inverts 1 in the netlist and 0 in the description". ``build/checks/bad/scan_inverter.v``, with the hold buffer in front of flop 109 of chain 11 made an ``INVx2``, stopped with "chain 11 differs from the description at position 109". ``build/checks/bad/scan_cut.v``, with the SI pin of chain 5's first flop on an undriven net, stopped with "chain 5 is cut after 0 flops, at its scan input" and "1503 scan flops are in no chain". ``build/checks/bad/scan_enable_open.v``, with the SE pin of flop 700 of chain 11 tied low, passed the trace, and the shift found chain 11's flops wrong from position 700 on (``SCAN FAIL``). A stage without a description failed with "does not exist".

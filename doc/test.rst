@@ -43,7 +43,8 @@ A chain must not end on the first stage of a synchronizer, because that flop may
 Chain description
 ~~~~~~~~~~~~~~~~~
 
-The place stage writes the chains for test hand-off to ``reports/scan_chains.txt`` in the build folder, right after stitching.
+The place stage writes the chains to ``reports/scan_chains.txt`` in the build folder, right after stitching.
+The ECO may move a chain's first or last flop to keep its clock near the domain's mean (Floorplan, section Scan), and writes the chains for test hand-off to ``reports/scan_chains_eco.txt`` in the same form.
 Lines starting with ``#`` name the fields.
 A ``chain`` line gives the index, the clock, the length in flops and whether the chain inverts from ``scan_in`` to ``scan_out``.
 A ``flop`` line follows for every flop in shift order, from ``scan_in`` to ``scan_out``, with its position, whether it holds the inverse of the bit shifted in at ``scan_in`` and whether its own bit leaves at ``scan_out`` inverted, and then its instance name.
@@ -57,7 +58,7 @@ A ``flop`` line follows for every flop in shift order, from ``scan_in`` to ``sca
 Flop p of a chain of n flops holds the ``scan_in`` bit inverted when p is odd, and its bit leaves at ``scan_out`` inverted when n - p is odd, because every scan flop inverts once.
 The port buffers and the repair after stitching keep every chain's function, so the description holds for the routed netlist.
 Repair can put a pair of inverters on a link (a clock inverter ``CKINVDCx20`` and an ``INVx1``, for example), which leaves its polarity unchanged.
-The scan check traces the final netlist and compares it flop by flop with the description.
+The scan check traces the final netlist and compares it flop by flop with the ECO's description.
 
 The chains of the flow run on the RTL of commit d17189e:
 

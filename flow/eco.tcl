@@ -147,6 +147,22 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# SCAN CHAIN ENDS
+# A chain's ends must arrive within 25 ps of their domain's mean clock
+# arrival, which leaves 10.45 ps of the port skew limit (35.45 ps) for the
+# repair and routing still to come. The moved SI nets are routed again,
+# and their hold is repaired below with the rest.
+source flow/scan_chains.tcl
+set scan_end_inverter INVx2_ASAP7_75t_R
+lassign [move_chain_ends [read_scan_description $build_dir/reports/scan_chains.txt] 25.0] chains rewired
+write_scan_description $build_dir/reports/scan_chains_eco.txt $chains
+foreach net $rewired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 foreach mode {func bist shift} {
   read_mode $mode
   repair_timing -hold -hold_margin $eco_hold_margin

@@ -56,7 +56,7 @@ $(DBF_BUILD)/scan.odb: $(STAMPS)/scan.md5
 	$(call run_stage,scan)
 
 # PLACEMENT AND SCAN CHAINS
-$(STAMPS)/place.md5: STAGE_INPUTS = $(DBF_BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/place.md5: STAGE_INPUTS = $(DBF_BUILD)/scan.odb flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/place.md5: | $(DBF_BUILD)/scan.odb
 $(DBF_BUILD)/place.odb: $(STAMPS)/place.md5
 	@mkdir -p $(DBF_BUILD)/reports
@@ -77,7 +77,7 @@ $(DBF_BUILD)/route.odb: $(STAMPS)/route.md5
 	$(call run_stage,route)
 
 # HOLD AND ELECTRICAL ECO ON EXTRACTED WIRES
-$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/scan_chains.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/eco.md5: | $(DBF_BUILD)/route.odb
 $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,eco)

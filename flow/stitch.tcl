@@ -126,26 +126,5 @@ foreach inst [$block getInsts] {
 }
 puts "SCAN stitched $stitched flops into [llength $chains] chains"
 
-# CHAIN DESCRIPTION
-# Written for test hand-off and read by the scan check. Each flop inverts
-# between SI and QN, so flop p of a chain of n holds the scan_in bit
-# inverted when p is odd and shows its own bit at scan_out inverted when
-# n - p is odd. The port buffers and repair added later keep the polarity.
-file mkdir $build_dir/reports
-set channel [open $build_dir/reports/scan_chains.txt w]
-puts $channel "# chain INDEX clock CLOCK length FLOPS inverted SCAN_IN_TO_SCAN_OUT"
-puts $channel "# flop INDEX POSITION INVERTED_FROM_SCAN_IN INVERTED_AT_SCAN_OUT INSTANCE"
-set index 0
-foreach flops $stitched_chains {
-  set clock [expr {$index < 14 ? "clk_core" : "clk_reg"}]
-  set length [llength $flops]
-  puts $channel "chain $index clock $clock length $length inverted [expr {$length % 2}]"
-  set position 0
-  foreach flop $flops {
-    puts $channel "flop $index $position [expr {$position % 2}] [expr {($length - $position) % 2}]\
-      [string map {\\ ""} [$flop getName]]"
-    incr position
-  }
-  incr index
-}
-close $channel
+source flow/scan_chains.tcl
+write_scan_description $build_dir/reports/scan_chains.txt $stitched_chains

@@ -48,10 +48,11 @@ $(CELL_MODELS): scripts/checks/cell_models.tcl
 	tclsh scripts/checks/cell_models.tcl $(@D)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
-# The traced chains are compared with the description that the place stage
-# wrote, and the shift follows every bit through every flop.
+# The traced chains are compared with the description of the checked
+# stage, the ECO's where it may have moved a chain's ends and else the
+# place stage's, and the shift follows every bit through every flop.
 SCAN_DIR = $(CHECKS_BUILD)/scan
-SCAN_DESCRIPTION ?= $(dir $(CHECK_STEM))reports/scan_chains.txt
+SCAN_DESCRIPTION ?= $(dir $(CHECK_STEM))reports/scan_chains$(if $(filter $(FINAL_STEM),$(CHECK_STEM)),_eco).txt
 check-scan: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@$(call stage_note,$(CHECK_NETLIST))

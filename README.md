@@ -89,7 +89,7 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 - setup: read repeaters on long macro outputs and root-gate copies for the SRAM clock lead (runs/clock_read_lead.rst), and the ECO's SLVT swap on the routed block (runs/signoff_third.rst);
 - clock tree: gates sized by their flops' slew (runs/clock_slew.rst) and split in the ECO where their flops lie far apart (runs/closure_final.rst);
 - static IR: M8 and M9 straps of 2.0 um every 6.25 um, centred between the bumps (runs/grid_upper_straps.rst);
-- test: the scan trace counts clock inverters, the place stage writes the chain description (`build/dbf/reports/scan_chains.txt`), and BIST runs on the routed netlist (runs/test_scan_polarity.rst, runs/test_bist.rst);
+- test: the scan trace counts clock inverters, the ECO writes the chain description (`build/dbf/reports/scan_chains_eco.txt`), and BIST runs on the routed netlist (runs/test_scan_polarity.rst, runs/test_bist.rst);
 - function on netlists and mutants: runs/mutants_survivors.rst, runs/mutants_gatesim.rst;
 - macro clocks: the per-macro table and the rule that replaced the plan's lead of 40 to 60 ps (runs/macro_clock_rule.rst);
 - whole sign-off runs: runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_third.rst, runs/signoff_closing.rst, and from a clean checkout runs/signoff_clean.rst (release 1.0) and runs/signoff_release11.rst (release 1.1);
