@@ -82,3 +82,4 @@ r2_floorplan (derivative outline at its RTL freeze and the macro arrangement by 
 r2_config_flow (product rebuilt with the scripts for both configurations; every DEF equal to release 1.1),layout,0.26,0,9.02,,0,
 ci_both (.ci/run on clean clones of 55def61 and 1acbd29 with both configurations; 12 of 12 steps in 20 min 34 s),CI,8.47,0.0,8.42,,0,
 r2_signoff_clocks (clocks check alone on the dbf_r2 build of 55def61 with the pending row; open, 22 of 24),sign-off,,,,,,
+r2_chain_ends (dbf_r2 from the floorplan with the chain-end rule; sign-off 28 passed, failed only on the stale pending row; product layout unchanged),sign-off,16.0,0,8.8,,0,
