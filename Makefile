@@ -30,14 +30,31 @@ all: gds ir-floorplan
 early: $(DBF_BUILD)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/place.def
 
-# Both the command and the project's own checks run, and either failing
-# fails the target. The run renews runs/signoff.csv, which is committed
-# with the results that it records.
+# Every configuration is built to GDS and views, signed off and checked by
+# the project's own checks, side by side, each with its log in build/.
+# Either the command or a check failing fails the target. Each run renews
+# its configuration's rows of runs/signoff.csv, which is committed with
+# the results that it records.
+SIGNOFF_CONFIGS ?= dbf dbf_r2
 SIGNOFF_RECORD ?= --record
+SIGNOFF_JOBS ?= 7
 
-signoff: all views
+signoff:
+	@mkdir -p build; status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(MAKE) --no-print-directory DBF_CONFIG=$$config signoff-config > build/signoff-$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "=== $$config (build/signoff-$$config.log)"; \
+	  grep -E '^(SIGNOFF|FAIL|OPEN|checks:|check-)|fail|Error' build/signoff-$$config.log | tail -40; \
+	done; \
+	exit $$status
+
+signoff-config: all views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
@@ -47,7 +64,7 @@ signoff: all views
 ci:
 	bash scripts/ci.sh
 
-.PHONY: all bench mutants function early signoff ci
+.PHONY: all bench mutants function early signoff signoff-config ci
 
 # CI FLOW
 # The flow runs through detailed routing, and the gate holds its last

@@ -191,8 +191,12 @@ views: $(VIEW_FILES)
 
 # The committed hand-off takes the LEF and the timing models of a fresh
 # build, and sign-off's rebuilt check compares them with the next one.
+# The product's views stand in handoff/, and a derivative's in a folder
+# of its own name, so that the rebuilt check's patterns never overlap.
+HANDOFF_DIR := $(if $(filter dbf,$(DBF_CONFIG)),handoff,handoff/$(DBF_CONFIG))
+
 handoff: views
-	@mkdir -p handoff
-	cp $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) handoff/
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
 
 .PHONY: views handoff
