@@ -187,14 +187,15 @@ With the setup, gate and idle steps between passes, a CTU inside a row takes 3,7
 8K at 144 Hz is 2,040 CTUs a frame, which allows 4,800 cycles each at 1.41 GHz.
 
 In 64x64 CTUs a pass has 16 strips in three rounds, the last with two bubble slots, and each strip 8 edges and its end segment, so a CTU inside a row takes about 1,023 steps.
-8K in 64x64 CTUs then needs about 8.3 million steps a frame (120 CTUs across, 67.5 down), which is 170 Hz at R = 4 and 85 Hz at R = 2, by derivation only.
+8K in 64x64 CTUs then needs about 8.3 million steps a frame (120 CTUs across, 67.5 down), which is 170 Hz at R = 4 and 85 Hz at R = 2.
+The testbench's ``ctu64`` run measures 1,030 cycles for a 64x64 4:4:4 CTU inside a row at R = 4 and 2,052 at R = 2 (``ctu64_cycles``), 0.7% and 0.3% above the derivation, which rates 8K in 64x64 CTUs at 169 Hz and 84.9 Hz (run ``bench_speed``).
 
 The testbench's workload run streams worst-case CTUs back to back and prints ``ctu_cycles``, the longest interval between the last output words of successive CTUs after the first.
 The goal is ``ctu_cycles x rows_per_cycle <= 15,360``.
 
 At R = 2 the same CTU needs 2 x 3,072 = 6,144 filter cycles, and the schedule's 3,732 steps take 7,464 cycles against the limit of 15,360 / 2 = 7,680.
 The 216 cycles of margin are 2.8%, against 2.8% at R = 4 on the same derivation (3,732 steps against 3,840).
-At 1.41 GHz and 2,040 CTUs a frame, 7,680 cycles a CTU rate the derivative at 90 Hz for 8K in 128x128 CTUs, and about 85 Hz in 64x64 CTUs (above).
+At 1.41 GHz and 2,040 CTUs a frame, 7,680 cycles a CTU rate the derivative at 90 Hz for 8K in 128x128 CTUs, and at 84.9 Hz in 64x64 CTUs (above).
 The ID register's field ``[11:8]`` reads R, and the testbench takes every figure that depends on R from it.
 
 Clocks and modes

@@ -265,6 +265,7 @@ The workload prints ``FIGURE ctu_cycles`` and ``FIGURE rows_per_cycle``, which s
 The three power runs print ``FIGURE window_from_ns`` and ``FIGURE window_to_ns``: from the first to the last output word (workload), over the second and third CTU periods (quarter rate), and over the 4,000 idle cycles (idle).
 The quarter-rate run prints ``FIGURE quarter_interval``, four times the table's ``ctu_cycles`` for R unless ``+ctu_interval=N`` gives another.
 Every run with a CTU prints ``FIGURE ctu_latency``, its longest CTU latency, and sign-off records the workload's.
+The 64x64 CTU run prints ``FIGURE ctu64_cycles``, the longest interval between the last output words of successive CTUs over its two pictures, which sign-off records as ``bench_ctu64_cycles`` (1,030 at R = 4 and 2,052 at R = 2, run ``bench_speed``).
 
 Results from a zero start state in Verilator, with the testbench as it now stands (run ``bench_latency``):
 

@@ -83,3 +83,4 @@ r2_config_flow (product rebuilt with the scripts for both configurations; every 
 ci_both (.ci/run on clean clones of 55def61 and 1acbd29 with both configurations; 12 of 12 steps in 20 min 34 s),CI,8.47,0.0,8.42,,0,
 r2_signoff_clocks (clocks check alone on the dbf_r2 build of 55def61 with the pending row; open, 22 of 24),sign-off,,,,,,
 r2_chain_ends (dbf_r2 from the floorplan with the chain-end rule; sign-off 28 passed, failed only on the stale pending row; product layout unchanged),sign-off,16.0,0,8.8,,0,
+bench_speed (testbench scoreboard by lookups and the ctu64 figure; R = 2 bench 36.3 to 38.5 s against a target of 32 s, limited by the SRAM wrappers' per-bit loops; coverage and mutants unchanged at both R),function,,,,,,
