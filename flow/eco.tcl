@@ -154,11 +154,12 @@ global_route -start_incremental
 # repair and routing still to come. The moved SI nets are routed again,
 # and their hold is repaired below with the rest.
 source flow/scan_chains.tcl
-set scan_end_inverter INVx2_ASAP7_75t_R
+set scan_end_inverter INVx4_ASAP7_75t_SL
 lassign [move_chain_ends [read_scan_description $build_dir/reports/scan_chains.txt] 25.0] chains rewired
 write_scan_description $build_dir/reports/scan_chains_eco.txt $chains
-foreach net $rewired {
-  if {[$net getWire] ne "NULL"} {
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

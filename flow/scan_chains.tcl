@@ -122,6 +122,24 @@ proc chain_input_nets {flops} {
   return $nets
 }
 
+# A link whose flop has moved away drives nothing: its repeaters go, back
+# to the net that still has other loads.
+proc remove_dead_link {net keep} {
+  while {$net ne $keep && [$net getBTermCount] == 0 && [llength [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else continue }]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [repeater_output [$driver getInst]] eq ""} {
+      error "a dead scan link on [$net getName] ends at a cell that is no repeater"
+    }
+    set inst [$driver getInst]
+    set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+    set previous [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $previous
+  }
+}
+
 proc move_chain_ends {chains band} {
   set moved {}
   set rewired {}
@@ -157,7 +175,7 @@ proc move_chain_ends {chains band} {
       move_term [$chosen findITerm SI] [lindex $nets 0]
       move_term [$first findITerm SI] [lindex $nets [expr {$k + 1}]]
       move_term [$next findITerm SI] [lindex $nets $k]
-      lappend rewired {*}[lmap position [list 0 $k [expr {$k + 1}]] { lindex $nets $position }]
+      lappend rewired {*}[lmap position [list 0 $k [expr {$k + 1}]] { [lindex $nets $position] getName }]
       lappend moved [format "chain %d head %s (%+.1f ps) for %s (%+.1f ps), position %d" $index \
         [$chosen getName] [expr {[lindex $arrivals $k] - $mean}] [$first getName] $offset $k]
       set flops [concat [list $chosen] [lreplace $flops $k $k]]
@@ -180,23 +198,32 @@ proc move_chain_ends {chains band} {
       lassign [scan_out_path $last $index] out_term out_net inverted
       move_term [$next findITerm SI] [lindex $nets $k]
       move_term [$chosen findITerm SI] [lindex $nets end]
-      lappend rewired [lindex $nets $k] [lindex $nets end]
+      lappend rewired [[lindex $nets $k] getName] [[lindex $nets end] getName]
 
-      # The scan output's own path keeps the polarity that it saw, through
-      # an inverter of its own where the shared net inverted the old end.
-      set source [lindex $nets [expr {$k + 1}]]
+      # The scan output's own path is timed in every mode, so it takes the
+      # new last flop's QN net itself, not the SI link behind its hold
+      # cells, which is removed. Where the shared net inverted the old
+      # end, an inverter of its own keeps the polarity that the path saw.
+      set block [ord::get_db_block]
+      set source [[$chosen findITerm QN] getNet]
+      remove_dead_link [lindex $nets [expr {$k + 1}]] $source
       if {$inverted} {
-        set block [ord::get_db_block]
         set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_end_inverter] scan_end_inverter_$index]
         set inverted_net [odb::dbNet_create $block scan_end_inverted_$index]
         [$inverter findITerm A] connect $source
         [$inverter findITerm Y] connect $inverted_net
-        $inverter setLocation {*}[$chosen getLocation]
+        lassign [$chosen getLocation] chosen_x chosen_y
+        lassign [list $chosen_x $chosen_y] out_x out_y
+        if {![string match *dbBTerm* $out_term]} {
+          lassign [[$out_term getInst] getLocation] out_x out_y
+        }
+        $inverter setLocation [expr {($chosen_x + $out_x) / 2}] [expr {($chosen_y + $out_y) / 2}]
         $inverter setPlacementStatus PLACED
+        lappend rewired [$inverted_net getName]
         set source $inverted_net
       }
       move_term $out_term $source
-      lappend rewired $source [lindex $nets [expr {$k + 1}]]
+      lappend rewired [[[$chosen findITerm QN] getNet] getName]
       lappend moved [format "chain %d tail %s (%+.1f ps) for %s (%+.1f ps), position %d" $index \
         [$chosen getName] [expr {[lindex $arrivals $k] - $mean}] [$last getName] $offset $k]
       set flops [concat [lreplace $flops $k $k] [list $chosen]]
