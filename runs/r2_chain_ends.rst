@@ -165,6 +165,16 @@ For the derivative it read this run and ``reports/scan_chains_eco.txt``; for the
 
 Chain 8's ends arrived 21.6 ps and 20.9 ps after the mean at the ECO's check, inside the band, and 20.6 and 20.1 ps at sign-off.
 
+A moved last flop
+-----------------
+
+No last flop moved in either release layout, so that half of the rule was first exercised on a trial layout of the derivative with a changed clock-gate enable in its RTL (the quarter-rate power trial, runs/r2_quarter_power.rst).
+There the ECO moved the heads of chains 8 and 12 and the tail of chain 5, whose old end reached ``scan_out[5]`` through a net that it shared, inverted, with its function.
+The first form of the rule hung the scan output's path on the SI link behind the new end, with its hold cells and a weak inverter, and the flow's timer read -201.36 ps on ``u_store.u_read.far_q[89]`` to ``scan_out[5]`` in ``func`` against the output budget.
+The rule now hangs that path on the new last flop's own QN net, through an SLVT inverter of its own where the old path saw an inverted net, and removes the SI link's cells that drive nothing any more.
+Run again on a copy of the same routed database (``flow/eco.tcl`` alone, 4 threads), the ECO moved the same three ends, no scan output path was among the failing paths, and ``make check-scan`` on its netlist traced all 16 chains as the ECO described them and shifted them (``SCAN PASS``).
+That layout still missed setup by 33.32 ps in the flow's timer, on the working store's write data from ``u_store.write_second_q``, which is a matter of that trial's placement and not of the chains.
+
 Not done
 --------
 
