@@ -30,25 +30,27 @@ all: gds ir-floorplan
 early: $(DBF_BUILD)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/place.def
 
-# Every configuration is built to GDS and views, signed off and checked by
-# the project's own checks, side by side, each with its log in build/.
-# Either the command or a check failing fails the target. Each run renews
-# its configuration's rows of runs/signoff.csv, which is committed with
-# the results that it records.
+# Every configuration is built to GDS and views side by side, and then
+# signed off and checked by the project's own checks one after the other,
+# because two sign-off runs of this size do not fit in memory together.
+# Each configuration has its logs in build/. Either the command or a check
+# failing fails the target. Each run renews its configuration's rows of
+# runs/signoff.csv, which is committed with the results that it records.
 SIGNOFF_CONFIGS ?= dbf dbf_r2
 SIGNOFF_RECORD ?= --record
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	@mkdir -p build; status=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(MAKE) --no-print-directory DBF_CONFIG=$$config signoff-config > build/signoff-$$config.log 2>&1 & \
+	  $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "=== $$config (build/signoff-$$config.log)"; \
-	  grep -E '^(SIGNOFF|FAIL|OPEN|checks:|check-)|fail|Error' build/signoff-$$config.log | tail -40; \
+	  $(MAKE) --no-print-directory DBF_CONFIG=$$config signoff-config > build/signoff-$$config.log 2>&1 || status=1; \
+	  echo "=== $$config (build/build-$$config.log, build/signoff-$$config.log)"; \
+	  grep -E '^(SIGNOFF|FAIL|OPEN)|fail|Error|Killed' build/build-$$config.log build/signoff-$$config.log | tail -40; \
 	done; \
 	exit $$status
 
