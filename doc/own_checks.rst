@@ -146,6 +146,15 @@ Each run's power is split into three parts:
 The script counts the cells of the clock group by kind.
 Fillers, decaps and taps have no Liberty view and add nothing.
 
+``make power-by-unit`` reads the same activity and parasitics at the typical corner and splits each run's power cell by cell (``scripts/power_by_unit.tcl``, written to ``power_by_unit.txt``).
+It judges nothing.
+
+* A register goes to the unit of its name, and is behind a fine gate, behind its unit's root gate only, or behind no gate. A gate on a root gate's enable net is a copy of the root gate.
+* A logic gate goes to the unit of the nearest register or macro input that it feeds, as in the cell count by unit, and a gate that feeds only output ports to its drivers' unit.
+* A clock gate, buffer or inverter goes to the unit and clock that most of the registers and macros below it have. Below a fine gate it belongs to that gate's branch, and above the fine gates to the trunk, which also clocks every register without a fine gate.
+
+Its standard-cell totals came within 0.001 mW of the power check's on every layout of run ``r2_quarter_power``, which is the rounding of the per-cell figures.
+
 What the SRAM check sees
 ------------------------
 

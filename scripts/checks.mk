@@ -186,6 +186,19 @@ check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idl
 	@cat $(CHECKS_BUILD)/power.txt
 	@tail -n 1 $(CHECKS_BUILD)/power.log
 
+# POWER BY UNIT
+# The same activity split by unit, clock, register gating and clock tree,
+# for reading where the power goes. Nothing is judged.
+power-by-unit: FLOW_THREADS = $(CHECK_THREADS)
+power-by-unit: $(POWER_DIR)/workload.vcd $(POWER_DIR)/quarter.vcd $(POWER_DIR)/idle.vcd
+	@$(call stage_note,$(CHECK_DB))
+	@$(call logged,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(POWER_DIR) \
+	  CHECK_VCD_OPTIONS="$(CHECK_VCD_OPTIONS)" CHECK_REPORT=$(CHECKS_BUILD)/power_by_unit.txt \
+	  timeout 1800 env $(RUN_LAYOUT) scripts/power_by_unit.tcl,$(CHECKS_BUILD)/power_by_unit.log)
+	@cat $(CHECKS_BUILD)/power_by_unit.txt
+
+.PHONY: power-by-unit
+
 # SRAM SELECTS IN THE POWER RUNS
 check-sram-select: $(POWER_DIR)/workload.log $(POWER_DIR)/quarter.log $(POWER_DIR)/idle.log
 	@$(call stage_note,$(CHECK_NETLIST))
