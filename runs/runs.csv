@@ -84,3 +84,5 @@ ci_both (.ci/run on clean clones of 55def61 and 1acbd29 with both configurations
 r2_signoff_clocks (clocks check alone on the dbf_r2 build of 55def61 with the pending row; open, 22 of 24),sign-off,,,,,,
 r2_chain_ends (dbf_r2 from the floorplan with the chain-end rule; sign-off 28 passed, failed only on the stale pending row; product layout unchanged),sign-off,16.0,0,8.8,,0,
 bench_speed (testbench scoreboard by lookups and the ctu64 figure; R = 2 bench 36.3 to 38.5 s against a target of 32 s, limited by the SRAM wrappers' per-bit loops; coverage and mutants unchanged at both R),function,,,,,,
+r2_quarter_power (derivative with the decision and filter gates waking only for a segment in flight at R = 2; quarter rate 38.0% from 39.3%; flow of e77a01d; not released, setup missed),layout,-195.46,-986.22,9.33,,1,69527
+r2_quarter_power ECO again (chain-end fix a9b5cde on the same routed database; scan_out passes, working-store write data -33.32 ps),layout,-33.32,,9.44,,,
