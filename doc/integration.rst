@@ -502,6 +502,312 @@ Estimates
 
 The standard-cell figures of the closing run meet the power targets: idle is 1.3% and quarter rate 35.1% of full load at the typical corner, with the clock tree counted in the standard cells as the targets count it.
 
+Derivative at R = 2
+-------------------
+
+The derivative ``dbf_r2`` is the same block at two rows per cycle: the same top module, ports, clocks, modes, resets, input order, port budgets, scan chains, BIST and pin sides, with its own outline, macro arrangement, bumps, pin places and views.
+Everything above holds for it except the figures in this section, which come from its release 1.2 build (run ``release12``) unless a row names another run.
+Its hand-off views are ``handoff/dbf_r2/dbf.lef`` and ``handoff/dbf_r2/dbf_SS.lib``, ``dbf_TT.lib`` and ``dbf_FF.lib``, and the rest is in ``build/dbf_r2/views/`` after ``make DBF_CONFIG=dbf_r2 views``.
+Both views name the cell ``dbf``, so a top level takes one configuration or the other, never both under that name.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Product ``dbf``
+     - Derivative ``dbf_r2``
+   * - die
+     - 414.72 x 261.36 um (108,391 um2)
+     - 406.944 x 257.04 um (104,601 um2)
+   * - core
+     - 410.40 x 257.04 um
+     - 402.624 x 252.72 um, 2.16 um inside the die on every side
+   * - north macro band
+     - y 175.2 to 259.2 um
+     - y 170.88 to 254.88 um
+   * - middle band (logic)
+     - y 86.16 to 175.2 um
+     - y 86.16 to 170.88 um
+   * - south macro band
+     - y 2.16 to 86.16 um
+     - y 2.16 to 86.16 um
+   * - macro pairs
+     - back to back, seven channels of 11.07 um
+     - face to face, six channels of 11.61 um
+   * - bumps
+     - signoff/bumps.toml
+     - signoff/bumps_r2.toml
+
+The M8 and M9 straps have the product's width and pitch, with offsets from the derivative's own die, and its bump plan has 8 columns by 5 rows on the same 50 um pitch (Power grid, section Bump plan).
+Static IR drop at the workload's power is 0.95% of the supply (6.7 mV, sign-off ir).
+
+Pins
+~~~~
+
+The pin places differ from the product's, because the pin placer orders each stretch for the derivative's own wire length.
+The stretches below are pin centres from the derivative's final DEF, listed by ``scripts/pin_stretches.py``, and the LEF abstract carries the same places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Stretch along the edge (um)
+   * - ``smp_in_data``
+     - west
+     - M4, M6
+     - y 90.19 to 113.10
+   * - ``mode_in_data``
+     - west
+     - M4, M6
+     - y 96.44 to 105.08
+   * - ``smp_in_tag``
+     - west
+     - M4, M6
+     - y 105.81 to 166.86
+   * - ``smp_in_ready``
+     - west
+     - M4
+     - y 109.40
+   * - ``mode_in_ready``
+     - west
+     - M6
+     - y 109.52
+   * - ``smp_in_valid``
+     - west
+     - M6
+     - y 109.90
+   * - ``mode_in_valid``
+     - west
+     - M4
+     - y 109.98
+   * - ``csr_wdata``
+     - south
+     - M5, M7
+     - x 52.28 to 122.84
+   * - ``scan_in``
+     - south
+     - M5, M7
+     - x 52.38 to 132.18
+   * - ``scan_out``
+     - south
+     - M5, M7
+     - x 100.28 to 110.36
+   * - ``csr_addr``
+     - south
+     - M5, M7
+     - x 107.86 to 127.74
+   * - ``csr_rdata``
+     - south
+     - M5, M7
+     - x 113.74 to 125.15
+   * - ``rst_core_n``
+     - south
+     - M5
+     - x 113.92
+   * - ``clk_core``
+     - south
+     - M7
+     - x 118.35
+   * - ``rst_reg_n``
+     - south
+     - M5
+     - x 119.00
+   * - ``csr_write``
+     - south
+     - M7
+     - x 121.68
+   * - ``test_mode``
+     - south
+     - M7
+     - x 123.22
+   * - ``csr_ack``
+     - south
+     - M5
+     - x 123.23
+   * - ``csr_req``
+     - south
+     - M5
+     - x 123.32
+   * - ``clk_reg``
+     - south
+     - M5
+     - x 124.96
+   * - ``scan_en``
+     - south
+     - M5
+     - x 132.25
+   * - ``smp_out_data``
+     - east
+     - M4, M6
+     - y 101.92 to 165.07
+   * - ``smp_out_tag``
+     - east
+     - M4, M6
+     - y 103.76 to 154.14
+   * - ``smp_out_valid``
+     - east
+     - M4
+     - y 109.21
+   * - ``smp_out_ready``
+     - east
+     - M4
+     - y 119.00
+
+Clocks and timing model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean arrivals at the registers in ``func``, which the port budgets count from, and the spread of the port registers about them, are those of sign-off's clocks check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS mean (ps)
+     - TT mean (ps)
+     - FF mean (ps)
+   * - ``clk_core``
+     - 365.4
+     - 284.5
+     - 243.4
+   * - ``clk_reg``
+     - 158.9
+     - 119.7
+     - 99.9
+
+Every port register lies within 28.6 ps of its clock's mean, against 35.45 ps on ``clk_core``, and every scan chain's first and last flop within 20.6 ps (runs/r2_chain_ends.rst).
+The insertion delay is about 34 ps longer than the product's at SS, so a top level that takes both blocks balances each to its own mean.
+The timing models agree with the block's own timing within 0.97 ps at SS and 0.64 ps at FF at each port (``make DBF_CONFIG=dbf_r2 check-model``).
+
+Power
+~~~~~
+
+The derivative is judged against its own full load.
+Its check on the release 1.2 layout (``make DBF_CONFIG=dbf_r2 check-power``, run ``release12``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard cells, typical (mW)
+     - Share of full load
+     - Limit
+   * - full load
+     - 51.43
+     - 100%
+     -
+   * - quarter rate
+     - 20.22
+     - 39.3%
+     - 40%
+   * - idle
+     - 1.22
+     - 2.4%
+     - 15%
+
+With the clock tree split out as in the product's table, full load at the typical corner is 35.15 mW of cells, 16.27 mW of clock tree and 95.95 mW of macros (estimate), and sign-off's power check, with its macro allowance, read 163.9 mW.
+The quarter rate is 0.7 points (0.35 mW) inside its limit.
+
+Quarter rate
+^^^^^^^^^^^^
+
+The quarter run's window is two CTU intervals, and a segment is in flight in about a quarter of its cycles, so power that followed the work would read about 25%.
+We split the power runs of the derivative's first routed layout, which differs from the release's only by the ECO's move of one chain end, by unit, clock and part of the clock network with ``make power-by-unit`` (run ``r2_quarter_power``).
+Each unit holds its registers, its logic and the clock cells above its registers; standard cells only, typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load (mW)
+     - Quarter rate (mW)
+     - Share of its full load
+   * - store (``u_store``)
+     - 25.22
+     - 10.83
+     - 43.0%
+   * - boundary strength (``u_bs``)
+     - 5.90
+     - 2.80
+     - 47.5%
+   * - decision (``u_decision``)
+     - 2.63
+     - 0.94
+     - 36.0%
+   * - filter halves (``g_two_rows.u_filter_halves``)
+     - 3.89
+     - 1.14
+     - 29.3%
+   * - filter lanes (``u_filter``)
+     - 13.19
+     - 3.92
+     - 29.7%
+   * - register unit, BIST and top
+     - 0.61
+     - 0.58
+     -
+   * - all standard cells
+     - 51.43
+     - 20.22
+     - 39.3%
+
+By clock, ``clk_reg`` carries 0.03 mW in every run and ``clk_core`` the rest.
+By part of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Full load (mW)
+     - Quarter rate (mW)
+     - Share of its full load
+   * - registers behind a fine gate
+     - 16,273
+     - 12.68
+     - 3.40
+     - 26.8%
+   * - registers behind a root gate only
+     - 2,966
+     - 4.98
+     - 3.02
+     - 60.6%
+   * - registers on an ungated clock
+     - 99
+     - 0.15
+     - 0.15
+     - 100%
+   * - logic
+     - 81,776
+     - 17.34
+     - 4.93
+     - 28.4%
+   * - clock, fine gates and the tree below them
+     - 1,147
+     - 6.36
+     - 2.19
+     - 34.4%
+   * - clock, root gates and the tree above the fine gates
+     - 321
+     - 9.91
+     - 6.53
+     - 65.8%
+
+* The registers behind fine gates follow the work. The two-lane array's hold, first-half and result registers load only with a valid segment, and synthesis gates them on those loads, so they are not clocked between CTUs.
+* The trunk and the root-gated registers do not. The store's control stays busy from a picture's start to its last output word, so the store's busy holds the root gates of the store, the boundary-strength unit, the decision unit and the filter open between CTUs.
+* Opening the decision and filter gates at R = 2 only while a segment is in flight took the quarter rate to 38.0% (2.0 points of margin) on a layout rebuilt from that RTL, but no such layout closed setup, so release 1.2 does not carry the change (run ``r2_quarter_power``). The store's and the boundary-strength unit's gates are shared with the product.
+
+Throughput
+~~~~~~~~~~
+
+At R = 2 the worst-case 128x128 CTU takes 7,470 cycles (``ctu_cycles``, within the limit of 7,680 that rates one core at 90 Hz for 8K), and a 64x64 CTU inside a row takes 2,052 cycles (``ctu64_cycles``), which rates it at 84.9 Hz (Specification, section Throughput; runs ``release12`` and ``bench_speed``).
+The product takes 3,761 and 1,030 cycles, which meets 144 Hz in 128x128 CTUs and rates 169 Hz in 64x64 CTUs.
+A CTU's latency, from its last input word to the last output word of its window, is 6,966 cycles at R = 2, against 3,257 at R = 4 (Interface, section Latency).
+
 Estimates
 ---------
 
@@ -516,7 +822,7 @@ Open
 ----
 
 The closing sign-off run passed every check that applies to the block (``SIGNOFF PASS dbf: 29 passed``), with setup +7.8 ps at SS, hold +9.2 ps at FF, the worst register clock pin at 56.7 ps at the typical corner and no DRC, LVS or router fault.
-The pending list holds no row of the block from release 1.1 on. Its one row is that of the derivative at R = 2, which is not handed off.
+The pending list holds no row of the block from release 1.1 on, and none of the derivative from release 1.2 on.
 The block's one row up to release 1.0, the SRAM clock lead of 40 to 60 ps at FF, is replaced by a rule that fixes no lead (Clocks, resets and crossings, section SRAM clocks): every macro hangs below the same root gate as its interface registers, every macro path is timed in sign-off, and the leads (-40.6 to +42.5 ps at FF) are reported as figures.
 The top level should take the macros' clock arrivals from the timing models.
 What remains open is that the macro figures rest on the typical-only SRAM views (Estimates above).

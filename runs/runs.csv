@@ -86,3 +86,6 @@ r2_chain_ends (dbf_r2 from the floorplan with the chain-end rule; sign-off 28 pa
 bench_speed (testbench scoreboard by lookups and the ctu64 figure; R = 2 bench 36.3 to 38.5 s against a target of 32 s, limited by the SRAM wrappers' per-bit loops; coverage and mutants unchanged at both R),function,,,,,,
 r2_quarter_power (derivative with the decision and filter gates waking only for a segment in flight at R = 2; quarter rate 38.0% from 39.3%; flow of e77a01d; not released, setup missed),layout,-195.46,-986.22,9.33,,1,69527
 r2_quarter_power ECO again (chain-end fix a9b5cde on the same routed database; scan_out passes, working-store write data -33.32 ps),layout,-33.32,,9.44,,,
+release12 dbf_r2 (make signoff on a clean checkout of 4f8493b; derivative SIGNOFF PASS 29 passed; own checks pass),sign-off,16.0,,8.8,,0,
+release12 dbf (same build; product sign-off killed for memory beside the derivative's and run again alone: SIGNOFF PASS 29 passed; layout byte for byte release 1.1's),sign-off,7.8,,9.2,,0,
+ci_release12 (.ci/run on a clean clone of 28af5db with an empty HOME; 12 of 12 steps in 21 min 33 s),CI,,,,,0,

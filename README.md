@@ -8,13 +8,13 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the closing layout's GDS by `make picture` (flow/picture.py).
 
-**Release 1.1 (commit 813a3ed) passes sign-off at level `dbf`, and every target in the table below is met.** `make signoff` from a clean checkout of 813a3ed, with an empty build folder, ended in `SIGNOFF PASS dbf: 28 passed` and every own check of `make checks` passing, and `signoff run signoff/dbf.toml --release` on that build gave `SIGNOFF PASS dbf: 30 passed` (runs/signoff_release11.rst). What that does not cover: the figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates.
+**Release 1.2 (commit 4f8493b) signs off both configurations.** The product `dbf` at R = 4 keeps release 1.1's layout byte for byte (synthesized netlist md5 f16a58b88cb2668755d50c1a603a5cc9, ECO DEF md5 490f3322d5e62217988a6574a1e0713e), and the derivative `dbf_r2` at R = 2 passes sign-off on its locked outline. From a clean checkout of 4f8493b with an empty build folder, `make signoff` rebuilt both to GDS and views; sign-off gave `SIGNOFF PASS dbf: 29 passed` and `SIGNOFF PASS dbf_r2: 29 passed`, every own check passed for both, and `signoff run signoff/dbf_r2.toml --release` on that build gave `SIGNOFF PASS dbf_r2: 30 passed`, with the lock check comparing the locked limits and the record check holding every main figure (23 of 23) (runs/release12.rst). What that does not cover: the figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates.
 
-R, the rows filtered per cycle, is now a real parameter for 2 and 4. The product stays at R = 4, and its synthesized netlist is byte for byte that of release 1.1, so its signed-off layout is rebuilt as it is. The derivative at R = 2 (configuration `dbf_r2`) has its own floorplan and has been through its first full pass to GDS; it is not signed off (section Derivative at R = 2).
+Open at release 1.2: the twelve bench runs take about 40 s at R = 2 (40.7 s and 36.3 s in the two release runs) against an aim of 32 s, because the SRAM wrappers' per-bit BIST loops, not the testbench, take most of the simulator's time (runs/bench_speed.rst); and the derivative's quarter-rate power, 39.3% of its full load against 40%, has a found cause and an RTL fix (38.0%) that release 1.2 does not carry, because its layouts missed setup on the working store's write data (runs/r2_quarter_power.rst).
 
 ## Targets and measured results
 
-Every figure comes from `make signoff` on a clean checkout of commit 813a3ed, release 1.1 (runs/signoff_release11.rst), unless the row names another run. Its layout is that of release 1.0 and of the closing run at commit 50e16c0, byte for byte, and every figure equals theirs (runs/signoff_clean.rst, runs/signoff_closing.rst).
+Every figure comes from `make signoff` on a clean checkout of commit 813a3ed, release 1.1 (runs/signoff_release11.rst), unless the row names another run. Its layout is that of release 1.0 and of the closing run at commit 50e16c0, byte for byte, and every figure equals theirs (runs/signoff_clean.rst, runs/signoff_closing.rst). Release 1.2 rebuilt the same layout byte for byte, and its sign-off run of the product gave every figure in this table again, with the same `SIGNOFF PASS` (runs/release12.rst).
 Figures on paths through a macro, and the macro share of power and IR drop, rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -97,38 +97,64 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 
 Open:
 
-- The pending list holds one row, the derivative's port skew (section Derivative at R = 2), and none of the product. The product's one row up to release 1.0, the SRAM clock lead of 40 to 60 ps at FF, was a figure of the plan that 22 of 24 macros missed; the per-macro paths show that the working store's write data, not its read, is the tight side, and that the late macro clocks cost 594 hold-repair cells, so release 1.1 replaces the window by a rule that fixes no lead (runs/macro_clock_rule.rst, design review S6).
+- The pending list is empty for both configurations. The product's one row up to release 1.0, the SRAM clock lead of 40 to 60 ps at FF, was a figure of the plan that 22 of 24 macros missed; the per-macro paths show that the working store's write data, not its read, is the tight side, and that the late macro clocks cost 594 hold-repair cells, so release 1.1 replaces the window by a rule that fixes no lead (runs/macro_clock_rule.rst, design review S6). The derivative's one row, the port skew of scan chain 11's head, was closed at its cause for release 1.2 (runs/r2_chain_ends.rst).
 - Macro timing and power rest on typical-only SRAM models and are estimates.
-- The derivative at R = 2 is not signed off (section Derivative at R = 2).
+- The bench at R = 2 is above the aim of 32 s, and the derivative's quarter-rate fix is not released (section Derivative at R = 2).
 - Every surviving mutant at both R was applied by hand in the twelve runs and moves no port by a cycle; each reason is in doc/verification.rst, section Mutants (runs/mutants_r2.rst).
 
 The design is flat, so there is no hierarchy to time flat.
 
 ## Derivative at R = 2
 
-The derivative `dbf_r2` is the same block at two rows per cycle: the same top module, clocks, modes, ports, pin sides and 24 macros, with its own design description (designs/dbf_r2.json, define `DBF_ROWS=2`), sign-off configuration (signoff/dbf_r2.toml with the locked signoff/dbf_r2.limits.toml) and build folder (build/dbf_r2). `make DBF_CONFIG=dbf_r2 <target>` runs any flow, check or sign-off target for it. This is its first full pass; its closure and release are to come.
+The derivative `dbf_r2` is the same block at two rows per cycle: the same top module, clocks, modes, ports, pin sides and 24 macros, with its own design description (designs/dbf_r2.json, define `DBF_ROWS=2`), sign-off configuration (signoff/dbf_r2.toml with the locked signoff/dbf_r2.limits.toml, which carries its outline), build folder (build/dbf_r2) and hand-off views (handoff/dbf_r2/). `make DBF_CONFIG=dbf_r2 <target>` runs any flow, check or sign-off target for it. It is signed off at release 1.2; its notes for a top level are in doc/integration.rst, section Derivative at R = 2.
 
 ![Routed layout of the derivative: the same bands as the product, with the macro pairs face to face and six channels of 11.61 um](doc/images/layout_r2.png)
 
+Every figure comes from the release 1.2 run on a clean checkout of 4f8493b (run `release12`, runs/release12.rst) unless the row names another run.
+
 | Figure | Limit | dbf_r2 | Run |
 |---|---|---|---|
-| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 7,470 x 2 = 14,940 | sign-off bench, run `r2_function` |
-| CTU latency | measured plus 10% | 6,966 cycles, bound 7,662 | sign-off bench, run `r2_function` |
+| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 7,470 x 2 = 14,940 | sign-off bench |
+| 64x64 CTU inside a row, `ctu64_cycles` | (figure; 84.9 Hz for 8K) | 2,052 | sign-off bench, run `bench_speed` |
+| CTU latency | measured plus 10% | 6,966 cycles, bound 7,662 | sign-off bench |
 | synthesized cells | at most 98,600 | 76,201 (sign-off counts 76,177) | sign-off size, run `cells_by_unit` |
-| outline at the derivative's RTL freeze (494d982) | 66% starting utilization, about 1.6:1 | die 406.944 x 257.04 um (104,601 um2), core 402.624 x 252.72 um, 65.7% at the floorplan | run `r2_floorplan`, doc/floorplan.rst |
+| die area (outline locked at the derivative's RTL freeze, 494d982) | at most 104,610 um2 | 104,601 um2 (406.944 x 257.04 um), core 402.624 x 252.72 um | sign-off goals |
+| utilization of the final layout | (figure) | 68.8% of the core, macros counted | sign-off placement |
 | line and branch coverage | at least 90% | 98.8% and 97.5% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants, runs `r2_function`, `mutants_r2` |
-| setup and hold slack, sign-off | at least 0 | +14.5 ps setup at SS and +8.8 ps hold at FF | sign-off slack, run `r2_signoff_first` |
-| port skew at the port registers | 35.45 ps | 45.7 ps on one of 934 (the head of scan chain 11), listed in signoff/pending | sign-off clocks, run `r2_signoff_first` |
-| idle and quarter-rate standard-cell power | at most 15% and 40% of its own full load | 2.4% and 39.3% | `make DBF_CONFIG=dbf_r2 check-power` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| setup slack, SS, func and bist, extracted, 5% OCV | at least 0 | +16.0 ps | sign-off slack |
+| hold slack, every mode and corner | at least 0 | +8.8 ps (FF) | sign-off slack |
+| register clock-pin slew at TT | at most 60 ps | 58.0 ps worst | sign-off clocks |
+| port skew at the port registers | 35.45 ps | 28.6 ps worst on `clk_core`, 0 of 934 port registers over; every scan chain's ends within 20.6 ps | sign-off clocks, runs/r2_chain_ends.rst |
+| static IR drop per rail | at most 2.4% | 0.95% (6.7 mV) | sign-off ir |
+| power on the workload, extracted | (figure) | 163.9 mW at TT, macros estimated | sign-off power |
+| router DRC, DRC deck, LVS, routing | clean | 0 router markers; DRC deck, LVS and routing pass | sign-off routing, drc, lvs |
+| bench on RTL and both netlists | every run | 12 runs pass on the RTL, and on the synthesized and final netlists | sign-off bench, gatesim |
+| equivalence, RTL match, crossings, structure | pass | pass | sign-off equiv, rtl, crossings, structure |
+| idle and quarter-rate standard-cell power | at most 15% and 40% of its own full load | 2.4% and 39.3% of 51.43 mW of standard cells at TT | `make DBF_CONFIG=dbf_r2 check-power` |
 | SLVT cells, flops behind clock gates | at most 35%, at least 95% | 22.1%, 99.49% | `make DBF_CONFIG=dbf_r2 checks` |
-| scan, BIST, four-state reset, SRAM select, macro clocks, timing model | as for `dbf` | all pass (16 chains, 24 of 24 macros, model within 0.97 ps) | `make DBF_CONFIG=dbf_r2 checks` |
+| scan, BIST, four-state reset, SRAM select, macro clocks, timing model | as for `dbf` | all pass: 16 chains traced and shifted, 24 of 24 macros, no unknown control output, no idle select, every macro below its root gate with every pin timed, models within 0.97 ps at SS and 0.64 ps at FF | `make DBF_CONFIG=dbf_r2 checks` |
 
-- CI builds and checks both configurations side by side: `ci: 12 passed, 0 failed` in 20 min 34 s on a clean clone of 1acbd29, whose later commits change only the README and run records (runs/ci_both.rst).
-- Sign-off, on a clean clone of 55def61 built by `.ci/run`: `SIGNOFF FAIL dbf_r2 (not signed off): 27 passed; failed: clocks` (runs/r2_signoff_first.rst). The one failing item is the port skew of the first flop of scan chain 11, whose scan-input path makes it a port register; it stands in signoff/pending under `dbf_r2:` with its figure. That run's `--record` added the derivative's 20 main figures to runs/signoff.csv and left the product's unchanged. The outline's die area joined signoff/dbf_r2.toml as a goal (at most 104,610 um2) after that run, from the figure that it measured.
-- Layout: the flow of the product with the derivative's outline, a face-to-face macro arrangement (six channels of 11.61 um) and its own bumps file. The ECO closes the flow's last setup miss (-1.32 ps on a working-store address pin) with a few-cell repair and one more hold pass, which leaves the product's layout byte for byte as it was (runs/r2_first_pass.rst).
-- Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty, was +18.1 ps on the derivative's first placement (run `r2_floorplan`), so no RTL path at R = 2 needed a change.
-- The twelve bench runs take about 39 s together at R = 2, near the 40 s that sign-off asks for, and the quarter-rate power sits at 39.3% against 40%.
+- The derivative's first sign-off run failed one port register: the head of scan chain 11, 45.7 ps after the mean, below an inferred gate whose routed output net came out 70% heavier than the tree's estimate. Stitching picks chain ends by location before the tree exists, so the ECO now moves any chain end whose clock arrives more than 25 ps from its domain's mean, on extracted wires, by rewiring SI pins alone (doc/floorplan.rst, section Scan; runs/r2_chain_ends.rst). No end of the product moved, so its layout is unchanged.
+- The quarter rate was read by unit, clock and clock-tree part (`make power-by-unit`, doc/integration.rst). The registers of the two-lane array, its 512-bit hold and result assembly included, load only with a valid segment behind fine gates and were never clocked between CTUs. The excess over the work's 25% is the clock trunk and root-gated registers, because the store's busy holds the root gates open for a whole picture. Waking the decision and filter gates per segment at R = 2 reads 38.0%, but no layout from that RTL closed setup in time, so release 1.2 keeps the shared term and lists it (runs/r2_quarter_power.rst).
+- The bench at R = 2 takes 36.3 to 40.7 s as sign-off reports it (40 s, which sign-off gives as a note). The testbench's own code is about 4% of that: the scoreboard now works by table lookups, which saved 0.2%, and the SRAM wrappers' per-bit BIST loops take most of the rest; written as vector expressions in a scratch copy they brought the twelve runs to 7.3 s, which is an RTL change and was not made (runs/bench_speed.rst).
+- CI builds and checks both configurations side by side (runs/ci_both.rst): `ci: 12 passed, 0 failed` in 21 min 33 s on a clean clone of 28af5db with an empty `HOME`.
+
+## Release 1.2
+
+Release 1.2 is cut from commit 4f8493b. It adds the derivative at R = 2, signed off, beside the product at R = 4, whose layout is release 1.1's byte for byte; the commits after 4f8493b change only documents, run records, the order of the sign-off runs in `make signoff` and the power-by-unit reading.
+
+- `make signoff` on a clean checkout of 4f8493b, with an empty build folder, rebuilt both configurations, their GDS and views from 11:25 to 11:50. The derivative's sign-off gave `SIGNOFF PASS dbf_r2: 29 passed; not applicable: frozen, antenna, levels, faults, record` and every own check passed. The product's sign-off process was killed by the kernel for memory beside the derivative's, after its equivalence check; its own checks all passed, and its sign-off run alone on the same build with the same command line gave `SIGNOFF PASS dbf: 29 passed` with every main figure of release 1.1. `make signoff` now runs the two sign-off runs one after the other (commit 07e7506).
+- The product's synthesized netlist and ECO DEF are release 1.1's (md5 f16a58b88cb2668755d50c1a603a5cc9 and 490f3322d5e62217988a6574a1e0713e), so no release run of the product was made and release 1.1's stands for it.
+- `signoff run signoff/dbf_r2.toml --release` on that build: `SIGNOFF PASS dbf_r2: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock, rebuilt (4 of 4) and goals checks passing and the record check holding all 23 main figures against runs/signoff.csv, which the two `--record` runs renewed (a new row `bench_ctu64_cycles` for each configuration, and the derivative's figures of its closing layout).
+- `.ci/run` on a clean clone of 28af5db with an empty `HOME`: `ci: 12 passed, 0 failed` in 21 min 33 s (runs/ci_both.rst).
+
+Changed since 1.1:
+
+- R is a real parameter for 2 and 4, and the derivative `dbf_r2` has its own floorplan, bumps, limits with its locked outline, views and sign-off configuration (section Derivative at R = 2).
+- The ECO moves a scan chain's first or last flop whose clock arrives more than 25 ps from its domain's mean and writes the hand-off chain description (`reports/scan_chains_eco.txt`); no end of the product moved.
+- The testbench prints the worst cycles per 64x64 CTU (`ctu64_cycles`), and its scoreboard checks output words by table lookups.
+- `make signoff` builds both configurations and signs off and checks each; `make handoff` puts the derivative's views in handoff/dbf_r2/.
 
 ## Release 1.1
 
@@ -179,9 +205,10 @@ The project needs the installed tools named in tools/README.rst and the sign-off
 | `make bench`, `make mutants`, `make function` | the testbench runs, with mutants and coverage, through sign-off |
 | `make synth floorplan scan place cts route eco gds` | the flow stage by stage, each from the database of the stage before and only when an input's content changed |
 | `make views` | the hand-off views in build/dbf/views: GDS, LEF abstract, Liberty model at SS, TT and FF, netlists with and without physical-only cells, SPEF per corner and each mode's SDC |
-| `make handoff` | copies the fresh LEF and Liberty models into handoff/, which sign-off's rebuilt check compares with every new build |
+| `make handoff` | copies the fresh LEF and Liberty models into handoff/ (handoff/dbf_r2/ for the derivative), which sign-off's rebuilt check compares with every new build |
 | `make checks` | the project's own checks (doc/own_checks.rst) |
-| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run with `--record`, and the own checks |
+| `make power-by-unit` | the power runs' activity split by unit, clock, register gating and clock tree, judging nothing |
+| `make signoff` | for both configurations: every stage from a clean checkout and the views side by side, then for each the whole sign-off run with `--record` and the own checks, one after the other |
 
 ## Documents
 
