@@ -123,3 +123,17 @@ After the chain-end rule was fixed for a moved last flop (runs/r2_chain_ends.rst
 That flop sits below an inferred gate whose branch arrives about 45 ps after the mean in these layouts, and its write paths to the working store are the derivative's tightest (+14.5 to +16.0 ps in the released layout), so a new placement can lose them.
 Closing them needs a fix of its own (the gate's branch or the path) and a full sign-off run, which is the next job for the derivative.
 The released derivative therefore keeps the shared wake term, and its quarter rate is that of release 1.2's own check (README, section Derivative at R = 2), with the reading above as its cause.
+
+The change, for the next attempt, replaces the shared wake term of the two root gates in ``rtl/dbf.sv``:
+
+.. code-block:: systemverilog
+
+   if (ROWS == 2) begin : g_two_rows_wake
+     assign decision_enable = decision_busy;
+     assign filter_enable   = seg_valid || halves_busy || filter_busy;
+   end else begin : g_four_rows_wake
+     assign decision_enable = loop_enable;
+     assign filter_enable   = loop_enable;
+   end
+
+with ``u_decision_clock_gate`` enabled by ``decision_enable || core_reset`` and ``u_filter_clock_gate`` by ``filter_enable || core_reset``, in place of ``loop_enable || core_reset`` for both.
