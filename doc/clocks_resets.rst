@@ -43,8 +43,12 @@ Each enable is an OR of the terms below and of the domain's registered reset.
      - ``smp_in_valid_q``, busy of the store, decision or filter unit, busy of the boundary-strength unit, BIST busy
    * - boundary strength
      - ``mode_in_valid_q``, its own busy, ``req_valid`` from the store, busy of the store, decision or filter unit, BIST busy
-   * - decision, filter
+   * - decision, filter at R = 4
      - busy of the store, decision or filter unit
+   * - decision at R = 2
+     - busy of the decision unit
+   * - filter at R = 2
+     - the store's S2 valid, busy of the filter halves or the filter array
    * - BIST
      - synchronized BIST start, BIST busy
    * - register unit
@@ -70,7 +74,8 @@ A unit's busy must cover every cycle in which it drives a valid or expects an an
 The handshake outputs are plain register outputs behind one AND gate.
 They must not be qualified with the gate enable itself, because the busy terms would put several hundred picoseconds of logic in front of the output ports.
 
-With no CTU in flight and the register port quiet every root gate is shut, and only the ungated registers above and the clock tree up to the gates toggle.
+Outside a picture, with the register port quiet, every root gate is shut, and only the ungated registers above and the clock tree up to the gates toggle.
+Between the CTUs of a picture the store's control stays busy, so the gates of the store and the boundary-strength unit stay open, and at R = 4 those of the decision unit and the filter array too.
 
 Clock tree
 ----------

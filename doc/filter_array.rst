@@ -247,12 +247,23 @@ At R = 2 the decision unit is the same module with four lanes, and the filter ar
      - when the loop moves on
      - 545
    * - beat copies
-     - every cycle
+     - every cycle in which the filter's root gate is open
      - 2
 
 The lanes' S2 therefore starts from a register at R = 2, not from the store's near-side select.
 The decisions reach S4 through a 2:1 select on a beat copy, which is the one stage that is longer than at R = 4.
 Their per-half signals are given to both halves of the two-lane array, so each lane uses the half of its beat.
+
+The store's control stays busy from the start of a picture to its last output word, so a gate opened on the store's busy runs through the gaps between CTUs.
+At R = 2 the top therefore opens the filter's root gate, which clocks the two lanes and ``dbf_filter_halves``, only while a segment is in flight: on the store's S2 valid (``seg_valid``), on the halves' hold and result valids and on the lanes' valid bits.
+The decision unit's gate opens on its own busy, which holds ``seg_valid`` and its S3 valid.
+At R = 4 both gates keep the store's busy term (Clocks, resets and crossings, section Clock gating).
+
+The hold, first-half and result registers load only with a valid segment, and synthesis gives them fine gates on those loads, so they were never clocked between CTUs.
+What the narrower root gates stop is the clock tree of both units up to their fine gates, and the beat copies and valid bits that have no fine gate.
+The beat copies stop with the gate.
+When it opens on ``seg_valid`` they take the store's beat at the end of that cycle, four cycles before the segment's first half reaches the lanes' S4, where a copy is first read.
+Every register of the two units that can change in a cycle has a valid bit in its unit's enable, so the ports see the same values in every cycle.
 
 Special cases
 -------------
