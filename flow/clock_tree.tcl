@@ -375,3 +375,85 @@ proc size_clock_gates {} {
     estimate_parasitics -placement
   }
 }
+
+# FAR GATED REGISTERS
+# Synthesis gives each inferred gate the registers of one enable, and the
+# placer puts each register where its data pulls it. A register far from
+# its gate hangs on a leaf of its own at the end of a long wire below the
+# gate, so its clock arrives late by that wire. Where such a register also
+# launches a path with little setup slack on the placement estimates, it
+# gets a copy of its gate beside it, on the gate's clock, enable and test
+# enable. The tree then balances the copy's clock pin with the other sinks
+# of the root gate above, and the register's clock arrives with theirs plus
+# one gate. Each gate gets one copy at most, for all its such registers.
+proc register_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+proc far_gated_registers {reach slack_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![string match clockgate* [$gate getName]]} {
+      continue
+    }
+    set box [$gate getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $gate || ![is_register $inst]} continue
+      set box [$inst getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)) / double($dbu)}]
+      if {$distance <= $reach} continue
+      set slack [register_setup_slack $inst]
+      if {$slack >= $slack_limit} continue
+      lappend far [list $iterm $distance $slack]
+    }
+    if {[llength $far]} {
+      lappend found [list $gate $far]
+    }
+  }
+  return $found
+}
+
+proc copy_far_gates {reach slack_limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set copies 0
+  foreach entry [far_gated_registers $reach $slack_limit] {
+    lassign $entry gate far
+    set copy [odb::dbInst_create $block [$gate getMaster] clockgate_copy_$copies]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block clockgate_copy_net_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach register $far {
+      lassign $register iterm distance slack
+      set inst [$iterm getInst]
+      $iterm disconnect
+      $iterm connect $copy_net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      puts [format "GATE COPY %s: %s at %.1f um, setup slack %.1f ps" [$copy getName] [$inst getName] $distance $slack]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts [format "GATE COPY %s of %s takes %d registers" [$copy getName] [$gate getName] [llength $far]]
+    incr copies
+  }
+  puts "GATE COPY $copies gates copied (reach $reach um, slack below $slack_limit ps)"
+}

@@ -13,6 +13,9 @@ source_hook cts_setup
 # the registers and then lagged them by a buffer, which the macros' 55 ps
 # input hold could not afford.
 set sram_clock_sources [detach_sram_clocks]
+if {$gate_copy_reach > 0} {
+  copy_far_gates $gate_copy_reach $gate_copy_slack
+}
 
 # Clock wires are estimated on M5, where the tree is routed, not at the
 # platform's mean clock value, which is nearly three times the resistance.

@@ -122,11 +122,13 @@ switch $config {
     set frozen_core_width 410.40      ;# RTL freeze at e6082c2
     set frozen_core_height 257.04
     set macro_arrangement back_to_back
+    set gate_copy_reach 0             ;# off: the layout of release 1.1 stands
   }
   dbf_r2 {
     set frozen_core_width 402.624     ;# RTL of 494d982, run r2_floorplan
     set frozen_core_height 252.72
     set macro_arrangement face_to_face
+    set gate_copy_reach 120           ;# um, a register this far from its inferred gate may get a copy
   }
   default {
     error "no floorplan settings for configuration '$config'"
@@ -177,6 +179,7 @@ set sram_chain_segment 60             ;# um of wire at most between chain buffer
 set m5_resistance 0.0193              ;# kohm/um, as setRC.tcl
 set m5_capacitance 0.172              ;# fF/um
 set clock_sink_slew 80                ;# ps at SS, near 60 ps at the typical corner
+set gate_copy_slack 80                ;# ps of setup at placement, below which a far register gets its gate's copy
 set clock_tree_options {}             ;# the tree builder's own options, from a hook
 set hold_margin 10                    ;# ps, for the extraction still to come
 set eco_hold_margin 5                 ;# ps, on extracted wires
