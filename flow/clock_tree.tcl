@@ -386,6 +386,8 @@ proc size_clock_gates {} {
 # enable. The tree then balances the copy's clock pin with the other sinks
 # of the root gate above, and the register's clock arrives with theirs plus
 # one gate. Each gate gets one copy at most, for all its such registers.
+# The macros must still be on their clock nets, since the paths that make a
+# register critical often end at a macro's input.
 proc register_setup_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {

@@ -8,14 +8,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook cts_setup
 
+# FAR GATED REGISTERS
+if {$gate_copy_reach > 0} {
+  copy_far_gates $gate_copy_reach $gate_copy_slack
+}
+
 # CLOCK TREE
 # The macros are left out of the tree. As sinks they were balanced with
 # the registers and then lagged them by a buffer, which the macros' 55 ps
 # input hold could not afford.
 set sram_clock_sources [detach_sram_clocks]
-if {$gate_copy_reach > 0} {
-  copy_far_gates $gate_copy_reach $gate_copy_slack
-}
 
 # Clock wires are estimated on M5, where the tree is routed, not at the
 # platform's mean clock value, which is nearly three times the resistance.
