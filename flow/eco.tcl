@@ -223,6 +223,45 @@ read_mode bist
 swap_setup_paths $eco_setup_margin $eco_swap_hold_guard
 read_mode func
 
+# ELECTRICAL RULES ON THE LAST WIRES
+# A moved chain end hangs an SI pin on a new wire, and a long one can break
+# the slew limit, which the timer sees only on the extraction after the
+# wire is routed. Slew and capacitance are therefore read once more on that
+# extraction, with every mode's constants lifted as sign-off judges them.
+# A miss is repaired with every other cell locked, its nets are routed
+# again, and hold is repaired on the new wires.
+proc electrical_violations {} {
+  set mode [file rootname [file tail $::constraints]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set select [bist_select_pins]
+  if {[llength $select]} {
+    unset_case_analysis $select
+  }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  read_mode $mode
+  return $count
+}
+set violations [electrical_violations]
+puts "ECO electrical violations on the extracted wires: $violations"
+if {$violations} {
+  set standing {}
+  foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_electrical
+  foreach mode {func bist shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  read_mode func
+  route_changes $standing
+  extract_wires $build_dir/eco.spef
+  set violations [electrical_violations]
+  puts "ECO electrical violations after their repair: $violations"
+}
+
 # LAST SETUP MISSES
 # A miss that no threshold swap closes, on a path whose cells are SLVT
 # already (a macro pin driven from far away), is repaired with a few cells
