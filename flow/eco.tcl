@@ -32,16 +32,32 @@ global_route -start_incremental
 # gate. Such a gate gets a copy on the same clock, enable and test enable,
 # which takes the half of its flops on the far side of their median and
 # sits at their centre, so both halves see about the same insertion delay.
+# A leaf buffer of the tree whose flops reach into a macro channel, where
+# interface registers stand apart from the rest, is split the same way on
+# its input net. Only a leaf's flops are judged and moved, as sign-off
+# judges the slew at registers; the gates below a leaf stay on it.
 set split 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || ![string match clockgate* [$gate getName]]} {
+  set master [[$gate getMaster] getName]
+  if {[string match ICG* $master] && [string match clockgate* [$gate getName]]} {
+    set inputs {CLK ENA SE}
+    set output GCLK
+    set prefix clockgate_split
+  } elseif {[string match BUF* $master] && [string match clkbuf_leaf_* [$gate getName]]} {
+    set inputs {A}
+    set output Y
+    set prefix clkbuf_split
+  } else {
     continue
   }
-  set net [[$gate findITerm GCLK] getNet]
+  set net [[$gate findITerm $output] getNet]
   set sinks {}
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    if {$prefix eq "clkbuf_split" && ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     set pin [get_pins -quiet [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
@@ -63,13 +79,13 @@ foreach gate [$block getInsts] {
   set gate_position [expr {$axis == 1 ? $gate_x : $gate_y}]
   set far [expr {abs([lindex $low 0 $axis] - $gate_position) > abs([lindex $high end $axis] - $gate_position) ? $low : $high}]
 
-  set copy [odb::dbInst_create $block [$gate getMaster] clockgate_split_$split]
-  foreach pin {CLK ENA SE} {
+  set copy [odb::dbInst_create $block [$gate getMaster] ${prefix}_$split]
+  foreach pin $inputs {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
-  set copy_net [odb::dbNet_create $block clockgate_split_net_$split]
+  set copy_net [odb::dbNet_create $block ${prefix}_net_$split]
   $copy_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $copy_net
+  [$copy findITerm $output] connect $copy_net
   set sum_x 0
   set sum_y 0
   foreach sink $far {
@@ -81,11 +97,11 @@ foreach gate [$block getInsts] {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  puts [format "ECO split %s (%.1f ps at SS) into clockgate_split_%d with %d of %d flops" \
-    [$gate getName] $worst $split [llength $far] [llength $sinks]]
+  puts [format "ECO split %s (%.1f ps at SS) into %s_%d with %d of %d flops" \
+    [$gate getName] $worst $prefix $split [llength $far] [llength $sinks]]
   incr split
 }
-puts "ECO split $split clock gates"
+puts "ECO split $split clock gates and leaf buffers"
 
 repair_electrical
 repair_timing -hold -hold_margin $eco_hold_margin
