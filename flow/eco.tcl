@@ -32,10 +32,19 @@ global_route -start_incremental
 # gate. Such a gate gets a copy on the same clock, enable and test enable,
 # which takes the half of its flops on the far side of their median and
 # sits at their centre, so both halves see about the same insertion delay.
-# A leaf buffer of the tree whose flops reach into a macro channel, where
+# A buffer of the tree whose flops reach into a macro channel, where
 # interface registers stand apart from the rest, is split the same way on
-# its input net. Only a leaf's flops are judged and moved, as sign-off
-# judges the slew at registers; the gates below a leaf stay on it.
+# its input net. Its slew is mostly wire, so it is judged at the typical
+# corner, as sign-off judges it, by flow/clock_leaves.tcl before this
+# stage; only its flops are moved, and the gates below it stay on it.
+set typical_leaves {}
+set channel [open $build_dir/reports/clock_leaves_TT.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 2 && ![string match #* $line]} {
+    dict set typical_leaves [lindex $line 0] [lindex $line 1]
+  }
+}
+close $channel
 set split 0
 foreach gate [$block getInsts] {
   set master [[$gate getMaster] getName]
@@ -43,7 +52,7 @@ foreach gate [$block getInsts] {
     set inputs {CLK ENA SE}
     set output GCLK
     set prefix clockgate_split
-  } elseif {[string match BUF* $master] && [string match clkbuf_leaf_* [$gate getName]]} {
+  } elseif {[dict exists $typical_leaves [$gate getName]]} {
     set inputs {A}
     set output Y
     set prefix clkbuf_split
@@ -65,7 +74,7 @@ foreach gate [$block getInsts] {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {$worst <= $eco_clock_pin_slew || [llength $sinks] < 4} {
+  if {$prefix eq "clockgate_split" ? $worst <= $eco_clock_pin_slew || [llength $sinks] < 4 : [llength $sinks] < 2} {
     continue
   }
   set xs [lmap sink $sinks { lindex $sink 1 }]

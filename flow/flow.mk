@@ -77,9 +77,11 @@ $(DBF_BUILD)/route.odb: $(STAMPS)/route.md5
 	$(call run_stage,route)
 
 # HOLD AND ELECTRICAL ECO ON EXTRACTED WIRES
-$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/scan_chains.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/clock_leaves.tcl flow/scan_chains.tcl flow/timing.tcl \
+  $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/eco.md5: | $(DBF_BUILD)/route.odb
 $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
+	$(call run_stage,clock_leaves)
 	$(call run_stage,eco)
 	$(MAKE) --no-print-directory timing TIMING_STAGE=eco
 
