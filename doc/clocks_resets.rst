@@ -94,6 +94,21 @@ A limit of 48 ps on the gates and a cluster span of 80 um cleared them, but move
 The ECO on the routed block therefore splits an inferred gate whose worst flop clock pin is over 72 ps at SS on extracted wires, which is about 56 ps at the typical corner.
 The split adds a copy of the gate on the same clock, enable and test enable net, placed at the centre of the half of the flops that lies on the far side of their median, and moves that half to it.
 Both halves then see about the same insertion delay, and only the tree net that feeds the gate takes one more load.
+A buffer of the tree whose flops reach into a macro channel, where interface registers stand apart from the rest, is split the same way on its input net, judged and moved by its flops alone.
+Its slew is mostly wire, which the corners share, so it is judged where sign-off judges it, at the typical corner: before the ECO, ``flow/clock_leaves.tcl`` lists each tree buffer whose flops' clock pins exceed 57 ps at TT on the routed wires.
+The slow corner would not serve as it does for the gates: below buffers the typical slew was 0.84 to 0.93 of the slow one, against about 0.78 below a gate.
+At R = 2 a leaf with two of the move unit's write-data registers 40 um down a working-store channel left them at 83 ps at the typical corner in a sign-off run, and six registers of the output unit below one buffer at 65.7 ps (run ``r2_wake_closure``).
+No buffer of the product's routed layout exceeds 57 ps (55.9 ps at most), so its layout is unchanged.
+A buffer's copy loads the net that feeds the buffer: where that net is an inferred gate's output, as for the six output-unit registers, the gate's edge slows for both halves, and those 15 registers arrive 145 to 165 ps after the mean at SS; timing passes, but it is a cost that copying the gate with the buffer would avoid (runs/r2_wake_closure.rst).
+
+At R = 2 the tree stage also copies an inferred gate for a register that lies far from it and launches a tight path.
+Synthesis gives one gate to the registers of one enable, and the placer puts each register where its data pulls it.
+The store's loop write select ``write_second_q``, which picks the working store's 256-bit write word, shares its gate with the loop's addresses, and in every placement at R = 2 it stood 190 to 207 um from that gate.
+The tree then hung it on a leaf of its own at the end of a 150 um wire, its clock arrived 45 to 55 ps after the gate's other registers, and its write paths into the working store were the derivative's tightest, failing setup in three layouts (run ``r2_quarter_power``).
+Before the tree is built, each register more than 120 um from its gate that launches a path with less than 80 ps of setup slack on the placement estimates (with the macros still on their clock nets, since those paths end at macro inputs) moves to a copy of its gate, placed at the centre of such registers, on the gate's clock, enable and test enable nets.
+The tree balances the copy's clock pin with the other sinks of the root gate above it, and the register's clock then arrives with the rest, 381.9 ps at SS on the tree's estimates, where it arrived at 429 to 437 ps before (run ``r2_wake_closure``).
+In the closing layout four gates were copied for nine registers: ``write_second_q`` and eight S3 and S4 registers of the filter's first lane.
+The product keeps the rule off (flow setting ``gate_copy_reach``), so that its layout stays release 1.1's.
 
 SRAM clocks
 ~~~~~~~~~~~

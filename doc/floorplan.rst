@@ -196,6 +196,7 @@ The BIST select fans out to all 24 SRAM wrappers, and its tree kept slews of up 
 The flow therefore lifts the case analysis on ``scan_en``, ``test_mode`` and the BIST select for every design-rule repair, in placement, on the global routes and in the ECO.
 
 The ECO stage repairs the design rules and hold in the three modes once more on extracted wires, with every cell that it does not change locked.
+It reads slew and capacitance once more on its last extraction, with every mode's constants lifted, and repairs any miss in a round of its own, because a scan chain end that it moves hangs an SI pin on a new wire whose slew only that extraction shows (run ``r2_wake_closure``: four SI pins of the derivative at up to 436 ps at SS against 320 ps).
 Extraction uses the kit's rules with the via resistances of ``setRC.tcl``, which the technology LEF lacks, as sign-off does.
 The extracted wires reach the timer through a SPEF file, and every mode and corner is then timed in a session of its own (``make timing``).
 With both corners in one session the port budgets take another reference register, which read setup 17 ps worse than sign-off (run ``closure_modes``).
@@ -204,7 +205,7 @@ Derivative at R = 2
 -------------------
 
 The derivative (``dbf_r2``) is the same block at two rows per cycle, with the same top, clocks, modes, ports, pin sides and 24 macros.
-Its layout follows every rule above but two, its outline and its macro arrangement, which the flow's settings choose by configuration.
+Its layout follows every rule above but three, its outline, its macro arrangement and the copies of an inferred gate for a far register that launches a tight path (Clocks, resets and crossings, section Clock tree), which the flow's settings choose by configuration.
 
 Its outline comes from the same formula on its own netlist at its RTL freeze, commit 494d982 (76,201 cells, 19,338 flops, run ``r2_floorplan``):
 

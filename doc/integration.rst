@@ -506,7 +506,7 @@ Derivative at R = 2
 -------------------
 
 The derivative ``dbf_r2`` is the same block at two rows per cycle: the same top module, ports, clocks, modes, resets, input order, port budgets, scan chains, BIST and pin sides, with its own outline, macro arrangement, bumps, pin places and views.
-Everything above holds for it except the figures in this section, which come from its release 1.2 build (run ``release12``) unless a row names another run.
+Everything above holds for it except the figures in this section, which come from its release 1.3 build (run ``release13``) unless a row names another run.
 Its hand-off views are ``handoff/dbf_r2/dbf.lef`` and ``handoff/dbf_r2/dbf_SS.lib``, ``dbf_TT.lib`` and ``dbf_FF.lib``, and the rest is in ``build/dbf_r2/views/`` after ``make DBF_CONFIG=dbf_r2 views``.
 Both views name the cell ``dbf``, so a top level takes one configuration or the other, never both under that name.
 
@@ -542,7 +542,7 @@ Outline
      - signoff/bumps_r2.toml
 
 The M8 and M9 straps have the product's width and pitch, with offsets from the derivative's own die, and its bump plan has 8 columns by 5 rows on the same 50 um pitch (Power grid, section Bump plan).
-Static IR drop at the workload's power is 0.95% of the supply (6.7 mV, sign-off ir).
+Static IR drop at the workload's power is 1.01% of the supply (7.1 mV, sign-off ir).
 
 Pins
 ~~~~
@@ -560,95 +560,91 @@ The stretches below are pin centres from the derivative's final DEF, listed by `
    * - ``smp_in_data``
      - west
      - M4, M6
-     - y 90.19 to 113.10
+     - y 90.19 to 113.24
    * - ``mode_in_data``
      - west
      - M4, M6
-     - y 96.44 to 105.08
+     - y 96.08 to 110.03
    * - ``smp_in_tag``
      - west
      - M4, M6
-     - y 105.81 to 166.86
+     - y 104.40 to 166.86
    * - ``smp_in_ready``
      - west
-     - M4
-     - y 109.40
+     - M6
+     - y 109.26
    * - ``mode_in_ready``
      - west
-     - M6
-     - y 109.52
-   * - ``smp_in_valid``
-     - west
-     - M6
-     - y 109.90
+     - M4
+     - y 109.60
    * - ``mode_in_valid``
      - west
      - M4
-     - y 109.98
+     - y 110.08
+   * - ``smp_in_valid``
+     - west
+     - M6
+     - y 110.29
    * - ``csr_wdata``
      - south
      - M5, M7
-     - x 52.28 to 122.84
+     - x 52.28 to 116.99
    * - ``scan_in``
      - south
      - M5, M7
      - x 52.38 to 132.18
-   * - ``scan_out``
-     - south
-     - M5, M7
-     - x 100.28 to 110.36
-   * - ``csr_addr``
-     - south
-     - M5, M7
-     - x 107.86 to 127.74
    * - ``csr_rdata``
      - south
      - M5, M7
-     - x 113.74 to 125.15
-   * - ``rst_core_n``
+     - x 103.36 to 116.70
+   * - ``scan_out``
      - south
-     - M5
-     - x 113.92
+     - M5, M7
+     - x 109.79 to 119.96
+   * - ``csr_addr``
+     - south
+     - M5, M7
+     - x 112.86 to 129.10
    * - ``clk_core``
      - south
-     - M7
-     - x 118.35
-   * - ``rst_reg_n``
-     - south
      - M5
-     - x 119.00
+     - x 114.59
    * - ``csr_write``
      - south
      - M7
-     - x 121.68
-   * - ``test_mode``
+     - x 115.54
+   * - ``rst_core_n``
      - south
      - M7
-     - x 123.22
+     - x 115.92
    * - ``csr_ack``
      - south
-     - M5
-     - x 123.23
-   * - ``csr_req``
-     - south
-     - M5
-     - x 123.32
+     - M7
+     - x 116.82
    * - ``clk_reg``
      - south
      - M5
-     - x 124.96
+     - x 116.89
+   * - ``csr_req``
+     - south
+     - M5
+     - x 117.28
+   * - ``rst_reg_n``
+     - south
+     - M5
+     - x 117.37
+   * - ``test_mode``
+     - south
+     - M5
+     - x 131.58
    * - ``scan_en``
      - south
      - M5
      - x 132.25
-   * - ``smp_out_data``
-     - east
-     - M4, M6
-     - y 101.92 to 165.07
    * - ``smp_out_tag``
      - east
      - M4, M6
-     - y 103.76 to 154.14
+     - y 104.70 to 148.76
    * - ``smp_out_valid``
      - east
      - M4
@@ -656,7 +652,11 @@ The stretches below are pin centres from the derivative's final DEF, listed by `
    * - ``smp_out_ready``
      - east
      - M4
-     - y 119.00
+     - y 111.42
+   * - ``smp_out_data``
+     - east
+     - M4, M6
+     - y 129.85 to 165.08
 
 Clocks and timing model
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,23 +671,24 @@ The mean arrivals at the registers in ``func``, which the port budgets count fro
      - TT mean (ps)
      - FF mean (ps)
    * - ``clk_core``
-     - 365.4
-     - 284.5
-     - 243.4
+     - 366.1
+     - 288.8
+     - 249.8
    * - ``clk_reg``
-     - 158.9
-     - 119.7
-     - 99.9
+     - 160.8
+     - 120.9
+     - 100.7
 
-Every port register lies within 28.6 ps of its clock's mean, against 35.45 ps on ``clk_core``, and every scan chain's first and last flop within 20.6 ps (runs/r2_chain_ends.rst).
-The insertion delay is about 34 ps longer than the product's at SS, so a top level that takes both blocks balances each to its own mean.
-The timing models agree with the block's own timing within 0.97 ps at SS and 0.64 ps at FF at each port (``make DBF_CONFIG=dbf_r2 check-model``).
+Every port register lies within 24.0 ps of its clock's mean, against 35.45 ps on ``clk_core``, and every scan chain's first and last flop within 17.7 ps (``scripts/chain_end_skew.py`` on the release run's arrivals; runs/r2_chain_ends.rst).
+Fifteen registers of the output unit arrive 145 to 165 ps after the mean behind one split tree buffer (runs/r2_wake_closure.rst); none is a port register.
+The insertion delay is about 35 ps longer than the product's at SS (366.1 against 331.0 ps), so a top level that takes both blocks balances each to its own mean.
+The timing models agree with the block's own timing within 1.00 ps at SS and 0.74 ps at FF at each port (``make DBF_CONFIG=dbf_r2 check-model``).
 
 Power
 ~~~~~
 
 The derivative is judged against its own full load.
-Its check on the release 1.2 layout (``make DBF_CONFIG=dbf_r2 check-power``, run ``release12``):
+Its check on the release 1.3 layout (``make DBF_CONFIG=dbf_r2 check-power``, run ``release13``):
 
 .. list-table::
    :header-rows: 1
@@ -697,26 +698,27 @@ Its check on the release 1.2 layout (``make DBF_CONFIG=dbf_r2 check-power``, run
      - Share of full load
      - Limit
    * - full load
-     - 51.43
+     - 49.73
      - 100%
      -
    * - quarter rate
-     - 20.22
-     - 39.3%
+     - 18.79
+     - 37.8%
      - 40%
    * - idle
-     - 1.22
-     - 2.4%
+     - 1.03
+     - 2.1%
      - 15%
 
-With the clock tree split out as in the product's table, full load at the typical corner is 35.15 mW of cells, 16.27 mW of clock tree and 95.95 mW of macros (estimate), and sign-off's power check, with its macro allowance, read 163.9 mW.
-The quarter rate is 0.7 points (0.35 mW) inside its limit.
+With the clock tree split out as in the product's table, full load at the typical corner is 34.17 mW of cells, 15.56 mW of clock tree and 96.07 mW of macros (estimate), and sign-off's power check, with its macro allowance, read 162.3 mW.
+The quarter rate is 2.2 points (1.10 mW) inside its limit, where release 1.2 read 39.3% (0.7 points), because the decision and filter root gates now open only while a segment is in flight (below).
 
 Quarter rate
 ^^^^^^^^^^^^
 
 The quarter run's window is two CTU intervals, and a segment is in flight in about a quarter of its cycles, so power that followed the work would read about 25%.
-We split the power runs of the derivative's first routed layout, which differs from the release's only by the ECO's move of one chain end, by unit, clock and part of the clock network with ``make power-by-unit`` (run ``r2_quarter_power``).
+We split the power runs of the derivative's first routed layout, which differs from release 1.2's only by the ECO's move of one chain end, by unit, clock and part of the clock network with ``make power-by-unit`` (run ``r2_quarter_power``).
+The tables below are that reading, of the RTL before the per-segment wake.
 Each unit holds its registers, its logic and the clock cells above its registers; standard cells only, typical corner:
 
 .. list-table::
@@ -799,7 +801,7 @@ By part of the block:
 
 * The registers behind fine gates follow the work. The two-lane array's hold, first-half and result registers load only with a valid segment, and synthesis gates them on those loads, so they are not clocked between CTUs.
 * The trunk and the root-gated registers do not. The store's control stays busy from a picture's start to its last output word, so the store's busy holds the root gates of the store, the boundary-strength unit, the decision unit and the filter open between CTUs.
-* Opening the decision and filter gates at R = 2 only while a segment is in flight took the quarter rate to 38.0% (2.0 points of margin) on a layout rebuilt from that RTL, but no such layout closed setup, so release 1.2 does not carry the change (run ``r2_quarter_power``). The store's and the boundary-strength unit's gates are shared with the product.
+* From release 1.3 the decision and filter gates at R = 2 open only while a segment is in flight, which took the quarter rate to 38.0% on the first layout rebuilt from that RTL (run ``r2_quarter_power``) and to 37.8% on the released one. The first layouts from it missed setup on the working store's write data, whose select register took its clock late from a far branch of its inferred gate; the tree stage now gives such a register a copy of its gate (runs/r2_wake_closure.rst). The store's and the boundary-strength unit's gates are shared with the product and keep the store's busy term, and they carry most of what remains above the work's 25%.
 
 Throughput
 ~~~~~~~~~~

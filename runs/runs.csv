@@ -89,3 +89,10 @@ r2_quarter_power ECO again (chain-end fix a9b5cde on the same routed database; s
 release12 dbf_r2 (make signoff on a clean checkout of 4f8493b; derivative SIGNOFF PASS 29 passed; own checks pass),sign-off,16.0,,8.8,,0,
 release12 dbf (same build; product sign-off killed for memory beside the derivative's and run again alone: SIGNOFF PASS 29 passed; layout byte for byte release 1.1's),sign-off,7.8,,9.2,,0,
 ci_release12 (.ci/run on a clean clone of 28af5db with an empty HOME; 12 of 12 steps in 21 min 33 s),CI,,,,,0,
+r2_wake_closure A (per-segment wake at R = 2 and gate copies for far registers; on the placement of r2_quarter_power; commit 0c1a8d0),layout,5.48,0,6.82,,0,69705
+r2_wake_closure B (A with 25 ps more setup uncertainty at the macros in the tree and route stages; not taken),layout,0.45,0,7.76,,0,
+r2_wake_closure first release run (clean clone of 0dff21f; derivative SIGNOFF FAIL: electrical on moved chain-end SI pins and clock slew at TT below tree buffers),sign-off,9.7,,5.2,,0,
+r2_wake_closure first release run product (same build; SIGNOFF PASS dbf 29 passed; layout byte for byte release 1.1's),sign-off,7.8,,9.2,,0,
+r2_wake_closure final ECO (A with the ECO's slew check on the last extraction and tree-buffer splits judged at TT; commit 66ffd8b),layout,5.11,0,6.70,,0,
+release13 dbf_r2 (clone of 66ffd8b built then moved to 4680061; --record run killed for memory; --release run SIGNOFF FAIL on record only: excepted_endpoints 4284 against 4282; own checks pass),sign-off,9.7,,4.9,,0,
+ci13 (.ci/run on a clean clone of 0dff21f with an empty HOME beside the first release attempt; 12 of 12 in 38 min 20 s),CI,,,,,0,

@@ -8,13 +8,13 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the closing layout's GDS by `make picture` (flow/picture.py).
 
-**Release 1.2 (commit 4f8493b) signs off both configurations.** The product `dbf` at R = 4 keeps release 1.1's layout byte for byte (synthesized netlist md5 f16a58b88cb2668755d50c1a603a5cc9, ECO DEF md5 490f3322d5e62217988a6574a1e0713e), and the derivative `dbf_r2` at R = 2 passes sign-off on its locked outline. From a clean checkout of 4f8493b with an empty build folder, `make signoff` rebuilt both to GDS and views; sign-off gave `SIGNOFF PASS dbf: 29 passed` and `SIGNOFF PASS dbf_r2: 29 passed`, every own check passed for both, and `signoff run signoff/dbf_r2.toml --release` on that build gave `SIGNOFF PASS dbf_r2: 30 passed`, with the lock check comparing the locked limits and the record check holding every main figure (23 of 23) (runs/release12.rst). What that does not cover: the figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates.
+**Release 1.3 (commit 4680061) is the derivative's per-segment wake, signed off in every check but the record.** The product `dbf` at R = 4 keeps release 1.1's layout byte for byte (synthesized netlist md5 f16a58b88cb2668755d50c1a603a5cc9, ECO DEF md5 490f3322d5e62217988a6574a1e0713e) and stays signed off: its sign-off on a clean checkout of 0dff21f, whose product layout is the same, gave `SIGNOFF PASS dbf: 29 passed` with every figure of release 1.1. The derivative `dbf_r2` at R = 2 opens its decision and filter root gates only while a segment is in flight, which takes its quarter-rate power to 37.8% of its own full load (39.3% at release 1.2), and its layout closes with three new flow rules (runs/r2_wake_closure.rst): a copy of an inferred gate beside a far register that launches a tight path, set for the derivative only because on the product's placement it would copy 9 gates and so change release 1.1's layout; and in the ECO, a slew check and repair on the last extraction and the split of tree buffers whose registers' clock slew is over 57 ps at TT, which the product's layout does not trigger. On a clean checkout with an empty build folder every own check passed for the derivative, and `signoff run signoff/dbf_r2.toml --release` passed 29 checks and failed only the record check, on one figure: `excepted_endpoints` is 4,284 where runs/signoff.csv holds release 1.2's 4,282, because the `--record` run that should have renewed the file beside it was killed by the kernel for memory (runs/release13.rst). Until a `--record` run and a release run pass on that build, release 1.2 stays the derivative's signed-off release. What none of this covers: the figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates.
 
-Open at release 1.2: the twelve bench runs take about 40 s at R = 2 (40.7 s and 36.3 s in the two release runs) against an aim of 32 s, because the SRAM wrappers' per-bit BIST loops, not the testbench, take most of the simulator's time (runs/bench_speed.rst); and the derivative's quarter-rate power, 39.3% of its full load against 40%, has a found cause and an RTL fix (38.0%) that release 1.2 does not carry, because its layouts missed setup on the working store's write data (runs/r2_quarter_power.rst).
+Open at release 1.3: the derivative's `--record` and release sign-off runs on the release build, so that the record check compares with its own figures; and the twelve bench runs take about 40 s at R = 2 against an aim of 32 s, because the SRAM wrappers' per-bit BIST loops, not the testbench, take most of the simulator's time (runs/bench_speed.rst).
 
 ## Targets and measured results
 
-Every figure comes from `make signoff` on a clean checkout of commit 813a3ed, release 1.1 (runs/signoff_release11.rst), unless the row names another run. Its layout is that of release 1.0 and of the closing run at commit 50e16c0, byte for byte, and every figure equals theirs (runs/signoff_clean.rst, runs/signoff_closing.rst). Release 1.2 rebuilt the same layout byte for byte, and its sign-off run of the product gave every figure in this table again, with the same `SIGNOFF PASS` (runs/release12.rst).
+Every figure comes from `make signoff` on a clean checkout of commit 813a3ed, release 1.1 (runs/signoff_release11.rst), unless the row names another run. Its layout is that of release 1.0 and of the closing run at commit 50e16c0, byte for byte, and every figure equals theirs (runs/signoff_clean.rst, runs/signoff_closing.rst). Releases 1.2 and 1.3 rebuilt the same layout byte for byte, and their sign-off runs of the product gave every figure in this table again, with the same `SIGNOFF PASS` (runs/release12.rst, runs/release13.rst).
 Figures on paths through a macro, and the macro share of power and IR drop, rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -63,7 +63,7 @@ R is 4 because of the rate.
 8K at 144 Hz is 2,040 CTUs a frame, which leaves 4,800 cycles a CTU at 1.41 GHz, and a worst-case CTU needs 6,144 filter cycles at R = 2 and 3,072 at R = 4 (the workload run measures 7,470 and 3,761).
 The top parameter `ROWS` takes 2 or 4 (any other value stops elaboration). At R = 2 the store, its schedule and the decision unit are those of R = 4, the loop steps every second cycle, and a two-lane filter array takes each segment in two beats (doc/specification.rst, section Two rows per cycle).
 The specification first planned about 74,000 cells; the synthesis of the frozen RTL has 90,691, and the specification now gives about 90,000 rather than the design being cut or padded.
-By unit, from the synthesis of the current RTL at both R (runs/cells_by_unit.rst, generated by scripts/cells_by_unit.py), each gate counted with the nearest register or macro pin that it feeds:
+By unit, from the synthesis of the RTL of release 1.2 at both R (runs/cells_by_unit.rst, generated by scripts/cells_by_unit.py), each gate counted with the nearest register or macro pin that it feeds; release 1.3's wake change at R = 2 gives 76,020 cells with the same 19,338 flops, and the split was not run again:
 
 | Unit | R = 4 cells | R = 4 flops | R = 2 cells | R = 2 flops |
 |---|---|---|---|---|
@@ -86,8 +86,8 @@ The BIST logic in the wrappers is about 13,600 cells of that.
 The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv):
 
 - routing and LVS: runs/closure_base.rst;
-- setup: read repeaters on long macro outputs and root-gate copies for the SRAM clock lead (runs/clock_read_lead.rst), and the ECO's SLVT swap on the routed block (runs/signoff_third.rst);
-- clock tree: gates sized by their flops' slew (runs/clock_slew.rst) and split in the ECO where their flops lie far apart (runs/closure_final.rst);
+- setup: read repeaters on long macro outputs and root-gate copies for the SRAM clock lead (runs/clock_read_lead.rst), the ECO's SLVT swap on the routed block (runs/signoff_third.rst), and at R = 2 a copy of an inferred gate beside a far register that launches a tight path (runs/r2_wake_closure.rst);
+- clock tree: gates sized by their flops' slew (runs/clock_slew.rst) and split in the ECO where their flops lie far apart (runs/closure_final.rst), and tree buffers split in the ECO where their registers' slew at TT is over 57 ps (runs/r2_wake_closure.rst);
 - static IR: M8 and M9 straps of 2.0 um every 6.25 um, centred between the bumps (runs/grid_upper_straps.rst);
 - test: the scan trace counts clock inverters, the ECO writes the chain description (`build/dbf/reports/scan_chains_eco.txt`), and BIST runs on the routed netlist (runs/test_scan_polarity.rst, runs/test_bist.rst);
 - function on netlists and mutants: runs/mutants_survivors.rst, runs/mutants_gatesim.rst;
@@ -99,46 +99,65 @@ Open:
 
 - The pending list is empty for both configurations. The product's one row up to release 1.0, the SRAM clock lead of 40 to 60 ps at FF, was a figure of the plan that 22 of 24 macros missed; the per-macro paths show that the working store's write data, not its read, is the tight side, and that the late macro clocks cost 594 hold-repair cells, so release 1.1 replaces the window by a rule that fixes no lead (runs/macro_clock_rule.rst, design review S6). The derivative's one row, the port skew of scan chain 11's head, was closed at its cause for release 1.2 (runs/r2_chain_ends.rst).
 - Macro timing and power rest on typical-only SRAM models and are estimates.
-- The bench at R = 2 is above the aim of 32 s, and the derivative's quarter-rate fix is not released (section Derivative at R = 2).
+- The bench at R = 2 is above the aim of 32 s (section Derivative at R = 2).
+- At R = 2 the ECO's split of one tree buffer below an inferred gate left its 15 output-unit registers 145 to 165 ps after the clock's mean at SS, because the copy loads the gate's output with a long branch; timing passes, but the skew is a cost (runs/r2_wake_closure.rst, section Weakness of the buffer split).
+- The ECO's slew repair on the last extraction is one round: on the derivative it left 3 of 16 misses, which the following setup round's routing cleared, so its end result rests on the sign-off run's electrical check (runs/r2_wake_closure.rst).
 - Every surviving mutant at both R was applied by hand in the twelve runs and moves no port by a cycle; each reason is in doc/verification.rst, section Mutants (runs/mutants_r2.rst).
 
 The design is flat, so there is no hierarchy to time flat.
 
 ## Derivative at R = 2
 
-The derivative `dbf_r2` is the same block at two rows per cycle: the same top module, clocks, modes, ports, pin sides and 24 macros, with its own design description (designs/dbf_r2.json, define `DBF_ROWS=2`), sign-off configuration (signoff/dbf_r2.toml with the locked signoff/dbf_r2.limits.toml, which carries its outline), build folder (build/dbf_r2) and hand-off views (handoff/dbf_r2/). `make DBF_CONFIG=dbf_r2 <target>` runs any flow, check or sign-off target for it. It is signed off at release 1.2; its notes for a top level are in doc/integration.rst, section Derivative at R = 2.
+The derivative `dbf_r2` is the same block at two rows per cycle: the same top module, clocks, modes, ports, pin sides and 24 macros, with its own design description (designs/dbf_r2.json, define `DBF_ROWS=2`), sign-off configuration (signoff/dbf_r2.toml with the locked signoff/dbf_r2.limits.toml, which carries its outline), build folder (build/dbf_r2) and hand-off views (handoff/dbf_r2/). `make DBF_CONFIG=dbf_r2 <target>` runs any flow, check or sign-off target for it. It was first signed off at release 1.2, and release 1.3 signs off its layout with the per-segment wake; its notes for a top level are in doc/integration.rst, section Derivative at R = 2.
 
 ![Routed layout of the derivative: the same bands as the product, with the macro pairs face to face and six channels of 11.61 um](doc/images/layout_r2.png)
 
-Every figure comes from the release 1.2 run on a clean checkout of 4f8493b (run `release12`, runs/release12.rst) unless the row names another run.
+Every figure comes from the release 1.3 run on a clean checkout of 4680061 (run `release13`, runs/release13.rst) unless the row names another run.
 
 | Figure | Limit | dbf_r2 | Run |
 |---|---|---|---|
 | worst-case CTU, `ctu_cycles` x R | at most 15,360 | 7,470 x 2 = 14,940 | sign-off bench |
 | 64x64 CTU inside a row, `ctu64_cycles` | (figure; 84.9 Hz for 8K) | 2,052 | sign-off bench, run `bench_speed` |
 | CTU latency | measured plus 10% | 6,966 cycles, bound 7,662 | sign-off bench |
-| synthesized cells | at most 98,600 | 76,201 (sign-off counts 76,177) | sign-off size, run `cells_by_unit` |
+| synthesized cells | at most 98,600 | 76,020 (sign-off counts 75,996) | sign-off size, synthesis log |
 | die area (outline locked at the derivative's RTL freeze, 494d982) | at most 104,610 um2 | 104,601 um2 (406.944 x 257.04 um), core 402.624 x 252.72 um | sign-off goals |
-| utilization of the final layout | (figure) | 68.8% of the core, macros counted | sign-off placement |
+| utilization of the final layout | (figure) | 68.5% of the core, macros counted | sign-off placement |
 | line and branch coverage | at least 90% | 98.8% and 97.5% | sign-off coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
-| setup slack, SS, func and bist, extracted, 5% OCV | at least 0 | +16.0 ps | sign-off slack |
-| hold slack, every mode and corner | at least 0 | +8.8 ps (FF) | sign-off slack |
-| register clock-pin slew at TT | at most 60 ps | 58.0 ps worst | sign-off clocks |
-| port skew at the port registers | 35.45 ps | 28.6 ps worst on `clk_core`, 0 of 934 port registers over; every scan chain's ends within 20.6 ps | sign-off clocks, runs/r2_chain_ends.rst |
-| static IR drop per rail | at most 2.4% | 0.95% (6.7 mV) | sign-off ir |
-| power on the workload, extracted | (figure) | 163.9 mW at TT, macros estimated | sign-off power |
+| setup slack, SS, func and bist, extracted, 5% OCV | at least 0 | +9.7 ps (release 1.2: +16.0 ps; the flow repairs to 5 ps, runs/r2_wake_closure.rst) | sign-off slack |
+| hold slack, every mode and corner | at least 0 | +4.9 ps (FF; release 1.2: +8.8 ps, the ECO's hold margin is 5 ps) | sign-off slack |
+| register clock-pin slew at TT | at most 60 ps | 58.8 ps worst, none of 19,338 pins over | sign-off clocks |
+| port skew at the port registers | 35.45 ps | 24.0 ps worst on `clk_core`, 0 of 934 port registers over; every scan chain's ends within 17.7 ps | sign-off clocks, `scripts/chain_end_skew.py` |
+| static IR drop per rail | at most 2.4% | 1.01% (7.1 mV) | sign-off ir |
+| power on the workload, extracted | (figure) | 162.3 mW at TT, macros estimated | sign-off power |
 | router DRC, DRC deck, LVS, routing | clean | 0 router markers; DRC deck, LVS and routing pass | sign-off routing, drc, lvs |
 | bench on RTL and both netlists | every run | 12 runs pass on the RTL, and on the synthesized and final netlists | sign-off bench, gatesim |
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off equiv, rtl, crossings, structure |
-| idle and quarter-rate standard-cell power | at most 15% and 40% of its own full load | 2.4% and 39.3% of 51.43 mW of standard cells at TT | `make DBF_CONFIG=dbf_r2 check-power` |
-| SLVT cells, flops behind clock gates | at most 35%, at least 95% | 22.1%, 99.49% | `make DBF_CONFIG=dbf_r2 checks` |
-| scan, BIST, four-state reset, SRAM select, macro clocks, timing model | as for `dbf` | all pass: 16 chains traced and shifted, 24 of 24 macros, no unknown control output, no idle select, every macro below its root gate with every pin timed, models within 0.97 ps at SS and 0.64 ps at FF | `make DBF_CONFIG=dbf_r2 checks` |
+| idle and quarter-rate standard-cell power | at most 15% and 40% of its own full load | 2.1% and 37.8% of 49.73 mW of standard cells at TT | `make DBF_CONFIG=dbf_r2 check-power` |
+| SLVT cells, flops behind clock gates | at most 35%, at least 95% | 17.97%, 99.49% | `make DBF_CONFIG=dbf_r2 checks` |
+| scan, BIST, four-state reset, SRAM select, macro clocks, timing model | as for `dbf` | all pass: 16 chains traced and shifted, 24 of 24 macros, no unknown control output, no idle select, every macro below its root gate with every pin timed, models within 1.00 ps at SS and 0.74 ps at FF | `make DBF_CONFIG=dbf_r2 checks` |
 
 - The derivative's first sign-off run failed one port register: the head of scan chain 11, 45.7 ps after the mean, below an inferred gate whose routed output net came out 70% heavier than the tree's estimate. Stitching picks chain ends by location before the tree exists, so the ECO now moves any chain end whose clock arrives more than 25 ps from its domain's mean, on extracted wires, by rewiring SI pins alone (doc/floorplan.rst, section Scan; runs/r2_chain_ends.rst). No end of the product moved, so its layout is unchanged.
-- The quarter rate was read by unit, clock and clock-tree part (`make power-by-unit`, doc/integration.rst). The registers of the two-lane array, its 512-bit hold and result assembly included, load only with a valid segment behind fine gates and were never clocked between CTUs. The excess over the work's 25% is the clock trunk and root-gated registers, because the store's busy holds the root gates open for a whole picture. Waking the decision and filter gates per segment at R = 2 reads 38.0%, but no layout from that RTL closed setup in time, so release 1.2 keeps the shared term and lists it (runs/r2_quarter_power.rst).
+- The quarter rate was read by unit, clock and clock-tree part (`make power-by-unit`, doc/integration.rst). The registers of the two-lane array, its 512-bit hold and result assembly included, load only with a valid segment behind fine gates and were never clocked between CTUs. The excess over the work's 25% is the clock trunk and root-gated registers, because the store's busy holds the root gates open for a whole picture (runs/r2_quarter_power.rst). From release 1.3 the decision and filter gates at R = 2 open only while a segment is in flight, and the quarter rate reads 37.8%. The store's and the boundary-strength unit's gates keep the store's busy, as the product's do.
+- The first layouts from that RTL missed setup on the working store's write data: its select register `write_second_q` sat 190 to 207 um from its inferred gate and took its clock 45 to 55 ps late from a lone far leaf. The tree stage now gives a far register that launches a tight path a copy of its gate, set for the derivative only (runs/r2_wake_closure.rst). The first release attempt then failed sign-off's slew check on four SI pins of moved chain ends and its clock slew check on ten register clock pins below three tree buffers at TT; the ECO now checks slew on its last extraction and splits tree buffers judged at TT, and neither touches the product's layout.
 - The bench at R = 2 takes 36.3 to 40.7 s as sign-off reports it (40 s, which sign-off gives as a note). The testbench's own code is about 4% of that: the scoreboard now works by table lookups, which saved 0.2%, and the SRAM wrappers' per-bit BIST loops take most of the rest; written as vector expressions in a scratch copy they brought the twelve runs to 7.3 s, which is an RTL change and was not made (runs/bench_speed.rst).
 - CI builds and checks both configurations side by side (runs/ci_both.rst): `ci: 12 passed, 0 failed` in 21 min 33 s on a clean clone of 28af5db with an empty `HOME`.
+
+## Release 1.3
+
+Release 1.3 is cut from commit 4680061, and its derivative is not yet signed off for release (the record check failed, as below). It carries the derivative's per-segment wake of its decision and filter root gates and the three flow rules that close its layout; the product's layout is release 1.1's byte for byte. The commits after 4680061 change only documents and run records (runs/release13.rst).
+
+- A clean clone of 66ffd8b with an empty build folder built both configurations to GDS and views side by side (18:02 to 18:37). The product's synthesized netlist and ECO DEF are release 1.1's, and the derivative's ECO DEF (md5 9bfd655a5db091964b3ac27a33e6ce11) is that of the build whose views were committed. The clone was then moved on to 4680061, which adds those views and the picture and changes no build input.
+- `make DBF_CONFIG=dbf_r2 signoff-config` there: the own checks all passed (scan, BIST 24 of 24, four-state reset, SLVT 17.97%, gating 99.49%, power 2.1% idle and 37.8% quarter rate, SRAM select, macro clocks, models within 1.00 ps at SS and 0.74 ps at FF), but its `--record` sign-off run was killed by the kernel for memory after its power check, beside the release run below, so runs/signoff.csv keeps release 1.2's rows for the derivative.
+- `signoff run signoff/dbf_r2.toml -j 6 --release` on that build, beside the killed run: `SIGNOFF FAIL dbf_r2 (not signed off): 29 passed; failed: record`, the record check holding 22 of 23 figures within 2% of release 1.2's rows and failing `excepted_endpoints` (4,284 against 4,282). Every other check passed: slack (+9.7 ps setup at SS, +4.9 ps hold at FF), clocks (58.8 ps worst clock pin at TT, port skew 24.0 ps), electrical, routing, DRC, LVS, IR, power, bench, gate simulation, equivalence, coverage and mutants.
+- The product's sign-off ran on the first release attempt's clean clone of 0dff21f, whose product netlist and ECO DEF are the same: `SIGNOFF PASS dbf: 29 passed` with every main figure of release 1.1, and every own check passed.
+- `.ci/run` on a clean clone of 0dff21f with an empty `HOME`, beside the first release attempt: `ci: 12 passed, 0 failed` in 38 min 20 s, above the aim of 30 minutes on that loaded machine (runs/release13.rst).
+
+Changed since 1.2:
+
+- At R = 2 the decision unit's root gate opens on its own busy, and the filter's on the store's S2 valid and the busy of the filter halves and lanes; R = 4 keeps the store's busy in both, and its netlist is unchanged.
+- The tree stage copies an inferred gate beside a far register that launches a tight path (flow setting `gate_copy_reach`, on for `dbf_r2` only).
+- The ECO checks slew and capacitance on its last extraction and repairs any miss, and splits tree buffers whose registers' clock slew exceeds 57 ps at TT on the routed wires (flow/clock_leaves.tcl); neither changes the product's layout.
 
 ## Release 1.2
 
