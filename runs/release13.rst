@@ -73,6 +73,23 @@ The first pass's margins (setup +14.5 ps, hold +8.8 ps) are not kept: setup is +
 The ECO repairs setup and hold to 5 ps on its own extraction, and what a layout keeps above that follows its placement; this netlist's placement kept less than release 1.2's (runs/r2_wake_closure.rst).
 Both are positive at every corner and mode.
 
+Record run
+----------
+
+The ``--record`` run was then made alone on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/dbf_r2.toml -j 10 --record --out build/s-r2-record      (19:51 to 20:34)
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS dbf_r2: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It renewed the derivative's rows of runs/signoff.csv: cell area 15,940 um2, 4,284 excepted endpoints, hold +4.9 ps, power 162.3 mW, setup +9.7 ps, 75,996 cells, 135,893 timed endpoints and 2.223 m of wire, the figures of the release run above.
+
 Product
 -------
 
@@ -91,4 +108,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 0dff21f with an empty ``HOME`` ran beside the first release attempt's sign-off runs: ``ci: 12 passed, 0 failed`` in 2,300 s (38 min 20 s), with the derivative's flow at 2,116 s, above the aim of 30 minutes on that loaded machine.
-A second CI run on a clean clone of 4680061 was stopped in its flow steps to free memory for the sign-off runs, and was started again beside the later record run.
+A second CI run on a clean clone of 4680061 was stopped in its flow steps to free memory for the sign-off runs.
+A third, on a clean clone of 4680061 with an empty ``HOME``, ran beside the release run and then the record run: ``ci: 12 passed, 0 failed`` in 2,523 s (42 min 3 s), with the derivative's flow at 2,352 s.

@@ -96,3 +96,5 @@ r2_wake_closure first release run product (same build; SIGNOFF PASS dbf 29 passe
 r2_wake_closure final ECO (A with the ECO's slew check on the last extraction and tree-buffer splits judged at TT; commit 66ffd8b),layout,5.11,0,6.70,,0,
 release13 dbf_r2 (clone of 66ffd8b built then moved to 4680061; --record run killed for memory; --release run SIGNOFF FAIL on record only: excepted_endpoints 4284 against 4282; own checks pass),sign-off,9.7,,4.9,,0,
 ci13 (.ci/run on a clean clone of 0dff21f with an empty HOME beside the first release attempt; 12 of 12 in 38 min 20 s),CI,,,,,0,
+release13 dbf_r2 record (signoff --record alone on the release build; SIGNOFF PASS dbf_r2 29 passed; renewed runs/signoff.csv),sign-off,9.7,,4.9,,0,
+ci13b (.ci/run on a clean clone of 4680061 with an empty HOME beside two sign-off runs; 12 of 12 in 42 min 3 s),CI,,,,,0,

@@ -27,17 +27,17 @@ dbf_r2,bench_quarter_interval,29880
 dbf_r2,bench_rows_per_cycle,2
 dbf_r2,bench_window_from_ns,1454.5
 dbf_r2,bench_window_to_ns,42012.2
-dbf_r2,cell_area_um2,16194
+dbf_r2,cell_area_um2,15940.2
 dbf_r2,core_area_um2,101751
 dbf_r2,ctu_cycles_times_rows,14940
 dbf_r2,die_area_um2,104601
-dbf_r2,excepted_endpoints,4282
+dbf_r2,excepted_endpoints,4284
 dbf_r2,exceptions,13
-dbf_r2,hold_slack_ns,0.008816
+dbf_r2,hold_slack_ns,0.004863
 dbf_r2,max_delays_ns,15.709
 dbf_r2,period_ns,0.709
-dbf_r2,power_mw,163.918
-dbf_r2,setup_slack_ns,0.015989
-dbf_r2,synth_cells,76177
-dbf_r2,timed_endpoints,135878
-dbf_r2,wire_length_um,2.23862e+06
+dbf_r2,power_mw,162.281
+dbf_r2,setup_slack_ns,0.009727
+dbf_r2,synth_cells,75996
+dbf_r2,timed_endpoints,135893
+dbf_r2,wire_length_um,2.22348e+06
