@@ -90,6 +90,25 @@ The ``--record`` run was then made alone on the same build:
 
 It renewed the derivative's rows of runs/signoff.csv: cell area 15,940 um2, 4,284 excepted endpoints, hold +4.9 ps, power 162.3 mW, setup +9.7 ps, 75,996 cells, 135,893 timed endpoints and 2.223 m of wire, the figures of the release run above.
 
+Second release run
+------------------
+
+.. code-block:: text
+
+   signoff run signoff/dbf_r2.toml -j 14 --release --out build/s-r2-release2     (alone, 20:38 to 21:11)
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS dbf_r2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is the derivative's release sign-off for release 1.3.
+
 Product
 -------
 

@@ -98,3 +98,4 @@ release13 dbf_r2 (clone of 66ffd8b built then moved to 4680061; --record run kil
 ci13 (.ci/run on a clean clone of 0dff21f with an empty HOME beside the first release attempt; 12 of 12 in 38 min 20 s),CI,,,,,0,
 release13 dbf_r2 record (signoff --record alone on the release build; SIGNOFF PASS dbf_r2 29 passed; renewed runs/signoff.csv),sign-off,9.7,,4.9,,0,
 ci13b (.ci/run on a clean clone of 4680061 with an empty HOME beside two sign-off runs; 12 of 12 in 42 min 3 s),CI,,,,,0,
+release13 dbf_r2 release (signoff --release alone on the release build after the record run; SIGNOFF PASS dbf_r2 30 passed; record 23 of 23),sign-off,9.7,,4.9,,0,

@@ -8,9 +8,9 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the closing layout's GDS by `make picture` (flow/picture.py).
 
-**Release 1.3 (commit 4680061) is the derivative's per-segment wake, signed off with `SIGNOFF PASS dbf_r2: 29 passed`.** The product `dbf` at R = 4 keeps release 1.1's layout byte for byte (synthesized netlist md5 f16a58b88cb2668755d50c1a603a5cc9, ECO DEF md5 490f3322d5e62217988a6574a1e0713e) and stays signed off: its sign-off on a clean checkout of 0dff21f, whose product layout is the same, gave `SIGNOFF PASS dbf: 29 passed` with every figure of release 1.1. The derivative `dbf_r2` at R = 2 opens its decision and filter root gates only while a segment is in flight, which takes its quarter-rate power to 37.8% of its own full load (39.3% at release 1.2), and its layout closes with three new flow rules (runs/r2_wake_closure.rst): a copy of an inferred gate beside a far register that launches a tight path, set for the derivative only because on the product's placement it would copy 9 gates and so change release 1.1's layout; and in the ECO, a slew check and repair on the last extraction and the split of tree buffers whose registers' clock slew is over 57 ps at TT, which the product's layout does not trigger. On a clean checkout with an empty build folder every own check passed for the derivative, and sign-off with `--record` gave `SIGNOFF PASS dbf_r2: 29 passed` and renewed runs/signoff.csv. A first `--release` run beside a `--record` run that the kernel killed for memory passed 29 checks and failed only the record check, on `excepted_endpoints` (4,284 against release 1.2's 4,282), since the file was not yet renewed; the `--record` run was then made alone on the same build (runs/release13.rst). A release run against the renewed file is recorded in the Release 1.3 section below if it completed in this session. What none of this covers: the figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates.
+**Release 1.3 (commit 4680061) signs off both configurations.** The product `dbf` at R = 4 keeps release 1.1's layout byte for byte (synthesized netlist md5 f16a58b88cb2668755d50c1a603a5cc9, ECO DEF md5 490f3322d5e62217988a6574a1e0713e) and stays signed off: its sign-off on a clean checkout of 0dff21f, whose product layout is the same, gave `SIGNOFF PASS dbf: 29 passed` with every figure of release 1.1. The derivative `dbf_r2` at R = 2 opens its decision and filter root gates only while a segment is in flight, which takes its quarter-rate power to 37.8% of its own full load (39.3% at release 1.2), and its layout closes with three new flow rules (runs/r2_wake_closure.rst): a copy of an inferred gate beside a far register that launches a tight path, set for the derivative only because on the product's placement it would copy 9 gates and so change release 1.1's layout; and in the ECO, a slew check and repair on the last extraction and the split of tree buffers whose registers' clock slew is over 57 ps at TT, which the product's layout does not trigger. On a clean checkout with an empty build folder every own check passed for the derivative, and sign-off with `--record` gave `SIGNOFF PASS dbf_r2: 29 passed` and renewed runs/signoff.csv. A first `--release` run beside a `--record` run that the kernel killed for memory passed 29 checks and failed only the record check, on `excepted_endpoints` (4,284 against release 1.2's 4,282), since the file was not yet renewed; the `--record` run was then made alone on the same build, and `signoff run signoff/dbf_r2.toml --release` against the renewed file gave `SIGNOFF PASS dbf_r2: 30 passed`, with the lock, rebuilt (4 of 4), goals and record (23 of 23) checks passing (runs/release13.rst). What none of this covers: the figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates.
 
-Open at release 1.3: a passing release run of the derivative against the renewed runs/signoff.csv, unless the Release 1.3 section records one; and the twelve bench runs take about 40 s at R = 2 against an aim of 32 s, because the SRAM wrappers' per-bit BIST loops, not the testbench, take most of the simulator's time (runs/bench_speed.rst).
+Open at release 1.3: the twelve bench runs take about 40 s at R = 2 against an aim of 32 s, because the SRAM wrappers' per-bit BIST loops, not the testbench, take most of the simulator's time (runs/bench_speed.rst).
 
 ## Targets and measured results
 
@@ -151,6 +151,7 @@ Release 1.3 is cut from commit 4680061. It carries the derivative's per-segment 
 - `make DBF_CONFIG=dbf_r2 signoff-config` there: the own checks all passed (scan, BIST 24 of 24, four-state reset, SLVT 17.97%, gating 99.49%, power 2.1% idle and 37.8% quarter rate, SRAM select, macro clocks, models within 1.00 ps at SS and 0.74 ps at FF), but its `--record` sign-off run was killed by the kernel for memory after its power check, beside the release run below.
 - `signoff run signoff/dbf_r2.toml -j 10 --record` alone on the same build (19:51 to 20:34): `SIGNOFF PASS dbf_r2: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with the same figures as the release run below; it renewed the derivative's rows of runs/signoff.csv.
 - `signoff run signoff/dbf_r2.toml -j 6 --release` on that build, beside the killed run: `SIGNOFF FAIL dbf_r2 (not signed off): 29 passed; failed: record`, the record check holding 22 of 23 figures within 2% of release 1.2's rows and failing `excepted_endpoints` (4,284 against 4,282). Every other check passed: slack (+9.7 ps setup at SS, +4.9 ps hold at FF), clocks (58.8 ps worst clock pin at TT, port skew 24.0 ps), electrical, routing, DRC, LVS, IR, power, bench, gate simulation, equivalence, coverage and mutants.
+- `signoff run signoff/dbf_r2.toml -j 14 --release` alone on that build, after the record run (20:38 to 21:11): `SIGNOFF PASS dbf_r2: 30 passed; not applicable: frozen, antenna, levels, faults`, with the record check holding all 23 main figures against the renewed runs/signoff.csv.
 - The product's sign-off ran on the first release attempt's clean clone of 0dff21f, whose product netlist and ECO DEF are the same: `SIGNOFF PASS dbf: 29 passed` with every main figure of release 1.1, and every own check passed.
 - `.ci/run` with an empty `HOME` on a clean clone of 4680061, beside two sign-off runs: `ci: 12 passed, 0 failed` in 42 min 3 s; on a clean clone of 0dff21f, beside the first release attempt: 12 passed in 38 min 20 s. Both are above the aim of 30 minutes on a loaded machine, the derivative's flow taking 35 to 39 minutes (runs/release13.rst).
 
