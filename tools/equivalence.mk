@@ -13,6 +13,7 @@ EQUIVALENCE_SYNTH ?= $(DBF_BUILD)/synth/dbf.v
 EQUIVALENCE_HINTS ?= $(DBF_BUILD)/synth/stages
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S ?= 480
+LAYOUT_JOB = $(if $(filter dbf_eco%,$(DBF_CONFIG)),revision,layout)
 
 # Slow-corner views as synthesis reads them, macros last
 EQUIVALENCE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -54,9 +55,15 @@ equivalence:
 	  $(RTL_SOURCES) > $(EQUIVALENCE_DIR)/reference.out 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.out; exit 1; }
 	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_SYNTH) $(EQUIVALENCE_DIR)/inputs/synth.v
 	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
+	python3 tools/equivalence/drop_spares.py $(EQUIVALENCE_DIR)/inputs/netlist.v $(EQUIVALENCE_DIR)/inputs/netlist.v \
+	  $(addprefix --names ,$(wildcard $(DBF_BUILD)/eco_plan.txt))
 
 # LAYOUT AGAINST SYNTHESIS
-	@$(call write_job,layout)
+# Spare cells whose outputs drive nothing have no partner in the
+# synthesized netlist, so they are left out of the layout netlist's copy,
+# and a metal revision's used spare flops take their registers' names.
+	@$(call write_job,$(LAYOUT_JOB))
+	@mv $(EQUIVALENCE_DIR)/$(LAYOUT_JOB).yaml $(EQUIVALENCE_DIR)/layout.yaml
 	$(call run_job,layout)
 
 # RTL AGAINST SYNTHESIS
