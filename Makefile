@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # FUNCTION
 bench:
@@ -25,10 +26,10 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF
-all: gds ir-floorplan
+all: gds $(if $(filter dbf_eco%,$(DBF_CONFIG)),,ir-floorplan)
 
-early: $(DBF_BUILD)/place.def
-	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/place.def
+early: $(DBF_BUILD)/spares.def
+	$(SIGNOFF) run $(CONFIG) --early $(DBF_BUILD)/spares.def
 
 # Every configuration is built to GDS and views side by side, and then
 # signed off and checked by the project's own checks one after the other,
@@ -36,14 +37,22 @@ early: $(DBF_BUILD)/place.def
 # Each configuration has its logs in build/. Either the command or a check
 # failing fails the target. Each run renews its configuration's rows of
 # runs/signoff.csv, which is committed with the results that it records.
-SIGNOFF_CONFIGS ?= dbf dbf_r2
+# A metal revision (dbf_ecoN) is built on the product's final database, so
+# its build starts once the product's has ended.
+SIGNOFF_CONFIGS ?= dbf dbf_eco1 dbf_r2
 SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	@mkdir -p build; status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	@mkdir -p build; status=0; pids=""; base=""; \
+	for config in $(filter-out dbf_eco%,$(SIGNOFF_CONFIGS)); do \
 	  $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	  if [ $$config = dbf ]; then base=$$!; fi; \
+	done; \
+	for config in $(filter dbf_eco%,$(SIGNOFF_CONFIGS)); do \
+	  { while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
+	    $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1; } & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

@@ -158,6 +158,39 @@ So the ECO checks every chain's ends on extracted wires, after the first routing
 
 The frozen RTL gives chains of 1,593 to 1,594 flops in ``clk_core`` and 123 to 124 in ``clk_reg`` (``make check-scan`` on the ECO netlist of run ``final_rtl_freeze``).
 
+Spare cells
+-----------
+
+From release 1.4 the product carries spare cells for changes in metal alone (``flow/spares.tcl``, between placement and the clock tree; setting ``spare_cells``, on for ``dbf``, off for ``dbf_r2``).
+The core is cut into tiles of about 25 x 25 um (16 x 10 tiles of 25.65 x 25.70 um), and every tile whose rows can hold a group gets one at the row point nearest its centre, so that the groups of channel tiles stay in the channels and every cell has a group within about 20 um.
+The channels' placement blockages are removed in this stage rather than at the clock tree, since the legalizer would push the channel groups out of their tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cells in a group
+   * - scan flop (SDFHx1, RVT)
+     - 2
+   * - NAND2, NOR2, inverter (x2)
+     - 2 each
+   * - buffer (BUFx4f, LVT), strong enough to cross a tile within a core cycle
+     - 2
+   * - AO21, OA21, XOR2
+     - 1 each
+   * - multiplexer: the kit has no two-input multiplexer, so an AO22 with one of the group's inverters stands in
+     - 1
+   * - high and low tie cells
+     - 1 each
+
+Every input of a spare is on its group's low tie, the flops' clock pins too, and no output is connected.
+Each domain also has a bank of 16 spare scan flops on its ungated clock, with data, scan input and scan enable tied: the ``clk_core`` bank at the centroid of the top's crossing and status registers, and the ``clk_reg`` bank at the centroid of ``u_csr``.
+Their clock pins join the domain's clock net before the tree, so the tree balances them with the other sinks (design review E1).
+Spare gates are marked so that no later repair touches them, and the flops are left free, because the tree builder refuses a sink that may not be touched.
+
+The product's base has 110 groups and both banks, 1,796 cells of 233.16 um2, 1.27% of the standard-cell area of the final layout (runs/spares_base.rst).
+``make check-floorplan`` holds the grid (a whole group in every tile that has room) and the banks (16 spare flops on each ungated clock within 30 um of their anchors).
+
 Clock tree
 ----------
 

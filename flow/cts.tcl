@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/clock_tree.tcl
 read_libraries {SS FF}
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 read_sdc $constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

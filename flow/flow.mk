@@ -64,9 +64,18 @@ $(DBF_BUILD)/place.odb: $(STAMPS)/place.md5
 
 $(DBF_BUILD)/place.def $(DBF_BUILD)/placed.def: $(DBF_BUILD)/place.odb ;
 
+# SPARE CELLS
+# A configuration without spares gets a copy of the placement.
+$(STAMPS)/spares.md5: STAGE_INPUTS = $(DBF_BUILD)/place.odb flow/spares.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/spares.md5: | $(DBF_BUILD)/place.odb
+$(DBF_BUILD)/spares.odb: $(STAMPS)/spares.md5
+	$(call run_stage,spares)
+
+$(DBF_BUILD)/spares.def: $(DBF_BUILD)/spares.odb ;
+
 # CLOCK TREE, HOLD
-$(STAMPS)/cts.md5: STAGE_INPUTS = $(DBF_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS)
-$(STAMPS)/cts.md5: | $(DBF_BUILD)/place.odb
+$(STAMPS)/cts.md5: STAGE_INPUTS = $(DBF_BUILD)/spares.odb flow/cts.tcl flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/cts.md5: | $(DBF_BUILD)/spares.odb
 $(DBF_BUILD)/cts.odb: $(STAMPS)/cts.md5
 	$(call run_stage,cts)
 
@@ -76,6 +85,23 @@ $(STAMPS)/route.md5: | $(DBF_BUILD)/cts.odb
 $(DBF_BUILD)/route.odb: $(STAMPS)/route.md5
 	$(call run_stage,route)
 
+# BASE LAYERS DIGEST
+# Instances with master, place and orientation, and the GDS layers below M1
+# and on M8 to M9, of a final layout. A metal revision is built only on a
+# base whose digest equals the released one.
+BASE_DIGEST = handoff/dbf_base_layers.txt
+
+%/final/base_layers.txt: %/final/dbf.gds flow/base_digest.py
+	klayout -zz -r flow/base_digest.py -rd def=$*/final/dbf.def -rd gds=$< -rd out=$@ > $*/logs/base_digest.log 2>&1 \
+	  || { tail -20 $*/logs/base_digest.log; false; }
+
+base-digest: $(DBF_BUILD)/final/base_layers.txt
+	@cat $<
+
+.PHONY: base-digest
+
+ifeq ($(filter dbf_eco%,$(DBF_CONFIG)),)
+
 # HOLD AND ELECTRICAL ECO ON EXTRACTED WIRES
 $(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/route.odb flow/eco.tcl flow/clock_leaves.tcl flow/scan_chains.tcl flow/timing.tcl \
   $(SETTINGS) $(CONSTRAINTS)
@@ -84,6 +110,38 @@ $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,clock_leaves)
 	$(call run_stage,eco)
 	$(MAKE) --no-print-directory timing TIMING_STAGE=eco
+
+else
+
+# METAL REVISION ON THE BASE
+# The revision starts from the product's final database, built beforehand
+# in its own folder, and changes only wires and vias on M1 to M7. The
+# patched netlist's new cones are mapped onto spares by flow/eco_patch.py,
+# and flow/metal_eco.tcl wires, stitches and routes them.
+BASE_BUILD = build/dbf
+ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+$(DBF_BUILD)/base.checked: $(BASE_BUILD)/final/base_layers.txt $(BASE_DIGEST)
+	@mkdir -p $(@D)
+	@cmp -s $^ || { echo "the base in $(BASE_BUILD) is not the released base: its digest differs from $(BASE_DIGEST)"; \
+	  diff $^; false; }
+	cp $< $@
+
+$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/base.checked $(BASE_BUILD)/eco.odb $(BASE_BUILD)/eco.v \
+  $(BASE_BUILD)/reports/scan_chains_eco.txt $(DBF_BUILD)/synth/dbf.v flow/eco_patch.py flow/metal_eco.tcl \
+  flow/scan_chains.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/eco.md5: | $(DBF_BUILD)/base.checked $(DBF_BUILD)/synth/dbf.v
+$(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS) $(DBF_BUILD)/reports
+	python3 flow/eco_patch.py --liberty $(ECO_LIBS) --base $(BASE_BUILD)/eco.v --base-def $(BASE_BUILD)/eco.def \
+	  --patched $(DBF_BUILD)/synth/dbf.v --plan $(DBF_BUILD)/eco_plan.txt --report $(DBF_BUILD)/reports/eco_patch.txt \
+	  > $(LOGS)/eco_patch.log 2>&1 || { tail -30 $(LOGS)/eco_patch.log; false; }
+	DBF_BASE_BUILD=$(BASE_BUILD) DBF_ECO_PLAN=$(DBF_BUILD)/eco_plan.txt $(call run_stage,metal_eco)
+	$(MAKE) --no-print-directory timing TIMING_STAGE=eco
+
+endif
 
 # TIMING BY MODE AND CORNER
 # Each mode and corner is timed in a session of its own on the stage's
@@ -148,13 +206,14 @@ synth: $(DBF_BUILD)/synth/dbf.v
 floorplan: $(DBF_BUILD)/floorplan.odb
 scan: $(DBF_BUILD)/scan.odb
 place: $(DBF_BUILD)/place.odb
+spares: $(DBF_BUILD)/spares.odb
 cts: $(DBF_BUILD)/cts.odb
 route: $(DBF_BUILD)/route.odb
 eco: $(DBF_BUILD)/eco.odb
 gds: $(DBF_BUILD)/final/dbf.gds
 ir-floorplan: $(DBF_BUILD)/ir/floorplan.rpt
 
-.PHONY: FORCE synth floorplan scan place cts route eco gds ir-floorplan check-floorplan timing bumps channels
+.PHONY: FORCE synth floorplan scan place spares cts route eco gds ir-floorplan check-floorplan timing bumps channels
 
 # HAND-OFF VIEWS
 # The views are written from the ECO database and its extraction. The

@@ -71,16 +71,22 @@ proc read_mode {mode} {
   set ::constraints constraints/$mode.sdc
 }
 
-# Nets that a mode holds constant are left out of repair_design, yet
-# sign-off judges their slew in every mode. The BIST select fans out to
-# every SRAM wrapper, so its tree is repaired with the constants lifted.
-proc repair_electrical {} {
+# Every mode's constants lifted, giving back the mode to read again
+proc lift_cases {} {
   set mode [file rootname [file tail $::constraints]]
   unset_case_analysis [get_ports {scan_en test_mode}]
   set select [bist_select_pins]
   if {[llength $select]} {
     unset_case_analysis $select
   }
+  return $mode
+}
+
+# Nets that a mode holds constant are left out of repair_design, yet
+# sign-off judges their slew in every mode. The BIST select fans out to
+# every SRAM wrapper, so its tree is repaired with the constants lifted.
+proc repair_electrical {} {
+  set mode [lift_cases]
   repair_design -case_ports
   read_mode $mode
 }
@@ -118,17 +124,19 @@ set aspect_ratio 1.6                  ;# width over height
 # own macro arrangement (doc/floorplan.rst).
 set config [expr {[info exists ::env(DBF_CONFIG)] ? $::env(DBF_CONFIG) : "dbf"}]
 switch $config {
-  dbf {
+  dbf - dbf_eco1 {
     set frozen_core_width 410.40      ;# RTL freeze at e6082c2
     set frozen_core_height 257.04
     set macro_arrangement back_to_back
-    set gate_copy_reach 0             ;# off: the layout of release 1.1 stands
+    set gate_copy_reach 120           ;# um, a register this far from its inferred gate may get a copy
+    set spare_cells 1
   }
   dbf_r2 {
     set frozen_core_width 402.624     ;# RTL of 494d982, run r2_floorplan
     set frozen_core_height 252.72
     set macro_arrangement face_to_face
     set gate_copy_reach 120           ;# um, a register this far from its inferred gate may get a copy
+    set spare_cells 0                 ;# off: the layout of release 1.3 stands
   }
   default {
     error "no floorplan settings for configuration '$config'"
@@ -160,6 +168,31 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 set sram_read_reach 120               ;# um, a macro output net with a load farther than this gets a repeater
 set sram_read_local 40                ;# um, loads this near the pin stay on it
 set sram_read_buffer BUFx4f_ASAP7_75t_SL
+
+# SPARE CELLS
+# A group holds the mix below, on every tile of standard-cell rows. The kit
+# has no two-input multiplexer, so the AND-OR with an inverter stands in.
+# The crossing buffers are LVT, since a change may need to cross the middle
+# band within a core cycle.
+set spare_tile 25.0                   ;# um, every cell has a group within about 20 um
+set spare_group {
+  SDFHx1_ASAP7_75t_R   flop  2
+  NAND2x1_ASAP7_75t_R  nand2 2
+  NOR2x1_ASAP7_75t_R   nor2  2
+  INVx2_ASAP7_75t_R    inv   2
+  BUFx4f_ASAP7_75t_L   buf   2
+  AO21x1_ASAP7_75t_R   ao21  1
+  OA21x2_ASAP7_75t_R   oa21  1
+  AO22x1_ASAP7_75t_R   mux   1
+  XOR2x1_ASAP7_75t_R   xor2  1
+}
+set spare_bank_size 16
+set spare_bank_flop SDFHx1_ASAP7_75t_R
+set spare_bank_reach 30.0             ;# um, a bank flop from its anchors' centroid
+set spare_bank_anchors {
+  clk_core {u_core_sync.* order_request_q* order_pending_q* order_flag_q* core_busy_q* core_in_reset_q* config_request_q*}
+  clk_reg {u_csr.*}
+}
 
 # CLOCK TREE
 # SLVT buffers take about 140 ps off the insertion delay at SS, which every

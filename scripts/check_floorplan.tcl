@@ -1,8 +1,10 @@
 # Holds a placed layout and the flow's settings to the floorplan and scan
-# targets. Reads DEF (default placed.def in the build folder, or env DBF_CHECK_DEF).
+# targets. Reads DEF (default spares.def in the build folder, else eco.def, or env DBF_CHECK_DEF).
 source flow/settings.tcl
 read_views
-set def_file [expr {[info exists ::env(DBF_CHECK_DEF)] ? $::env(DBF_CHECK_DEF) : "$build_dir/placed.def"}]
+# A metal revision has no placement of its own, so its final DEF is read.
+set def_file [expr {[info exists ::env(DBF_CHECK_DEF)] ? $::env(DBF_CHECK_DEF) :
+  [file exists $build_dir/spares.def] ? "$build_dir/spares.def" : "$build_dir/eco.def"}]
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -228,6 +230,159 @@ proc clock_root {net} {
   return ""
 }
 
+# A clock net is gated when a clock gate stands between it and its port.
+proc clock_gated {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  set input [$inst findITerm A]
+  expr {$input ne "NULL" && [$input getNet] ne "NULL" && [clock_gated [$input getNet]]}
+}
+
+# SPARE CELLS
+# A pin is tied when a tie cell alone drives its net.
+proc tied {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set drivers {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [[$other getInst] getMaster]
+    }
+  }
+  expr {[llength $drivers] == 1 && [string match TIE* [[lindex $drivers 0] getName]] &&
+    ![llength [[$iterm getNet] getBTerms]]}
+}
+
+# Every tile of the spare grid whose rows can hold a group must have one,
+# with the whole mix, inside the tile or within a row height of it. A bank
+# of spare flops on each domain's ungated clock stands by its anchors; a
+# metal revision may have used some of them.
+set problems {}
+if {$spare_cells} {
+  set group_width 0
+  set mix {}
+  foreach {master kind count} $spare_group {
+    set group_width [expr {$group_width + $count * [[[ord::get_db] findMaster $master] getWidth]}]
+    dict set mix $kind $count
+  }
+  set group_width [expr {$group_width / 2 + [[[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] getWidth]}]
+  set columns [expr {max(1, round([$core dx] / ($spare_tile * $dbu)))}]
+  set tile_rows [expr {max(1, round([$core dy] / ($spare_tile * $dbu)))}]
+  set tile_width [expr {[$core dx] / double($columns)}]
+  set tile_height [expr {[$core dy] / double($tile_rows)}]
+  set spares {}
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    dict set spares [$inst getName] $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set groups 0
+  set margin [expr {round($row_height * $dbu)}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+      set x0 [expr {int([$core xMin] + $column * $tile_width)}]
+      set x1 [expr {int([$core xMin] + ($column + 1) * $tile_width)}]
+      set y0 [expr {int([$core yMin] + $tile_row * $tile_height)}]
+      set y1 [expr {int([$core yMin] + ($tile_row + 1) * $tile_height)}]
+      set room 0
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && min([$box xMax], $x1) - max([$box xMin], $x0) >= $group_width} {
+          set room 1
+          break
+        }
+      }
+      if {!$room} continue
+      set prefix [format "spare_g%02d_%02d" $column $tile_row]
+      set missing {}
+      dict for {kind count} [dict merge $mix {tielo 1 tiehi 1}] {
+        for {set index 0} {$index < $count} {incr index} {
+          set name [expr {$kind in {tielo tiehi} ? "${prefix}_$kind" : "${prefix}_${kind}_$index"}]
+          if {![dict exists $spares $name]} {
+            lappend missing $name
+            continue
+          }
+          set box [[dict get $spares $name] getBBox]
+          if {[$box xMin] < $x0 - $margin || [$box xMax] > $x1 + $margin || [$box yMin] < $y0 - $margin ||
+              [$box yMax] > $y1 + $margin} {
+            lappend problems "$name lies outside its tile"
+          }
+        }
+      }
+      if {[llength $missing]} {
+        lappend problems "tile $column,$tile_row has room for a group but lacks [join $missing]"
+      } else {
+        incr groups
+      }
+    }
+  }
+  puts [format "spare groups %d on %d x %d tiles, %d spare cells, %.2f um2" $groups $columns $tile_rows \
+    [dict size $spares] $spare_area]
+
+  dict for {clock patterns} $spare_bank_anchors {
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          incr count
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          break
+        }
+      }
+    }
+    if {!$count} {
+      lappend problems "no registers match the $clock bank's anchors"
+      continue
+    }
+    set bank 0
+    set unused 0
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]] || ![string match spare_* [$inst getName]]} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL" || [clock_root $net] ne $clock || [clock_gated $net]} continue
+      lassign [$inst getLocation] x y
+      set distance [microns [expr {abs($x - $sum_x / $count) + abs($y - $sum_y / $count)}]]
+      if {$distance > $spare_bank_reach} {
+        lappend problems [format "bank flop %s of %s lies %.1f um from its anchors" [$inst getName] $clock $distance]
+        continue
+      }
+      incr bank
+      if {[tied $inst D] && [tied $inst SI] && [tied $inst SE]} {
+        incr unused
+      }
+    }
+    puts "$clock bank: $bank spare flops on the ungated clock within $spare_bank_reach um of $count anchors,\
+      $unused of them unused with tied inputs"
+    if {$bank < $spare_bank_size} {
+      lappend problems "$clock has $bank spare flops on its ungated clock by its anchors, not $spare_bank_size"
+    }
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend problems "[$inst getName] stands in configuration $config, which has no spares"
+    }
+  }
+}
+verdict spare_cells $problems
+
 set problems {}
 set chained {}
 for {set index 0} {$index < 16} {incr index} {
@@ -275,7 +430,10 @@ for {set index 0} {$index < 16} {incr index} {
   }
   puts "chain $index: $length flops"
 }
+# A flop off the chains must have its data, scan input and scan enable
+# tied, as an unused spare has. Its name does not exempt it.
 set scan_flops 0
+set tied_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master] && ![string match DFFASR* $master]} {
@@ -283,12 +441,15 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDF* $master]} {
     incr scan_flops
-    if {![dict exists $chained $inst]} {
-      lappend problems "[$inst getName] is in no chain"
+    if {[dict exists $chained $inst]} continue
+    if {[tied $inst D] && [tied $inst SI] && [tied $inst SE]} {
+      incr tied_flops
+    } else {
+      lappend problems "[$inst getName] is in no chain and has a live data, scan input or scan enable"
     }
   }
 }
-puts "$scan_flops scan flops, [dict size $chained] in chains"
+puts "$scan_flops scan flops, [dict size $chained] in chains, $tied_flops off the chains with tied inputs"
 verdict scan_chains $problems
 
 if {$failures} {

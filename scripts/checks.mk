@@ -110,7 +110,7 @@ check-gating:
 	@$(call stage_note,$(CHECK_NETLIST))
 	@$(call logged,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_BUILD)/gating.txt timeout 600 env $(RUN_LAYOUT) \
 	  scripts/checks/gating.tcl,$(CHECKS_BUILD)/gating.log)
-	@head -n 9 $(CHECKS_BUILD)/gating.txt
+	@sed -n "1,/^flops /p" $(CHECKS_BUILD)/gating.txt
 	@tail -n 1 $(CHECKS_BUILD)/gating.log
 
 # POWER RUNS

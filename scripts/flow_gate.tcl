@@ -94,7 +94,8 @@ if {$routed_stage} {
     fail "$unrouted signal nets have no wire"
   }
 
-  set report $build_dir/reports/${stage}_drc.rpt
+  # A metal revision's router writes its markers from the metal change.
+  set report $build_dir/reports/[expr {[string match dbf_eco* $config] ? "metal_eco" : $stage}]_drc.rpt
   if {![file exists $report]} {
     fail "router DRC report $report is missing"
   } else {

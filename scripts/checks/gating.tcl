@@ -5,6 +5,7 @@ set netlist $::env(CHECK_NETLIST)
 set report $::env(CHECK_REPORT)
 set limit 95.0
 set units {u_bs clk_core u_decision clk_core u_filter clk_core u_store clk_core u_bist clk_core u_csr clk_reg}
+set shared_gates {u_filter_halves u_filter}     ;# unit, the unit whose root gate clocks it
 set block [read_checked_netlist $netlist]
 set problems {}
 
@@ -51,6 +52,28 @@ dict for {unit clock} $units {
 }
 
 # FLOPS AND MACROS
+# A flop whose clock pin a tie cell drives, as an unused spare's, is never
+# clocked, so it counts neither as gated nor as ungated.
+proc clock_tied {inst} {
+  set net [[clock_pin $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
+set tied_clocks 0
+# A unit is the first level of the name below any generate block, so the
+# filter halves at R = 2 (g_two_rows.u_filter_halves) count as a unit.
+proc unit_of {name} {
+  set levels [split $name .]
+  while {[llength $levels] > 1 && [string match g_* [lindex $levels 0]]} {
+    set levels [lrange $levels 1 end]
+  }
+  lindex $levels 0
+}
+
 set flops 0
 set gated 0
 set tied_only 0
@@ -64,11 +87,15 @@ foreach inst [$block getInsts] {
   set flop [is_flop $inst]
   set macro [is_macro $inst]
   if {!$flop && !$macro} continue
+  if {$flop && [clock_tied $inst]} {
+    incr tied_clocks
+    continue
+  }
   set path [clock_path [[clock_pin $inst] getNet]]
   set gates [lrange $path 1 end]
   set working [lmap gate $gates { if {[gate_is_tied $gate]} continue; set gate }]
   set name [plain_name $inst]
-  set unit [lindex [split $name .] 0]
+  set unit [unit_of $name]
   if {$flop} {
     incr flops
     if {[llength $working]} {
@@ -80,21 +107,22 @@ foreach inst [$block getInsts] {
       lappend ungated $name
     }
   }
-  if {![dict exists $units $unit]} continue
+  set owner [expr {[dict exists $shared_gates $unit] ? [dict get $shared_gates $unit] : $unit}]
+  if {![dict exists $units $owner]} continue
   if {$flop} {
     dict incr unit_flops $unit
   } else {
     dict incr unit_macros $unit
   }
   set root_clock [lindex $path 0]
-  if {$root_clock ne [dict get $units $unit]} {
+  if {$root_clock ne [dict get $units $owner]} {
     lappend problems "$name of $unit is clocked from $root_clock"
   }
-  set unit_gates [expr {[dict exists $root_gates $unit] ? [dict get $root_gates $unit] : {}}]
+  set unit_gates [expr {[dict exists $root_gates $owner] ? [dict get $root_gates $owner] : {}}]
   if {![llength [lmap gate $gates { if {$gate ni $unit_gates} continue; set gate }]]} {
-    lappend problems "$name is not behind the root gate of $unit"
+    lappend problems "$name is not behind the root gate of $owner"
   } elseif {[lindex $gates 0] ni $unit_gates} {
-    lappend problems "$name reaches the root gate of $unit through [plain_name [lindex $gates 0]] first"
+    lappend problems "$name reaches the root gate of $owner through [plain_name [lindex $gates 0]] first"
   } elseif {$flop} {
     dict incr root_flops $unit
     if {[llength $working] > 1} {
@@ -116,13 +144,24 @@ proc count {counts unit} {
   expr {[dict exists $counts $unit] ? [dict get $counts $unit] : 0}
 }
 
-puts $channel [format "%-12s %7s %10s %10s %7s %10s" unit flops root-gated fine-gated macros root-gated]
+# A unit behind another's root gate is listed after it, where the netlist has it.
+set table_units {}
 dict for {unit clock} $units {
-  puts $channel [format "%-12s %7d %10d %10d %7d %10d" $unit [count $unit_flops $unit] [count $root_flops $unit] \
+  lappend table_units $unit
+  dict for {shared owner} $shared_gates {
+    if {$owner eq $unit && ([dict exists $unit_flops $shared] || [dict exists $unit_macros $shared])} {
+      lappend table_units $shared
+    }
+  }
+}
+puts $channel [format "%-16s %7s %10s %10s %7s %10s" unit flops root-gated fine-gated macros root-gated]
+foreach unit $table_units {
+  puts $channel [format "%-16s %7d %10d %10d %7d %10d" $unit [count $unit_flops $unit] [count $root_flops $unit] \
     [count $fine_flops $unit] [count $unit_macros $unit] [count $root_macros $unit]]
 }
 puts $channel [format "flops %d, behind a working gate %d, %.2f%% (limit %.1f%%)" $flops $gated $share $limit]
 puts $channel "flops behind gates with a constant enable only: $tied_only"
+puts $channel "flops with a tied clock, left out: $tied_clocks"
 puts $channel "ungated flops:"
 foreach name $ungated {
   puts $channel "  $name"

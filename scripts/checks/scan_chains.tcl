@@ -83,14 +83,34 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # SCAN FLOPS OFF THE CHAINS
+# A flop may stay off the chains only with its data, scan input and scan
+# enable driven by tie cells alone, as an unused spare is. Its name does not
+# exempt it.
+proc tied {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]]} {
+    return 0
+  }
+  set drivers [lmap other [[$iterm getNet] getITerms] {
+    if {![$other isOutputSignal]} continue
+    [$other getInst] getMaster
+  }]
+  expr {[llength $drivers] == 1 && [string match TIE* [[lindex $drivers 0] getName]]}
+}
+
 set off_chain {}
+set tied_off 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $chained $inst]} continue
+  if {[tied $inst D] && [tied $inst SI] && [tied $inst SE]} {
+    incr tied_off
+  } else {
     lappend off_chain [plain_name $inst]
   }
 }
+puts "$tied_off scan flops off the chains with data, scan input and scan enable tied"
 if {[llength $off_chain]} {
-  lappend problems "[llength $off_chain] scan flops are in no chain, such as [lrange $off_chain 0 2]"
+  lappend problems "[llength $off_chain] scan flops are in no chain and have a live input, such as [lrange $off_chain 0 2]"
 }
 
 # FLOW DESCRIPTION
