@@ -23,6 +23,7 @@ Each domain has its own reset port, its own reset synchronizer and its own root 
 
 A few registers stay on the ungated clocks in the top: the reset synchronizers, the crossing synchronizers, the registered port valids, the core's latched configuration and the core half of the status handshakes.
 They are about 100 flops, against a goal of at least 95% of all flops behind gates.
+Revision eco1 adds 13 more in the top, built from spare flops on the ungated clocks (section Pictures done).
 
 Clock gating
 ------------
@@ -537,6 +538,7 @@ Crossings
 
 Every crossing is either a two-flop synchronizer (``dbf_sync``) on a single register output, or a held word that is captured only while a synchronized handshake signal says it is stable.
 The core-side synchronizers are in ``u_core_sync`` and the register-side ones in ``u_reg_sync``, both in the top and on the ungated clocks, so that a synchronized request can open a shut gate.
+Revision eco1 adds one synchronizer in each direction, also in the top on the ungated clocks (the last two rows).
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +576,12 @@ The core-side synchronizers are in ``u_core_sync`` and the register-side ones in
    * - ``core_busy_q``, ``core_in_reset_q``
      - core to register
      - synchronizer, live status level
+   * - ``picture_request_q`` (revision eco1)
+     - core to register
+     - synchronizer ``u_picture_request_sync``, four-phase request per finished picture
+   * - ``picture_ack_q`` (revision eco1)
+     - register to core
+     - synchronizer ``u_picture_ack_sync``, four-phase acknowledge
 
 Configuration
 ~~~~~~~~~~~~~
@@ -605,6 +613,168 @@ Bits 1 and 2 are sticky order errors.
 The core holds each error event in a pending flag and passes it as a four-phase request, which sets the register bit.
 Events that occur while a request is outstanding merge into one.
 A new event takes priority over a write of 1 to clear in the same cycle.
+
+Pictures done
+~~~~~~~~~~~~~
+
+The metal revision eco1 counts finished pictures in ``STATUS.pictures_done`` (Interface, section Pictures done).
+It is wired from spare cells, so its registers sit in the top on the ungated clocks, where the spare flops of each domain stand, and no gate enable changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Flops
+     - Function
+   * - ``picture_last_q``, ``picture_last_seen_q``
+     - ``clk_core``
+     - ``core_reset``
+     - 2
+     - the output's last word, registered twice
+   * - ``picture_pending_q``
+     - ``clk_core``
+     - ``core_reset``
+     - 1
+     - a picture that ended while the request was busy
+   * - ``picture_request_q``
+     - ``clk_core``
+     - ``core_reset``
+     - 1
+     - four-phase request, one per picture
+   * - ``u_picture_ack_sync``
+     - ``clk_core``
+     - none
+     - 2
+     - synchronizer of the acknowledge
+   * - ``u_picture_request_sync``
+     - ``clk_reg``
+     - none
+     - 2
+     - synchronizer of the request
+   * - ``picture_ack_q``
+     - ``clk_reg``
+     - none, it follows the synchronized request
+     - 1
+     - four-phase acknowledge
+   * - ``pictures_done_q``
+     - ``clk_reg``
+     - ``reg_reset``
+     - 4
+     - the count, read by ``u_csr`` as ``STATUS`` bits 7 to 4
+
+A picture ends at a ``clk_core`` edge at which the output handshake takes a word with picture end.
+The output register holds a word until SAO takes it, and the word after a picture's last word is never another last word, so the end is seen as the last word leaving the output.
+``picture_last_q`` registers ``smp_out_valid`` and tag bit 30 at every edge, and ``picture_last_seen_q`` registers ``picture_last_q``, so the edge after the one that took the word finds ``picture_last_seen_q`` high and ``picture_last_q`` low.
+Neither ``smp_out_ready`` nor the output register reaches the crossing registers within one cycle through spare gates, so only these two registers and the logic between them stand by the crossing.
+At that edge, if the request and the synchronized acknowledge are both low, ``picture_request_q`` rises, and otherwise ``picture_pending_q`` is set.
+The next rise of the request takes the pending picture.
+The request falls once the synchronized acknowledge is high, and it rises again only after the acknowledge has been seen low, as for the order events.
+Unlike those, pictures that end during a handshake are counted and never merged.
+On the register side the count steps at an edge at which the synchronized request is high and ``picture_ack_q`` is still low, and ``picture_ack_q`` takes the synchronized request at every edge.
+
+Latency
+^^^^^^^
+
+The request rises two ``clk_core`` cycles after the last word is taken.
+The first ``clk_reg`` edge after the request rises captures it in the synchronizer's first stage, or the second edge does when the first came too close to it.
+The output stage follows one edge later and the count steps one edge after that.
+A fourth ``clk_reg`` edge after the word is needed only when the first came before the request rose or too close to it, so the count changes at the third or fourth ``clk_reg`` edge after the ``clk_core`` edge that took the last word.
+That is within three ``clk_reg`` periods and two ``clk_core`` cycles (16.4 ns), and a setup time.
+This holds when no earlier picture is still crossing.
+
+Pending bound
+^^^^^^^^^^^^^
+
+A picture has to wait only if it ends before the handshake of the picture before it has completed its round trip, from one rise of the request to the earliest next rise.
+Each leg is a capture in a synchronizer that may miss the first edge, one more synchronizer edge and the register that answers, so each is at most three periods of the receiving clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Worst case
+     - At the nominal clocks
+   * - request rises to acknowledge rises
+     - 3 ``clk_reg`` periods
+     - 15.0 ns
+   * - acknowledge rises to request falls
+     - 3 ``clk_core`` cycles
+     - 2.13 ns
+   * - request falls to acknowledge falls
+     - 3 ``clk_reg`` periods
+     - 15.0 ns
+   * - acknowledge falls to the next rise of the request
+     - 3 ``clk_core`` cycles
+     - 2.13 ns
+   * - round trip
+     - 6 ``clk_reg`` periods and 6 ``clk_core`` cycles
+     - 34.3 ns, which is 48.3 ``clk_core`` cycles or 6.9 ``clk_reg`` cycles
+
+The interface sets no smallest picture beyond sizes in multiples of 8 luma samples, so we measured the shortest interval between the last words of two pictures.
+A directed simulation of the RTL at R = 4 with the nominal clocks sends 40 pictures back to back, with both inputs at full rate and ``smp_out_ready`` held high (``make DBF_CONFIG=dbf_eco1 eco1-shortest-picture``, which runs the cases below).
+It gives the same figures on the base RTL and on the revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pictures
+     - Interval between last words (``clk_core`` cycles)
+   * - 8x8, 4:2:0, either CTU size
+     - 155 to 162
+   * - 8x8, 4:4:4, either CTU size
+     - 161 to 162
+   * - 16x8 and 8x16, 4:2:0 and 4:4:4, 64x64 CTUs
+     - 161 to 184
+   * - 8x8, 4:2:0, at R = 2 (``DBF_DEFINES=DBF_ROWS=2``)
+     - 274 to 275
+
+Every picture start waits for the configuration handshake through the register side, which lines the picture up with a ``clk_reg`` edge.
+The intervals therefore fall near whole numbers of ``clk_reg`` periods, 155 cycles near 22 periods and 162 cycles near 23, and the interval of one kind of picture varies by up to one period.
+The shortest picture ends at least 155 ``clk_core`` cycles (109.9 ns) after the one before.
+
+That is 3.2 times the round trip, so at the nominal clocks the handshake is always free when a picture ends, and no picture ever waits in the pending flag.
+A picture could wait only if the round trip grew past 155 cycles, for example with ``clk_reg`` below about 57 MHz.
+As a margin the pending flag holds one picture, and a picture would be lost only if three ended within one round trip, which needs a round trip over 310 cycles (``clk_reg`` below about 28 MHz).
+
+Register reset
+^^^^^^^^^^^^^^
+
+A register reset clears ``pictures_done_q``.
+``picture_ack_q`` has no reset and follows the synchronized request during the reset too, so a request that crosses then is acknowledged without a step, and the core never waits on the register side.
+Take G as the ``clk_reg`` edge at which ``rst_reg_n`` is first sampled high.
+The second edge after G is the first that sees ``reg_reset`` low, and the count steps two edges after the request is captured, so every request captured at G or later is counted.
+The count after the reset therefore holds every picture whose last word is taken after G, none whose last word is taken two ``clk_reg`` cycles or more before G, and may or may not hold a picture taken between.
+
+Core reset
+^^^^^^^^^^
+
+A core reset clears ``picture_last_q``, ``picture_last_seen_q``, ``picture_pending_q`` and ``picture_request_q``.
+If the register side had already answered, its acknowledge falls as usual and the core raises no new request until it has seen it fall, so no picture is counted twice.
+A picture whose last word has not been taken when ``smp_out_valid`` falls is never counted.
+
+A picture whose last word was taken just before the reset may or may not be counted.
+We count d in ``clk_core`` cycles from the edge that took the last word to the edge at which ``rst_core_n`` is first sampled low, negative when that edge comes first.
+The reset synchronizer and its third stage take two edges (section Resets), so ``smp_out_valid`` falls at the second edge after the sampling edge, which can still take a word, and the request and the two output copies are cleared at the third.
+The last word can therefore be taken as late as d = -2.
+The request rises two edges after the word, so it is high for d + 1 cycles, and not at all for d of -1 or less.
+The register side is certain to capture the request only if it spans a whole ``clk_reg`` period, (d + 1) x 0.709 ns > 5.0 ns, which first holds at d = 7 (5.67 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - d (``clk_core`` cycles)
+     - Picture counted
+   * - last word not taken
+     - never
+   * - -2 to 6
+     - once or not at all
+   * - 7 or more
+     - exactly once
+
+A first sample that resolves late moves the reset one edge later, which only lengthens the request.
+The window assumes that the picture's end found the handshake free, as the pending bound ensures at the nominal clocks.
 
 Register port timing
 --------------------

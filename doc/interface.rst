@@ -370,7 +370,7 @@ Addresses not in the table read as 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - read
-     - [7:0] version 1, [11:8] rows per cycle R
+     - [7:0] version (1, or 2 in revision eco1), [11:8] rows per cycle R
    * - 0x0004
      - ``PICTURE_SIZE``
      - read, write
@@ -390,7 +390,7 @@ Addresses not in the table read as 0 and ignore writes.
    * - 0x0014
      - ``STATUS``
      - read, write 1 to clear bits 1 and 2
-     - [0] core busy, [1] sample_order, [2] record_order, [3] core in reset
+     - [0] core busy, [1] sample_order, [2] record_order, [3] core in reset, [7:4] ``pictures_done`` (revision eco1, 0 in the base)
    * - 0x0020
      - ``BIST_CONTROL``
      - read, write
@@ -414,3 +414,24 @@ A write of 1 to ``BIST_CONTROL.start`` requests a test, and start reads 1 until 
 A write while a test runs is ignored.
 ``BIST_STATUS.done`` clears when a test begins, and pass is 1 only if the test ran to its end with no fail flag.
 A core reset during the test gives done 1 and pass 0.
+
+Pictures done (revision eco1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision eco1 (``ID`` version 2) counts finished pictures in ``STATUS.pictures_done``, modulo 16.
+The base layout (``ID`` version 1) reads these bits as 0.
+
+A picture is finished when SAO takes its last output word, the word with picture end (tag bit 30), at a ``clk_core`` edge at which ``smp_out_valid`` and ``smp_out_ready`` are both high.
+The count steps once for each such word.
+It never steps earlier, so a picture whose last word is still offered, or any other word of it still to be sent, is not yet counted.
+
+The event crosses into ``clk_reg`` by a four-phase handshake (Clocks, resets and crossings, section Pictures done).
+The count changes at the third or fourth rising ``clk_reg`` edge after the ``clk_core`` edge that took the last word.
+A read of ``STATUS`` whose ``csr_ack`` rises at the fifth such edge or later therefore returns the new count, a read whose ``csr_ack`` rises at the third or earlier returns the old one, and a read at the fourth may return either.
+This holds whenever no earlier picture is still crossing, which is always the case at the nominal clocks.
+
+Writes to bits 7 to 4 are ignored, and bits 1 and 2 keep their write 1 to clear.
+A register reset clears the count.
+A picture that a core reset stops before its last word is taken is never counted, and a picture whose last word is taken just before a core reset may or may not be (Clocks, resets and crossings, section Pictures done, for both resets).
+A BIST run sends no output word, so it never steps the count.
+Scan shift leaves the count undefined, as it leaves every register, until the next register reset.

@@ -68,9 +68,9 @@ Checks
      - Seen to fail on
    * - scan
      - Traces all 16 chains in the netlist from ``scan_in`` through SI and QN pins, buffers and inverters (``INV`` and ``CKINVDC`` cells) to ``scan_out``, and compares each chain's clock, length, flop order and polarity with the chain description of the checked stage (``SCAN_DESCRIPTION``). Then shifts a different pseudo-random sequence through every chain in a simulation of the netlist with the kit's cell models (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns), reads every flop's QN pin after every shift and compares 96 bits at each output. ``SCAN_OPTIONS=+single_one`` shifts a single 1 into every chain instead.
-     - every chain intact, not empty, of one clock (chains 0 to 13 ``clk_core``, 14 and 15 ``clk_reg``) and as described, every scan flop on a chain, every flop and output bit right
+     - every chain intact, not empty, of one clock (chains 0 to 13 ``clk_core``, 14 and 15 ``clk_reg``) and as described, every scan flop on a chain unless its data, scan input and scan enable are driven by tie cells alone (an unused spare; its name does not exempt it), every flop and output bit right
      - ``make check-scan``
-     - Five inputs, each against the routed netlist and description of the flow run on the RTL of commit d17189e. ``SCAN_OPTIONS=+wrong_polarity=11``, which expects chain 11 inverted against its trace, gave "96 of 96 bits wrong" and the first wrong flop at position 0 (``SCAN FAIL``). ``SCAN_DESCRIPTION=build/checks/bad/scan_chains_flipped.txt``, with chain 11 described as not inverting, stopped after the trace with "chain 11 inverts 1 in the netlist and 0 in the description". ``build/checks/bad/scan_inverter.v``, with the hold buffer in front of flop 109 of chain 11 made an ``INVx2``, stopped with "chain 11 differs from the description at position 109". ``build/checks/bad/scan_cut.v``, with the SI pin of chain 5's first flop on an undriven net, stopped with "chain 5 is cut after 0 flops, at its scan input" and "1503 scan flops are in no chain". ``build/checks/bad/scan_enable_open.v``, with the SE pin of flop 700 of chain 11 tied low, passed the trace, and the shift found chain 11's flops wrong from position 700 on (``SCAN FAIL``). A stage without a description failed with "does not exist".
+     - Five inputs, each against the routed netlist and description of the flow run on the RTL of commit d17189e. ``SCAN_OPTIONS=+wrong_polarity=11``, which expects chain 11 inverted against its trace, gave "96 of 96 bits wrong" and the first wrong flop at position 0 (``SCAN FAIL``). ``SCAN_DESCRIPTION=build/checks/bad/scan_chains_flipped.txt``, with chain 11 described as not inverting, stopped after the trace with "chain 11 inverts 1 in the netlist and 0 in the description". ``build/checks/bad/scan_inverter.v``, with the hold buffer in front of flop 109 of chain 11 made an ``INVx2``, stopped with "chain 11 differs from the description at position 109". ``build/checks/bad/scan_cut.v``, with the SI pin of chain 5's first flop on an undriven net, stopped with "chain 5 is cut after 0 flops, at its scan input" and "1503 scan flops are in no chain". ``build/checks/bad/scan_enable_open.v``, with the SE pin of flop 700 of chain 11 tied low, passed the trace, and the shift found chain 11's flops wrong from position 700 on (``SCAN FAIL``). A stage without a description failed with "does not exist". ``/tmp/bad/live_spare.v``, the release 1.4 base's netlist with the data input of ``spare_g05_05_flop_0`` moved from its tie to a live net, failed with "1 scan flops are in no chain and have a live input, such as spare_g05_05_flop_0" (runs/spares_base.rst).
    * - bist
      - Resets the netlist in function mode, writes 1 to ``BIST_CONTROL`` through the register port, polls ``BIST_STATUS`` every 20 ``clk_reg`` cycles and reads ``BIST_FAIL``, in a simulation of the netlist with the macro models and the kit's cell models. Counts the reads and writes at every macro's clock pin while the test runs. ``BIST_MODELS`` names the macro models.
      - done and pass, every ``BIST_FAIL`` bit 0, every macro read and written five times an address in each background (2,560 each, 640 for ``fakeram7_64x256``) with no unknown select, done no sooner than 5,120 ``clk_core`` cycles after the start
@@ -87,7 +87,7 @@ Checks
      - ``make check-slvt``
      - ``build/checks/bad/slvt_inflated.v``, with every RVT and LVT logic cell renamed to its SLVT twin. ``make check-slvt CHECK_NETLIST=build/checks/bad/slvt_inflated.v`` gave 78.95% and failed. A netlist that does not exist (``missing.v``) failed with "does not exist".
    * - gating
-     - Follows the clock pin of every flop and macro back to its port through buffers, inverters and clock gates. A flop counts as gated when a gate with a non-constant enable lies on that path. Each unit's flops and macros must reach the port through the unit's root gate (``u_NAME_clock_gate.u_cell``) as the first gate, and the root gate's clock must come from the port through buffers alone. A gate on the root gate's enable and test enable nets, also fed from the port through buffers alone, is a copy that the clock tree makes for the SRAM clocks, and counts as the root gate, as in the clock check.
+     - Follows the clock pin of every flop and macro back to its port through buffers, inverters and clock gates. A flop counts as gated when a gate with a non-constant enable lies on that path. Each unit's flops and macros must reach the port through the unit's root gate (``u_NAME_clock_gate.u_cell``) as the first gate, and the root gate's clock must come from the port through buffers alone. A gate on the root gate's enable and test enable nets, also fed from the port through buffers alone, is a copy that the clock tree makes for the SRAM clocks, and counts as the root gate, as in the clock check. A flop whose clock pin a tie cell drives, an unused grid spare, is never clocked and is counted neither way. At R = 2 the filter halves (``u_filter_halves``) are checked against the root gate of ``u_filter``.
      - at least 95% of flops gated, and a root gate per unit
      - ``make check-gating``
      - ``build/checks/bad/gate_bypassed.v``, with the flops of ``u_decision`` on ``clk_core`` and their root gate driving an open net. ``make check-gating CHECK_NETLIST=build/checks/bad/gate_bypassed.v`` failed on 850 flops that are not behind the root gate of ``u_decision``. ``build/checks-own-r2-bad/copy_other_enable.v``, the first ECO netlist of the derivative with the enable of ``sram_clock_gate_1``, the copy of the root gate of ``u_bs`` above its eight macros, moved to the enable of ``u_store``: ``make DBF_CONFIG=dbf_r2 check-gating CHECK_NETLIST=build/checks-own-r2-bad/copy_other_enable.v`` failed on the eight macros, each "not behind the root gate of u_bs". Because the root gates of ``u_decision`` and ``u_filter`` share their enable, neither counts as a copy of the other: ``build/checks-own-r4-bad/filter_flop_on_decision_gate.v``, the release netlist with the clock pin of one ``u_filter`` flop moved to the output of the root gate of ``u_decision``, failed with that flop "not behind the root gate of u_filter".
@@ -212,13 +212,18 @@ Each configuration has six steps:
      - macros, placement, supplies, routing, router markers and slack of the ECO database
    * - floorplan-check
      - ``make check-floorplan``
-     - outline, macros, keep-outs, pin sides, routing layers and scan chains of the placed layout
+     - outline, macros, keep-outs, pin sides, routing layers, spare groups and banks, and scan chains of the placed layout (of the final layout for a metal revision)
    * - early
      - ``make early``
      - early sign-off of the constraints and taps on the placed layout
    * - equivalence
      - ``make equivalence``
-     - the last layout netlist against the synthesized one register by register, and the synthesized netlist against the RTL read with the configuration's defines
+     - the last layout netlist, without its unused spare cells, against the synthesized one register by register (registers free for a metal revision), and the synthesized netlist against the RTL read with the configuration's defines
+   * - synthesis (metal revision)
+     - ``make DBF_CONFIG=dbf_eco1 synth``
+     - the revision's patch applied to a copy of the frozen RTL and testbench, and the patched RTL synthesized
+
+A metal revision's function step runs the lock, design and bench checks (``make bench``), and its flow step waits for the product's flow, writes the base's GDS and digest, and makes the metal change on it, which stops when the digest differs from the committed one. It has no early sign-off, because it has no placement of its own.
 
 Both function steps and both configurations' layout steps start together.
 Within a configuration the layout steps follow one another, and early sign-off and equivalence run side by side at the end.
@@ -232,5 +237,7 @@ The flow gate takes a pending row only under its own configuration's name (``dbf
 The parts of CI that follow the configuration were each seen to fail on a bad input:
 
 * Equivalence, with the release netlist (``build/dbf/eco.v``) and its synthesized netlist proved against the RTL read with ``DBF_ROWS=2``: ``make equivalence EQUIVALENCE_DEFINES=DBF_ROWS=2 EQUIVALENCE_DIR=build/checks-own-r4-bad/equivalence`` passed the layout job and ended the RTL job not equivalent (exit 1) on bits 9 and 10 of ``u_csr.csr_rdata``, where the rows field of the ID register reads 4 in the netlist and 2 in the RTL. Without the define the same netlists passed both jobs in 54 s on two threads, and so did the first routed layout of the derivative against the RTL read with ``DBF_ROWS=2`` (47 s).
+* The floorplan check, on the release 1.4 base's spare-stage DEF with the 16 cells of group ``spare_g05_05`` taken out: it failed with "tile 5,5 has room for a group but lacks spare_g05_05_flop_0 ..." (runs/spares_base.rst).
+* The metal revision's flow step, with one field of the committed base digest changed: it stopped with "the base in build/dbf is not the released base: its digest differs from handoff/dbf_base_layers.txt" before the plan was made (runs/release14.rst).
 * The flow gate, on ``build/checks-own-r4-bad/gate``, the release database with its timing summary changed to -12.0 ps of setup slack in ``func`` at SS. With a pending row ``dbf:slack``, ``make flow-gate`` passed for ``DBF_CONFIG=dbf`` and failed for ``DBF_CONFIG=dbf_r2`` with "setup slack -12.0 ps, not listed in signoff/pending". Without the row it failed for ``dbf`` as well.
 * The CI script, with a stand-in for make that failed the derivative's flow gate and killed its early sign-off: the run printed both logs, listed ``dbf_r2-flow-gate FAILED`` and ``dbf_r2-early FAILED (no result)``, ended with ``ci: 10 passed, 2 failed`` and exited 1.

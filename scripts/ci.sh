@@ -2,7 +2,7 @@
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure. A step that cannot run counts as failed.
 set -u
-configs=${CI_CONFIGS:-dbf dbf_r2}
+configs=${CI_CONFIGS:-dbf dbf_eco1 dbf_r2}
 results=build/ci
 rm -rf "$results"
 mkdir -p "$results"
@@ -39,13 +39,38 @@ layout() {
   wait
 }
 
+# METAL REVISION
+# A revision is patched and synthesized at once, and its metal change waits
+# for the product's final database, whose base layers must match the
+# released digest. Its function step runs the lock, design and bench checks.
+revision() {
+  local config=$1
+  step "$config-function" nice -n 10 make DBF_CONFIG="$config" bench &
+  step "$config-synthesis" make DBF_CONFIG="$config" synth
+  while [ ! -s "$results/dbf-flow.result" ]; do
+    sleep 10
+  done
+  step "$config-flow" sh -c 'make DBF_CONFIG=dbf gds && make DBF_CONFIG="$0" ci-flow' "$config"
+  step "$config-flow-gate" make DBF_CONFIG="$config" flow-gate
+  step "$config-floorplan-check" make DBF_CONFIG="$config" check-floorplan
+  step "$config-equivalence" make DBF_CONFIG="$config" equivalence
+  wait
+}
+
 # FUNCTION AND LAYOUT OF EVERY CONFIGURATION SIDE BY SIDE
 # The function steps would take every core, so they run at a lower
 # priority and fill what the flows, the longest path, leave idle.
 start=$SECONDS
 for config in $configs; do
-  step "$config-function" nice -n 10 make DBF_CONFIG="$config" "${CI_FUNCTION_TARGET:-function}" &
-  layout "$config" &
+  case $config in
+    dbf_eco*)
+      revision "$config" &
+      ;;
+    *)
+      step "$config-function" nice -n 10 make DBF_CONFIG="$config" "${CI_FUNCTION_TARGET:-function}" &
+      layout "$config" &
+      ;;
+  esac
 done
 wait
 
@@ -56,7 +81,11 @@ failed=0
 failures=""
 summary=""
 for config in $configs; do
-  for name in function flow flow-gate floorplan-check early equivalence; do
+  case $config in
+    dbf_eco*) names="function synthesis flow flow-gate floorplan-check equivalence" ;;
+    *) names="function flow flow-gate floorplan-check early equivalence" ;;
+  esac
+  for name in $names; do
     name=$config-$name
     echo
     if [ -f "$results/$name.log" ]; then

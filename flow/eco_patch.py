@@ -1,0 +1,1092 @@
+#!/usr/bin/env python3
+# Maps a functional change onto the base layout's spare cells. The patched
+# netlist's registers are paired with the base's by name; every register
+# input or output port whose function differs gets the patched cone above
+# the nets that the base already has, built from spare gates and flops.
+import argparse
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 6144                            # random patterns per signature, in three thirds
+EXACT_SUPPORT = 20                      # inputs up to which a match is proved exhaustively
+BUFFER_REACH = 45.0                     # um, the longest new core-period wire without a spare buffer
+REGISTER_REACH = 150.0                  # um, the same for clk_reg logic, which has 5 ns
+
+# LIBERTY
+# Pin directions and output functions of every cell in the given files. A
+# cell with an ff group is a flop, one with a latch or a clock-gating
+# attribute a gate, and one without functions a macro.
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            start = match.end()
+            depth = 1
+            index = start
+            while depth:
+                brace = text.find("{", index)
+                close = text.find("}", index)
+                if brace != -1 and brace < close:
+                    depth += 1
+                    index = brace + 1
+                else:
+                    depth -= 1
+                    index = close + 1
+            body = text[start:index]
+            pins = {}
+            functions = {}
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
+                tail = body[pin.end():pin.end() + 4000]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", tail)
+                if not direction:
+                    continue
+                pins[pin.group(2)] = direction.group(1)
+                function = re.match(r"[^{}]*?function\s*:\s*\"([^\"]*)\"", tail, re.S)
+                if function and direction.group(1) == "output":
+                    functions[pin.group(2)] = function.group(1)
+            if re.search(r"\bff\s*\(", body):
+                kind = "flop"
+            elif re.search(r"\blatch\s*\(|clock_gating_integrated_cell", body):
+                kind = "gate"
+            elif functions:
+                kind = "logic"
+            else:
+                kind = "macro"
+            cells.setdefault(name, {"pins": pins, "functions": functions, "kind": kind})
+    return cells
+
+
+# A function is a sum of products of literals, as the kit writes them.
+def parse_sop(text):
+    text = text.strip()
+    if text in ("0", "1"):
+        return text
+    products = []
+    for term in text.split("+"):
+        term = term.strip()
+        if term.startswith("(") and term.endswith(")"):
+            term = term[1:-1]
+        literals = []
+        for literal in term.split("*"):
+            literal = literal.strip()
+            negated = literal.startswith("!")
+            name = literal.lstrip("!").strip()
+            if not re.fullmatch(r"\w+", name):
+                raise ValueError(f"unread function '{text}'")
+            literals.append((name, negated))
+        products.append(literals)
+    return products
+
+
+# VERILOG
+# A flat gate netlist: ports, and instances with named connections. A bus
+# connection is split into bits, most significant first.
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+    ports = {}
+    instances = {}
+    for statement in re.split(r";\s*\n", body):
+        statement = statement.strip()
+        if not statement:
+            continue
+        declaration = re.match(r"(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+        if declaration:
+            if declaration.group(1) in ("input", "output"):
+                for name in declaration.group(5).split(","):
+                    name = net_name(name)
+                    if declaration.group(2):
+                        high, low = int(declaration.group(3)), int(declaration.group(4))
+                        for bit in range(min(high, low), max(high, low) + 1):
+                            ports[f"{name}[{bit}]"] = declaration.group(1)
+                    else:
+                        ports[name] = declaration.group(1)
+            continue
+        if statement.startswith("assign"):
+            raise ValueError(f"{path}: assign statements are not read: {statement[:80]}")
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*;?$", statement, re.S)
+        if not match:
+            raise ValueError(f"{path}: unread statement: {statement[:80]}")
+        connections = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", match.group(3)):
+            value = pin.group(2).strip()
+            if not value:
+                continue
+            if value.startswith("{"):
+                bits = [net_name(part) for part in value[1:-1].split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin.group(1)}[{index}]"] = bit
+            else:
+                connections[pin.group(1)] = net_name(value)
+        instances[net_name(match.group(2))] = (match.group(1), connections)
+    return ports, instances
+
+
+class Design:
+    def __init__(self, path, cells):
+        self.ports, self.instances = read_netlist(path)
+        self.cells = cells
+        self.instances = {name: entry for name, entry in self.instances.items()
+                          if entry[1] or entry[0] in cells}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, connections) in self.instances.items():
+            cell = cells.get(master)
+            for pin, net in connections.items():
+                base_pin = pin.split("[")[0]
+                direction = cell["pins"].get(pin, cell["pins"].get(base_pin)) if cell else None
+                if cell is None:
+                    raise ValueError(f"{path}: {name} is of unknown cell {master}")
+                if direction == "output":
+                    self.driver[net] = (name, pin)
+                elif direction == "input":
+                    self.loads[net].append((name, pin))
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.driver[port] = ("port", port)
+            else:
+                self.loads[port].append(("port", port))
+
+    def kind(self, name):
+        return self.cells[self.instances[name][0]]["kind"]
+
+    def registers(self):
+        return {register_name(name): name for name in self.instances if self.kind(name) == "flop"}
+
+
+# Synthesis appends the kind of its flop to a register's name, which may
+# differ between two runs over the same register.
+def register_name(instance):
+    return instance.split("$")[0]
+
+
+# SIGNATURES
+# Sources get random words keyed by what both designs share: port names,
+# register names, clock gates' and macros' pins. Undriven nets read 0.
+class Simulator:
+    def __init__(self, design, seed):
+        self.design = design
+        self.seed = seed
+        self.values = {}
+        self.sops = {}
+
+    # A third of the patterns is uniform, a third has each source at 1 one
+    # time in 16 and a third at 0 one time in 16, so that decodes of wide
+    # registers (an address compare) are met too.
+    def source(self, key):
+        generator = random.Random(f"{self.seed}:{key}")
+        third = WIDTH // 3
+        uniform = generator.getrandbits(third)
+        sparse = generator.getrandbits(third) & generator.getrandbits(third) & generator.getrandbits(third) & \
+            generator.getrandbits(third)
+        dense = generator.getrandbits(third) | generator.getrandbits(third) | generator.getrandbits(third) | \
+            generator.getrandbits(third)
+        return uniform | sparse << third | dense << (2 * third)
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        mask = (1 << WIDTH) - 1
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.design.driver.get(current)
+            if driver is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "port":
+                self.values[current] = self.source(f"port:{pin}")
+                stack.pop()
+                continue
+            master, connections = self.design.instances[name]
+            cell = self.design.cells[master]
+            if cell["kind"] == "flop":
+                state = self.source(f"reg:{register_name(name)}")
+                function = cell["functions"].get(pin, "IQN")
+                self.values[current] = state if "IQN" in function or pin.startswith("QN") else state ^ mask
+                stack.pop()
+                continue
+            if cell["kind"] in ("gate", "macro"):
+                self.values[current] = self.source(f"{cell['kind']}:{name}/{pin}")
+                stack.pop()
+                continue
+            sop = self.sops.setdefault((master, pin), parse_sop(cell["functions"][pin]))
+            if sop in ("0", "1"):
+                self.values[current] = 0 if sop == "0" else mask
+                stack.pop()
+                continue
+            inputs = {literal for product in sop for literal, _ in product}
+            missing = [connections[input_pin] for input_pin in inputs
+                       if input_pin in connections and connections[input_pin] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            result = 0
+            for product in sop:
+                term = mask
+                for literal, negated in product:
+                    bit = self.values.get(connections.get(literal), 0)
+                    term &= (bit ^ mask) if negated else bit
+                result |= term
+            self.values[current] = result
+            stack.pop()
+        return self.values[net]
+
+
+# Support: the sources in a net's fan-in cone, as keys shared by both designs.
+def support(design, net, memo):
+    if net in memo:
+        return memo[net]
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = design.driver.get(current)
+        if driver is None:
+            memo[current] = frozenset()
+            stack.pop()
+            continue
+        name, pin = driver
+        if name == "port":
+            memo[current] = frozenset([f"port:{pin}"])
+            stack.pop()
+            continue
+        master, connections = design.instances[name]
+        kind = design.cells[master]["kind"]
+        if kind == "flop":
+            memo[current] = frozenset([f"reg:{register_name(name)}"])
+            stack.pop()
+            continue
+        if kind in ("gate", "macro"):
+            memo[current] = frozenset([f"{kind}:{name}/{pin}"])
+            stack.pop()
+            continue
+        inputs = [net_in for input_pin, net_in in connections.items()
+                  if design.cells[master]["pins"].get(input_pin) == "input"]
+        missing = [net_in for net_in in inputs if net_in not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = frozenset().union(*(memo[net_in] for net_in in inputs))
+        stack.pop()
+    return memo[net]
+
+
+# Exhaustive comparison over a small support: each source becomes a column
+# of the truth table, and both cones are evaluated on it.
+def truth_table(design, net, keys):
+    size = 1 << len(keys)
+    mask = (1 << size) - 1
+    columns = {}
+    for index, key in enumerate(keys):
+        block = (1 << (1 << index)) - 1
+        pattern = 0
+        period = 1 << (index + 1)
+        for start in range(1 << index, size, period):
+            pattern |= block << start
+        columns[key] = pattern & mask
+
+    class Exhaustive(Simulator):
+        def source(self, key):
+            return columns[key]
+
+    simulator = Exhaustive(design, 0)
+    global WIDTH
+    saved = WIDTH
+    WIDTH = size
+    try:
+        return simulator.value(net)
+    finally:
+        WIDTH = saved
+
+
+# PLACEMENT OF THE BASE
+def read_def_locations(path):
+    locations = {}
+    units = 1000
+    with open(path) as handle:
+        text = handle.read()
+    units_match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if units_match:
+        units = int(units_match.group(1))
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        words = entry.split()
+        if len(words) < 3:
+            continue
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
+        if placed:
+            name = words[1].replace("\\", "")
+            locations[name] = (int(placed.group(1)) / units, int(placed.group(2)) / units, words[2])
+    pins = {}
+    pin_section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
+    if pin_section:
+        for entry in pin_section.group(1).split(";"):
+            words = entry.split()
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+            if len(words) > 1 and placed:
+                pins[words[1].replace("\\", "")] = (int(placed.group(1)) / units, int(placed.group(2)) / units)
+    return locations, pins
+
+
+# LOGIC MINIMIZATION
+# Prime implicants of a function of a few inputs, and a cover from them, for
+# the function and its complement, so that a gate is built from whichever
+# form is smaller.
+def truth_of_sop(sop, inputs):
+    rows = 1 << len(inputs)
+    table = 0
+    for row in range(rows):
+        values = {name: (row >> index) & 1 for index, name in enumerate(inputs)}
+        if sop == "1" or (sop != "0" and any(all(values[name] != negated for name, negated in product)
+                                              for product in sop)):
+            table |= 1 << row
+    return table
+
+
+def cover(table, inputs):
+    count = len(inputs)
+    rows = 1 << count
+    minterms = [row for row in range(rows) if (table >> row) & 1]
+    if not minterms:
+        return "0"
+    if len(minterms) == rows:
+        return "1"
+    terms = {(row, 0) for row in minterms}      # value bits, don't-care mask
+    primes = set()
+    while terms:
+        merged = set()
+        used = set()
+        term_list = sorted(terms)
+        for index, (value, mask) in enumerate(term_list):
+            for other_value, other_mask in term_list[index + 1:]:
+                if mask != other_mask:
+                    continue
+                difference = value ^ other_value
+                if difference and not difference & (difference - 1):
+                    merged.add((value & ~difference, mask | difference))
+                    used.add((value, mask))
+                    used.add((other_value, other_mask))
+        primes |= terms - used
+        terms = merged
+    chosen = []
+    remaining = set(minterms)
+    while remaining:
+        best = max(primes, key=lambda prime: (
+            sum(1 for row in remaining if row & ~prime[1] == prime[0]), bin(prime[1]).count("1")))
+        chosen.append(best)
+        remaining -= {row for row in remaining if row & ~best[1] == best[0]}
+    return [[(inputs[index], not (value >> index) & 1) for index in range(count) if not (mask >> index) & 1]
+            for value, mask in chosen]
+
+
+# MAPPING ONTO THE SPARE MIX
+# A product of sums is mapped by a small tree cover with these cells. Each
+# choice returns its cost in cells and a builder.
+PRIMITIVES = {
+    "inv": ("INVx2_ASAP7_75t_R", ["A"], "Y"),
+    "nand2": ("NAND2x1_ASAP7_75t_R", ["A", "B"], "Y"),
+    "nor2": ("NOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
+    "ao21": ("AO21x1_ASAP7_75t_R", ["A1", "A2", "B"], "Y"),
+    "oa21": ("OA21x2_ASAP7_75t_R", ["A1", "A2", "B"], "Y"),
+    "mux": ("AO22x1_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
+    "xor2": ("XOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
+    "buf": ("BUFx4f_ASAP7_75t_L", ["A"], "Y"),
+}
+
+
+class Mapper:
+    """Builds cells into a list of nodes: (kind, inputs, output reference)."""
+
+    def __init__(self):
+        self.nodes = []
+        self.inverted = {}
+
+    def emit(self, kind, inputs):
+        self.nodes.append((kind, inputs))
+        return ("node", len(self.nodes) - 1)
+
+    def invert(self, reference):
+        if reference[0] == "const":
+            return ("const", 1 - reference[1])
+        if reference not in self.inverted:
+            self.inverted[reference] = self.emit("inv", [reference])
+        return self.inverted[reference]
+
+
+def tree(sop):
+    if sop in ("0", "1"):
+        return ("const", int(sop))
+    products = []
+    for product in sop:
+        literals = [("lit", name, negated) for name, negated in product]
+        products.append(literals[0] if len(literals) == 1 else ("and", literals))
+    return products[0] if len(products) == 1 else ("or", products)
+
+
+def binary(node):
+    if node[0] in ("and", "or"):
+        children = [binary(child) for child in node[1]]
+        while len(children) > 2:
+            pairs = [(node[0], children[index:index + 2]) if index + 1 < len(children) else children[index]
+                     for index in range(0, len(children), 2)]
+            children = pairs
+        return (node[0], children)
+    return node
+
+
+def is_xor(sop):
+    if sop in ("0", "1") or len(sop) != 2 or any(len(product) != 2 for product in sop):
+        return None
+    first, second = ({name: negated for name, negated in product} for product in sop)
+    if set(first) != set(second) or any(first[name] == second[name] for name in first):
+        return None
+    names = sorted(first)
+    odd = sum(first.values()) % 2 == 1       # one literal negated in each product: XOR
+    return names, odd
+
+
+def direct(node, positive, inputs):
+    """Cheapest build of node in the wanted polarity whose last cell is not an inverter."""
+    kind = node[0]
+    if kind == "const":
+        value = node[1] if positive else 1 - node[1]
+        return 0, lambda mapper: ("const", value)
+    if kind == "lit":
+        _, name, negated = node
+        wanted = negated != positive
+        if inputs[name].get(wanted) is not None:
+            return 0, lambda mapper: inputs[name][wanted]
+        return None
+    a, b = node[1]
+
+    def gate(cell, parts, polarities):
+        costs = [plan(part, polarity, inputs) for part, polarity in zip(parts, polarities)]
+        total = 1 + sum(cost for cost, _ in costs)
+        return total, lambda mapper: mapper.emit(cell, [build(mapper) for _, build in costs])
+
+    options = []
+    if kind == "and":
+        if positive:
+            options.append(gate("nor2", [a, b], [False, False]))
+            for first, second in ((a, b), (b, a)):
+                if first[0] == "or" and len(first[1]) == 2:
+                    options.append(gate("oa21", [first[1][0], first[1][1], second], [True, True, True]))
+        else:
+            options.append(gate("nand2", [a, b], [True, True]))
+    else:
+        if positive:
+            options.append(gate("nand2", [a, b], [False, False]))
+            if a[0] == "and" and len(a[1]) == 2 and b[0] == "and" and len(b[1]) == 2:
+                options.append(gate("mux", [a[1][0], a[1][1], b[1][0], b[1][1]], [True] * 4))
+            for first, second in ((a, b), (b, a)):
+                if first[0] == "and" and len(first[1]) == 2:
+                    options.append(gate("ao21", [first[1][0], first[1][1], second], [True, True, True]))
+        else:
+            options.append(gate("nor2", [a, b], [True, True]))
+    return min(options, key=lambda option: option[0])
+
+
+def plan(node, positive, inputs):
+    """Cost and builder of node in the wanted polarity, an inverter allowed last."""
+    same = direct(node, positive, inputs)
+    other = direct(node, not positive, inputs)
+    if same is not None and (other is None or same[0] <= other[0] + 1):
+        return same
+    cost, build = other
+    return cost + 1, lambda mapper: mapper.invert(build(mapper))
+
+
+def map_function(mapper, function_sop, inputs):
+    """Builds a gate's function from spare cells over the inputs' available
+    polarities, and returns the polarities of its output that exist."""
+    names = sorted({name for product in function_sop for name, _ in product}) if function_sop not in ("0", "1") \
+        else []
+    table = truth_of_sop(function_sop, names)
+    full = (1 << (1 << len(names))) - 1
+    xor = is_xor(cover(table, names)) if names else None
+    if xor:
+        pair, odd = xor
+        parity = odd
+        references = []
+        for name in pair:
+            if inputs[name].get(True) is not None:
+                references.append(inputs[name][True])
+            else:
+                references.append(inputs[name][False])
+                parity = not parity
+        return {parity: mapper.emit("xor2", references)}
+    candidates = []
+    for function_polarity, target in ((True, table), (False, table ^ full)):
+        node = binary(tree(cover(target, names)))
+        for positive in (True, False):
+            cost, build = plan(node, positive, inputs)
+            candidates.append((cost, function_polarity == positive, build))
+    cost, polarity, build = min(candidates, key=lambda candidate: candidate[0])
+    return {polarity: build(mapper)}
+
+
+PRIMITIVE_TABLES = {
+    "inv": lambda v: 1 - v[0],
+    "nand2": lambda v: 1 - (v[0] & v[1]),
+    "nor2": lambda v: 1 - (v[0] | v[1]),
+    "ao21": lambda v: (v[0] & v[1]) | v[2],
+    "oa21": lambda v: (v[0] | v[1]) & v[2],
+    "mux": lambda v: (v[0] & v[1]) | (v[2] & v[3]),
+    "xor2": lambda v: v[0] ^ v[1],
+    "buf": lambda v: v[0],
+}
+
+
+def check_mapping(mapper, first_node, output, function_sop, inputs):
+    """Every row of the gate's truth table, on the cells just built."""
+    names = sorted(inputs)
+    inverse = {output_: source for source, output_ in mapper.inverted.items()}
+    for row in range(1 << len(names)):
+        values = {}
+        consistent = True
+        for index, name in enumerate(names):
+            bit = (row >> index) & 1
+            for polarity, reference_ in inputs[name].items():
+                if reference_ is None:
+                    continue
+                value = bit if polarity else 1 - bit
+                if reference_[0] == "const" and reference_[1] != value or values.get(reference_, value) != value:
+                    consistent = False
+                values[reference_] = value
+        if not consistent:
+            continue
+        node_values = {}
+
+        def read(reference):
+            if reference[0] == "const":
+                return reference[1]
+            if reference[0] == "node" and reference[1] >= first_node and reference[1] in node_values:
+                return node_values[reference[1]]
+            if reference in values:
+                return values[reference]
+            if reference in inverse:
+                return 1 - read(inverse[reference])
+            raise KeyError(reference)
+
+        for index in range(first_node, len(mapper.nodes)):
+            kind, node_inputs = mapper.nodes[index]
+            try:
+                node_values[index] = PRIMITIVE_TABLES[kind]([read(reference) for reference in node_inputs])
+            except KeyError:
+                continue
+        expected = truth_of_sop(function_sop, names) >> row & 1
+        for polarity, reference_ in output.items():
+            if read(reference_) != (expected if polarity else 1 - expected):
+                raise RuntimeError(f"mapping of '{function_sop}' is wrong at row {row}")
+
+
+# PATCH
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--base", required=True, help="the base layout's netlist")
+    parser.add_argument("--base-def", required=True)
+    parser.add_argument("--patched", required=True, help="the synthesized netlist of the patched RTL")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--seed", default="eco")
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    base = Design(arguments.base, cells)
+    patched = Design(arguments.patched, cells)
+    locations, pin_locations = read_def_locations(arguments.base_def)
+    base_values = Simulator(base, arguments.seed)
+    patched_values = Simulator(patched, arguments.seed)
+    report = []
+
+    def say(line):
+        print(line)
+        report.append(line)
+
+    # TARGETS
+    # Register data inputs and output ports whose function differs, and new
+    # registers. A register that the base has and the patch lacks cannot be
+    # taken out in metal.
+    base_registers = {key: name for key, name in base.registers().items() if not name.startswith("spare_")}
+    patched_registers = patched.registers()
+    changed = []
+    new_registers = sorted(patched_registers[key] for key in set(patched_registers) - set(base_registers))
+    removed = sorted(set(base_registers) - set(patched_registers))
+    if removed:
+        raise RuntimeError(f"the patch removes registers: {removed[:5]}")
+    base_instance = {}
+    for key in sorted(set(patched_registers) & set(base_registers)):
+        name = patched_registers[key]
+        base_instance[name] = base_registers[key]
+        patched_net = patched.instances[name][1].get("D")
+        base_net = base.instances[base_registers[key]][1].get("D")
+        if patched_values.value(patched_net) != base_values.value(base_net):
+            changed.append(name)
+
+    # A register that reads a new register has changed, however rarely the
+    # random patterns reach the path between them.
+    reached = set()
+    front = [net for name in new_registers for pin, net in patched.instances[name][1].items()
+             if cells[patched.instances[name][0]]["pins"].get(pin) == "output"]
+    seen = set(front)
+    while front:
+        net = front.pop()
+        for name, pin in patched.loads.get(net, []):
+            if name == "port":
+                continue
+            master, connections = patched.instances[name]
+            if cells[master]["kind"] != "logic":
+                if cells[master]["kind"] == "flop" and pin == "D":
+                    reached.add(name)
+                continue
+            for output_pin, output_net in connections.items():
+                if cells[master]["pins"].get(output_pin) == "output" and output_net not in seen:
+                    seen.add(output_net)
+                    front.append(output_net)
+    changed = sorted(set(changed) | {name for name in reached if name in base_instance})
+    changed_ports = [port for port, direction in patched.ports.items() if direction == "output"
+                     and not port.startswith("scan_out")
+                     and port in base.ports and patched_values.value(port) != base_values.value(port)]
+    for name, (master, connections) in patched.instances.items():
+        kind = cells[master]["kind"]
+        if kind != "macro" or name not in base.instances:
+            continue
+        for pin, net in connections.items():
+            base_net = base.instances[name][1].get(pin)
+            if cells[master]["pins"].get(pin.split("[")[0]) == "input" and base_net is not None and \
+                    patched_values.value(net) != base_values.value(base_net) and pin not in ("CLK", "clk"):
+                raise RuntimeError(f"the patch changes the input {pin} of {name}, which is not mapped")
+    if changed_ports:
+        raise RuntimeError(f"the patch changes output ports, which is not mapped: {changed_ports[:5]}")
+    say(f"registers changed {len(changed)}: {' '.join(changed)}")
+    say(f"registers added {len(new_registers)}: {' '.join(new_registers)}")
+
+    # BASE NETS BY SIGNATURE
+    mask = (1 << WIDTH) - 1
+    by_signature = defaultdict(list)
+    for net in base.driver:
+        by_signature[base_values.value(net)].append(net)
+    base_support = {}
+    patched_support = {}
+
+    def location_of_net(net):
+        name, pin = base.driver[net]
+        if name == "port":
+            return pin_locations.get(pin, (0.0, 0.0))
+        x, y, _ = locations[name]
+        return x, y
+
+    def clock_port(design, net):
+        seen = 0
+        while seen < 64:
+            driver = design.driver.get(net)
+            if driver is None:
+                return None, False
+            name, pin = driver
+            if name == "port":
+                return pin, False
+            master, connections = design.instances[name]
+            if cells[master]["kind"] == "gate":
+                return clock_port(design, connections["CLK"])[0], True
+            net = connections.get("A")
+            seen += 1
+        return None, False
+
+    # CONE EXTRACTION
+    # A patched net resolves to a base net of the same function and inputs,
+    # to a new register's output, or to a new gate over resolved nets.
+    resolved = {}
+    new_gates = []
+
+    def match(net, anchor):
+        signature = patched_values.value(net)
+        keys = support(patched, net, patched_support)
+        found = []
+        for candidate_signature, inverted in ((signature, False), (signature ^ mask, True)):
+            for candidate in by_signature.get(candidate_signature, []):
+                if support(base, candidate, base_support) != keys:
+                    continue
+                found.append((inverted, candidate))
+        if not found:
+            return None
+        if signature in (0, mask) or len(keys) <= EXACT_SUPPORT:
+            ordered = sorted(keys)
+            if len(ordered) > EXACT_SUPPORT:
+                return None
+            table = truth_table(patched, net, ordered)
+            full = (1 << (1 << len(ordered))) - 1
+            found = [(inverted, candidate) for inverted, candidate in found
+                     if truth_table(base, candidate, ordered) == (table ^ full if inverted else table)]
+            if not found:
+                return None
+
+        # A net on a port of the block is taken only when nothing else
+        # carries the function, so that no new wire loads a port. Of the
+        # rest the nearest is taken, an inverted one costing an inverter,
+        # which is worth about 15 um of wire.
+        def distance(entry):
+            x, y = location_of_net(entry[1])
+            return (entry[1] in base.ports, abs(x - anchor[0]) + abs(y - anchor[1]) + (15.0 if entry[0] else 0.0))
+        inverted, candidate = min(found, key=distance)
+        return ("base", candidate, inverted)
+
+    def resolve(net, anchor):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in resolved:
+                stack.pop()
+                continue
+            driver = patched.driver.get(current)
+            if driver is None:
+                resolved[current] = ("const", 0)
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "port":
+                resolved[current] = ("base", current, False)
+                stack.pop()
+                continue
+            master, connections = patched.instances[name]
+            kind = cells[master]["kind"]
+            if kind == "flop":
+                if name in base_instance:
+                    base_net = base.instances[base_instance[name]][1].get("QN")
+                    resolved[current] = ("base", base_net, False)
+                else:
+                    resolved[current] = ("register", name)
+                stack.pop()
+                continue
+            if kind in ("gate", "macro"):
+                resolved[current] = ("base", base.instances[name][1][pin], False)
+                stack.pop()
+                continue
+            found = match(current, anchor)
+            if found:
+                resolved[current] = found
+                stack.pop()
+                continue
+            inputs = {input_pin: input_net for input_pin, input_net in connections.items()
+                      if cells[master]["pins"].get(input_pin) == "input"}
+            missing = [input_net for input_net in inputs.values() if input_net not in resolved]
+            if missing:
+                stack.extend(missing)
+                continue
+            resolved[current] = ("gate", name)
+            new_gates.append(name)
+            stack.pop()
+
+    banks = {}
+    for name, (x, y, master) in locations.items():
+        bank = re.match(r"spare_(core|reg)_bank_flop_(\d+)$", name)
+        if bank:
+            banks.setdefault(f"clk_{bank.group(1)}", []).append((int(bank.group(2)), name, x, y))
+    register_spares = {}
+    for name in new_registers:
+        clock, gated = clock_port(patched, patched.instances[name][1]["CLK"])
+        if clock not in banks or gated:
+            raise RuntimeError(f"new register {name} is clocked from {clock}{' through a gate' if gated else ''}, "
+                               "and only the ungated banks can take it")
+        number, spare, x, y = sorted(banks[clock])[0]
+        banks[clock].remove((number, spare, x, y))
+        register_spares[name] = (spare, x, y)
+    for name in changed:
+        x, y, _ = locations[base_instance[name]]
+        before = len(new_gates)
+        resolve(patched.instances[name][1]["D"], (x, y))
+        say(f"cone of {name}: {len(new_gates) - before} new gates")
+    for name in new_registers:
+        _, x, y = register_spares[name]
+        before = len(new_gates)
+        resolve(patched.instances[name][1]["D"], (x, y))
+        say(f"cone of {name}: {len(new_gates) - before} new gates")
+    say(f"patched gates to build {len(new_gates)}")
+    for net, entry in sorted(resolved.items()):
+        if entry[0] == "base":
+            say(f"cut {net} = {'!' if entry[2] else ''}{entry[1]}")
+
+    # CELLS FROM THE SPARE MIX
+    mapper = Mapper()
+    references = {}
+
+    def forms(net):
+        entry = resolved[net]
+        if entry[0] == "base":
+            available = {not entry[2]: ("net", entry[1])}
+        elif entry[0] == "register":
+            available = {True: ("register", entry[1])}
+        elif entry[0] == "const":
+            return {True: entry, False: ("const", 1 - entry[1])}
+        else:
+            available = dict(references[net])
+        for polarity, reference_ in list(available.items()):
+            if reference_ in mapper.inverted:
+                available[not polarity] = mapper.inverted[reference_]
+        return available
+
+    # A register's data pin takes the signal itself.
+    def reference(net):
+        available = forms(net)
+        if available.get(True) is not None:
+            return available[True]
+        return mapper.invert(available[False])
+
+    ordered_gates = []
+    placed = set()
+
+    def visit(name):
+        if name in placed:
+            return
+        placed.add(name)
+        master, connections = patched.instances[name]
+        for input_pin, input_net in connections.items():
+            if cells[master]["pins"].get(input_pin) == "input" and resolved.get(input_net, ("",))[0] == "gate":
+                visit(resolved[input_net][1])
+        ordered_gates.append(name)
+
+    for name in new_gates:
+        visit(name)
+    for name in ordered_gates:
+        master, connections = patched.instances[name]
+        outputs = [pin for pin in connections if cells[master]["pins"].get(pin) == "output"]
+        if len(outputs) != 1:
+            raise RuntimeError(f"gate {name} ({master}) has {len(outputs)} outputs")
+        output_pin = outputs[0]
+        function_sop = parse_sop(cells[master]["functions"][output_pin])
+        inputs = {pin: forms(net) for pin, net in connections.items() if cells[master]["pins"].get(pin) == "input"}
+        first = len(mapper.nodes)
+        output = map_function(mapper, function_sop, inputs)
+        check_mapping(mapper, first, output, function_sop, inputs)
+        references[connections[output_pin]] = output
+
+    # PLACEMENT ESTIMATE
+    # Each new cell goes to the mean of the places it connects to, repeated
+    # until it settles; fixed places are base drivers, register pins and
+    # the bank flops.
+    sinks = []                          # (reference, place) of every fixed load of a new signal
+    sink_clocks = []
+    for name in changed:
+        x, y, _ = locations[base_instance[name]]
+        sinks.append((reference(patched.instances[name][1]["D"]), (base_instance[name], "D"), (x, y)))
+        sink_clocks.append(clock_port(patched, patched.instances[name][1]["CLK"])[0])
+    for name in new_registers:
+        spare, x, y = register_spares[name]
+        sinks.append((reference(patched.instances[name][1]["D"]), (spare, "D"), (x, y)))
+        sink_clocks.append(clock_port(patched, patched.instances[name][1]["CLK"])[0])
+
+    # A cell whose signal reaches a clk_core register is timed at the core
+    # period, so it is placed first and its wires get buffers.
+    core_nodes = set()
+    front = [sink[0][1] for sink, clock in zip(sinks, sink_clocks) if clock == "clk_core" and sink[0][0] == "node"]
+    while front:
+        index = front.pop()
+        if index in core_nodes:
+            continue
+        core_nodes.add(index)
+        front += [node_input[1] for node_input in mapper.nodes[index][1] if node_input[0] == "node"]
+    core_sources = {node_input for index in core_nodes for node_input in mapper.nodes[index][1]}
+    core_sources |= {sink[0] for sink, clock in zip(sinks, sink_clocks) if clock == "clk_core"}
+
+    def fixed_place(reference_):
+        if reference_[0] == "net":
+            return location_of_net(reference_[1])
+        if reference_[0] == "register":
+            spare, x, y = register_spares[reference_[1]]
+            return (x, y)
+        return None
+
+    positions = {}
+    all_places = [place for _, _, place in sinks]
+    centre = (sum(x for x, _ in all_places) / len(all_places), sum(y for _, y in all_places) / len(all_places))
+    for index in range(len(mapper.nodes)):
+        positions[index] = centre
+    fanout = defaultdict(list)
+    for index, (kind, node_inputs) in enumerate(mapper.nodes):
+        for node_input in node_inputs:
+            if node_input[0] == "node":
+                fanout[node_input[1]].append(index)
+    node_sinks = defaultdict(list)
+    for node_reference, _, place in sinks:
+        if node_reference[0] == "node":
+            node_sinks[node_reference[1]].append(place)
+    for _ in range(50):
+        for index, (kind, node_inputs) in enumerate(mapper.nodes):
+            places = []
+            for node_input in node_inputs:
+                place = positions[node_input[1]] if node_input[0] == "node" else fixed_place(node_input)
+                if place:
+                    places.append(place)
+            places += [positions[other] for other in fanout[index]] + node_sinks[index]
+            if places:
+                positions[index] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+
+    # Core-period cells stand by the bank, where their registers are, but
+    # for those that read base nets only, which stand by their drivers, so
+    # that one buffered wire crosses the block.
+    bank_places = [(x, y) for entries in banks.values() for _, _, x, y in entries] + \
+        [(x, y) for _, x, y in register_spares.values()]
+    bank_centre = (sum(x for x, _ in bank_places) / len(bank_places), sum(y for _, y in bank_places) / len(bank_places))
+    for index in core_nodes:
+        node_inputs = mapper.nodes[index][1]
+        if all(node_input[0] == "net" for node_input in node_inputs):
+            places = [fixed_place(node_input) for node_input in node_inputs]
+            positions[index] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        else:
+            positions[index] = bank_centre
+
+    # SPARE ASSIGNMENT
+    free = defaultdict(list)
+    for name, (x, y, master) in locations.items():
+        if re.match(r"spare_g\d+_\d+_", name) and not name.endswith(("_tielo", "_tiehi")):
+            free[master].append((name, x, y))
+    ties = {name[:-len("_tielo")]: (x, y) for name, (x, y, master) in locations.items()
+            if re.match(r"spare_g\d+_\d+_tielo$", name)}
+    assigned = {}
+
+    def take(master, place):
+        if not free[master]:
+            raise RuntimeError(f"no spare {master} left")
+        best = min(free[master], key=lambda entry: abs(entry[1] - place[0]) + abs(entry[2] - place[1]))
+        free[master].remove(best)
+        return best
+
+    order = sorted(range(len(mapper.nodes)), key=lambda index: (index not in core_nodes, -len(node_sinks[index])))
+    for index in order:
+        kind, _ = mapper.nodes[index]
+        assigned[index] = take(PRIMITIVES[kind][0], positions[index])
+
+    # CONNECTIONS AND BUFFERS
+    # A new wire longer than the reach gets spare buffers along its way, the
+    # first one next to its driver.
+    plan_lines = []
+    net_names = {}
+
+    def output_net(reference_):
+        if reference_[0] == "net":
+            return reference_[1]
+        if reference_[0] == "register":
+            return f"eco_{register_spares[reference_[1]][0]}_qn"
+        if reference_[0] == "node":
+            return f"eco_{assigned[reference_[1]][0]}_y"
+        raise RuntimeError(reference_)
+
+    def place_of(reference_):
+        if reference_[0] == "node":
+            _, x, y = assigned[reference_[1]]
+            return (x, y)
+        return fixed_place(reference_)
+
+    loads = defaultdict(list)
+    for index, (kind, node_inputs) in enumerate(mapper.nodes):
+        spare, x, y = assigned[index]
+        for pin, node_input in zip(PRIMITIVES[kind][1], node_inputs):
+            loads[node_input].append((spare, pin, (x, y)))
+    for node_reference, (instance, pin), place in sinks:
+        loads[node_reference].append((instance, pin, place))
+
+    buffers = 0
+    for source, source_loads in loads.items():
+        if source[0] == "const":
+            for instance, pin, place in source_loads:
+                group = min(ties, key=lambda tie: abs(ties[tie][0] - place[0]) + abs(ties[tie][1] - place[1]))
+                plan_lines.append(f"tie {instance} {pin} {group} {source[1]}")
+            continue
+        net = output_net(source)
+        if source[0] != "net":
+            plan_lines.append(f"net {net}")
+            if source[0] == "node":
+                spare = assigned[source[1]][0]
+                plan_lines.append(f"connect {spare} {PRIMITIVES[mapper.nodes[source[1]][0]][2]} {net}")
+            else:
+                plan_lines.append(f"connect {register_spares[source[1]][0]} QN {net}")
+        start = place_of(source)
+        reach = BUFFER_REACH if source in core_sources else REGISTER_REACH
+        far = [load for load in source_loads if abs(load[2][0] - start[0]) + abs(load[2][1] - start[1]) > reach]
+        near = [load for load in source_loads if load not in far]
+        for instance, pin, place in near:
+            plan_lines.append(f"connect {instance} {pin} {net}")
+        # Each chain heads for the farthest load left, and every load within
+        # reach of a buffer on the way is taken from that buffer.
+        while far:
+            current_net, current = net, start
+            target_load = max(far, key=lambda load: abs(load[2][0] - start[0]) + abs(load[2][1] - start[1]))
+            target = target_load[2]
+            while target_load in far:
+                remaining = abs(target[0] - current[0]) + abs(target[1] - current[1])
+                candidates = [entry for entry in free["BUFx4f_ASAP7_75t_L"]
+                              if abs(entry[1] - current[0]) + abs(entry[2] - current[1]) <= reach
+                              and abs(entry[1] - target[0]) + abs(entry[2] - target[1]) < remaining - 5.0]
+                if not candidates:
+                    say(f"long wire: {current_net} to {target_load[0]}/{target_load[1]}, "
+                        f"{remaining:.1f} um with no spare buffer on the way")
+                    far.remove(target_load)
+                    plan_lines.append(f"connect {target_load[0]} {target_load[1]} {current_net}")
+                    break
+                if current_net == net and source[0] == "net":
+                    chosen = min(candidates, key=lambda entry: abs(entry[1] - current[0]) + abs(entry[2] - current[1]))
+                else:
+                    chosen = min(candidates, key=lambda entry: abs(entry[1] - target[0]) + abs(entry[2] - target[1]))
+                free["BUFx4f_ASAP7_75t_L"].remove(chosen)
+                buffers += 1
+                next_net = f"eco_{chosen[0]}_y"
+                plan_lines.append(f"connect {chosen[0]} A {current_net}")
+                plan_lines.append(f"net {next_net}")
+                plan_lines.append(f"connect {chosen[0]} Y {next_net}")
+                current_net, current = next_net, (chosen[1], chosen[2])
+                reached = [load for load in far
+                           if abs(load[2][0] - current[0]) + abs(load[2][1] - current[1]) <= reach]
+                far = [load for load in far if load not in reached]
+                for instance, pin, place in reached:
+                    plan_lines.append(f"connect {instance} {pin} {current_net}")
+
+    for name in new_registers:
+        plan_lines.append(f"register {register_spares[name][0]} {name}")
+    used = defaultdict(int)
+    for index, (kind, _) in enumerate(mapper.nodes):
+        used[kind] += 1
+    say(f"spare cells used: {sum(used.values())} gates ({', '.join(f'{kind} {count}' for kind, count in sorted(used.items()))}),"
+        f" {buffers} buffers, {len(new_registers)} flops")
+    for index, (kind, node_inputs) in enumerate(mapper.nodes):
+        spare, x, y = assigned[index]
+        say(f"cell {spare} {kind} at {x:.1f} {y:.1f}")
+    for name in new_registers:
+        spare, x, y = register_spares[name]
+        say(f"flop {spare} = {name} at {x:.1f} {y:.1f}")
+    with open(arguments.plan, "w") as handle:
+        handle.write("\n".join(plan_lines) + "\n")
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+
+
+if __name__ == "__main__":
+    main()
