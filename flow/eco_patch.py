@@ -13,7 +13,7 @@ from collections import defaultdict
 WIDTH = 6144                            # random patterns per signature, in three thirds
 EXACT_SUPPORT = 20                      # inputs up to which a match is proved exhaustively
 BUFFER_REACH = 45.0                     # um, the longest new core-period wire without a spare buffer
-REGISTER_REACH = 150.0                  # um, the same for clk_reg logic, which has 5 ns
+REGISTER_REACH = 60.0                   # um, the same for clk_reg logic, for slew alone
 
 # LIBERTY
 # Pin directions and output functions of every cell in the given files. A
@@ -1014,6 +1014,49 @@ def main():
     for node_reference, (instance, pin), place in sinks:
         loads[node_reference].append((instance, pin, place))
 
+    # A driver takes its nearest loads directly, at most four and as much
+    # wire as the reach, and a spare buffer towards the rest drives them in
+    # turn, so that every new net keeps its slew. A base net gets at most
+    # two new loads, so that its own paths change little.
+    def drive(net, start, targets, reach, base_net):
+        def distance(place, other):
+            return abs(place[0] - other[0]) + abs(place[1] - other[1])
+
+        targets = sorted(targets, key=lambda load: distance(start, load[2]))
+        limit = 2 if base_net else 4
+        direct, rest, wire = [], [], 0.0
+        for load in targets:
+            if len(direct) < limit and wire + distance(start, load[2]) <= reach:
+                direct.append(load)
+                wire += distance(start, load[2])
+            else:
+                rest.append(load)
+        for instance, pin, place in direct:
+            plan_lines.append(f"connect {instance} {pin} {net}")
+        if not rest:
+            return 0
+        target = max(rest, key=lambda load: distance(start, load[2]))[2]
+        candidates = [entry for entry in free["BUFx4f_ASAP7_75t_L"]
+                      if distance(start, entry[1:]) <= reach
+                      and distance(entry[1:], target) < distance(start, target) - 5.0]
+        if not candidates:
+            candidates = [entry for entry in free["BUFx4f_ASAP7_75t_L"]
+                          if distance(start, entry[1:]) <= 2 * reach and len(rest) > 1
+                          and distance(entry[1:], target) < distance(start, target) - 5.0]
+        if not candidates:
+            say(f"long wire: {net} drives {len(rest)} more loads up to "
+                f"{max(distance(start, place) for _, _, place in rest):.1f} um away with no spare buffer on the way")
+            for instance, pin, place in rest:
+                plan_lines.append(f"connect {instance} {pin} {net}")
+            return 0
+        chosen = min(candidates, key=lambda entry: distance(entry[1:], target) + 2 * distance(start, entry[1:]))
+        free["BUFx4f_ASAP7_75t_L"].remove(chosen)
+        next_net = f"eco_{chosen[0]}_y"
+        plan_lines.append(f"connect {chosen[0]} A {net}")
+        plan_lines.append(f"net {next_net}")
+        plan_lines.append(f"connect {chosen[0]} Y {next_net}")
+        return 1 + drive(next_net, (chosen[1], chosen[2]), rest, reach, False)
+
     buffers = 0
     for source, source_loads in loads.items():
         if source[0] == "const":
@@ -1031,43 +1074,7 @@ def main():
                 plan_lines.append(f"connect {register_spares[source[1]][0]} QN {net}")
         start = place_of(source)
         reach = BUFFER_REACH if source in core_sources else REGISTER_REACH
-        far = [load for load in source_loads if abs(load[2][0] - start[0]) + abs(load[2][1] - start[1]) > reach]
-        near = [load for load in source_loads if load not in far]
-        for instance, pin, place in near:
-            plan_lines.append(f"connect {instance} {pin} {net}")
-        # Each chain heads for the farthest load left, and every load within
-        # reach of a buffer on the way is taken from that buffer.
-        while far:
-            current_net, current = net, start
-            target_load = max(far, key=lambda load: abs(load[2][0] - start[0]) + abs(load[2][1] - start[1]))
-            target = target_load[2]
-            while target_load in far:
-                remaining = abs(target[0] - current[0]) + abs(target[1] - current[1])
-                candidates = [entry for entry in free["BUFx4f_ASAP7_75t_L"]
-                              if abs(entry[1] - current[0]) + abs(entry[2] - current[1]) <= reach
-                              and abs(entry[1] - target[0]) + abs(entry[2] - target[1]) < remaining - 5.0]
-                if not candidates:
-                    say(f"long wire: {current_net} to {target_load[0]}/{target_load[1]}, "
-                        f"{remaining:.1f} um with no spare buffer on the way")
-                    far.remove(target_load)
-                    plan_lines.append(f"connect {target_load[0]} {target_load[1]} {current_net}")
-                    break
-                if current_net == net and source[0] == "net":
-                    chosen = min(candidates, key=lambda entry: abs(entry[1] - current[0]) + abs(entry[2] - current[1]))
-                else:
-                    chosen = min(candidates, key=lambda entry: abs(entry[1] - target[0]) + abs(entry[2] - target[1]))
-                free["BUFx4f_ASAP7_75t_L"].remove(chosen)
-                buffers += 1
-                next_net = f"eco_{chosen[0]}_y"
-                plan_lines.append(f"connect {chosen[0]} A {current_net}")
-                plan_lines.append(f"net {next_net}")
-                plan_lines.append(f"connect {chosen[0]} Y {next_net}")
-                current_net, current = next_net, (chosen[1], chosen[2])
-                reached = [load for load in far
-                           if abs(load[2][0] - current[0]) + abs(load[2][1] - current[1]) <= reach]
-                far = [load for load in far if load not in reached]
-                for instance, pin, place in reached:
-                    plan_lines.append(f"connect {instance} {pin} {current_net}")
+        buffers += drive(net, start, source_loads, reach, source[0] == "net")
 
     for name in new_registers:
         plan_lines.append(f"register {register_spares[name][0]} {name}")

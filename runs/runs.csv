@@ -99,3 +99,12 @@ ci13 (.ci/run on a clean clone of 0dff21f with an empty HOME beside the first re
 release13 dbf_r2 record (signoff --record alone on the release build; SIGNOFF PASS dbf_r2 29 passed; renewed runs/signoff.csv),sign-off,9.7,,4.9,,0,
 ci13b (.ci/run on a clean clone of 4680061 with an empty HOME beside two sign-off runs; 12 of 12 in 42 min 3 s),CI,,,,,0,
 release13 dbf_r2 release (signoff --release alone on the release build after the record run; SIGNOFF PASS dbf_r2 30 passed; record 23 of 23),sign-off,9.7,,4.9,,0,
+spares_base first (spare groups and banks on the flow of release 1.3; ECO-stage timing; write_second_q far from its gate),layout,-5.11,-5.11,6.88,,0,
+spares_base (release 1.4 base: spares and the far-register gate copy for the product; ECO-stage timing),layout,5.08,0,8.80,,0,
+spares_base sign-off (signoff --record on the base build of 6e9e1aa's flow; SIGNOFF PASS dbf 29 passed; renewed the product's rows of runs/signoff.csv),sign-off,6.6,,8.6,,0,
+eco1_metal A (two-corner session; RTL end from smp_out_ready; two-bit pending; on the first base),metal ECO,-597.27,,1.31,,0,
+eco1_metal B (two-corner session; A placed by domain and buffered on core wires only),metal ECO,-289.96,,2.44,,0,
+eco1_metal C (two-corner session; end read from the output register in the same cycle; one-bit pending),metal ECO,-97.03,,1.49,,0,
+eco1_metal D (two-corner session; last word registered twice beside the bank),metal ECO,104.94,,1.26,,0,
+eco1_metal E (on the release base; 19 buffers; revision paths +131.6 ps; 222 slew misses at SS up to 1.2 ns),metal ECO,5.08,0,8.80,,0,
+eco1_metal (release 1.4 revision: fanout limits and buffer trees, 89 buffers; revision paths +113.5 ps; 100 slew misses at SS up to 791 ps, open),metal ECO,5.08,0,8.80,,0,

@@ -221,15 +221,17 @@ The project needs the installed tools named in tools/README.rst and the sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for `dbf` and `dbf_r2` side by side: the testbench, coverage and mutants through sign-off beside the flow at full size through the ECO and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence |
+| `make ci` | the test command, for `dbf`, `dbf_eco1` and `dbf_r2` side by side: for the product and the derivative the testbench, coverage and mutants through sign-off beside the flow at full size through the ECO and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence; for the revision its bench, the patch and its synthesis, and once the product's flow has ended the base's digest, the metal change, its gate, the floorplan check and equivalence against the patched RTL |
 | `make DBF_CONFIG=dbf_r2 <target>` | any target below for the derivative at R = 2, in build/dbf_r2 |
+| `make DBF_CONFIG=dbf_eco1 eco1-sources synth eco` | the metal revision eco1: its patches applied to a copy of the frozen RTL and testbench in build/dbf_eco1, the patched RTL synthesized, and the metal change made on build/dbf (which `make DBF_CONFIG=dbf gds` builds first); it stops when the base's digest differs from handoff/dbf_base_layers.txt |
+| `make base-digest` | the digest of the final layout's base layers (flow/base_digest.py) |
 | `make bench`, `make mutants`, `make function` | the testbench runs, with mutants and coverage, through sign-off |
-| `make synth floorplan scan place cts route eco gds` | the flow stage by stage, each from the database of the stage before and only when an input's content changed |
+| `make synth floorplan scan place spares cts route eco gds` | the flow stage by stage, each from the database of the stage before and only when an input's content changed |
 | `make views` | the hand-off views in build/dbf/views: GDS, LEF abstract, Liberty model at SS, TT and FF, netlists with and without physical-only cells, SPEF per corner and each mode's SDC |
 | `make handoff` | copies the fresh LEF and Liberty models into handoff/ (handoff/dbf_r2/ for the derivative), which sign-off's rebuilt check compares with every new build |
 | `make checks` | the project's own checks (doc/own_checks.rst) |
 | `make power-by-unit` | the power runs' activity split by unit, clock, register gating and clock tree, judging nothing |
-| `make signoff` | for both configurations: every stage from a clean checkout and the views side by side, then for each the whole sign-off run with `--record` and the own checks, one after the other |
+| `make signoff` | for the three configurations: every stage from a clean checkout and the views (the product and the derivative side by side, the revision once the product's base is built), then for each the whole sign-off run with `--record` and the own checks, one after the other |
 
 ## Documents
 
