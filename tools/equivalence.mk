@@ -63,7 +63,7 @@ equivalence:
 # synthesized netlist, so they are left out of the layout netlist's copy,
 # and a metal revision's used spare flops take their registers' names.
 	@$(call write_job,$(LAYOUT_JOB))
-	@mv $(EQUIVALENCE_DIR)/$(LAYOUT_JOB).yaml $(EQUIVALENCE_DIR)/layout.yaml
+	$(if $(filter-out layout,$(LAYOUT_JOB)),@mv $(EQUIVALENCE_DIR)/$(LAYOUT_JOB).yaml $(EQUIVALENCE_DIR)/layout.yaml)
 	$(call run_job,layout)
 
 # RTL AGAINST SYNTHESIS
