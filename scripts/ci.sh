@@ -31,7 +31,11 @@ step() {
 # layout and run side by side.
 layout() {
   local config=$1
-  step "$config-flow" make DBF_CONFIG="$config" ci-flow
+  local base=""
+  if [ "$config" = dbf ] && [[ " $configs " == *" dbf_eco"* ]]; then
+    base=gds
+  fi
+  step "$config-flow" make DBF_CONFIG="$config" ci-flow $base
   step "$config-flow-gate" make DBF_CONFIG="$config" flow-gate
   step "$config-floorplan-check" make DBF_CONFIG="$config" check-floorplan
   step "$config-early" make DBF_CONFIG="$config" early &
@@ -41,8 +45,10 @@ layout() {
 
 # METAL REVISION
 # A revision is patched and synthesized at once, and its metal change waits
-# for the product's final database, whose base layers must match the
-# released digest. Its function step runs the lock, design and bench checks.
+# for the product's final database and GDS, which the product's flow step
+# builds, so that no two makes update the product's stamps at once. The
+# base layers must match the released digest. Its function step runs the
+# lock, design and bench checks.
 revision() {
   local config=$1
   step "$config-function" nice -n 10 make DBF_CONFIG="$config" bench &
@@ -50,7 +56,7 @@ revision() {
   while [ ! -s "$results/dbf-flow.result" ]; do
     sleep 10
   done
-  step "$config-flow" sh -c 'make DBF_CONFIG=dbf gds && make DBF_CONFIG="$0" ci-flow' "$config"
+  step "$config-flow" make DBF_CONFIG="$config" ci-flow
   step "$config-flow-gate" make DBF_CONFIG="$config" flow-gate
   step "$config-floorplan-check" make DBF_CONFIG="$config" check-floorplan
   step "$config-equivalence" make DBF_CONFIG="$config" equivalence
