@@ -7,7 +7,7 @@ Every check reads the final layout's netlist and database.
 While the flow has not reached the end, a check reads the last stage that exists and prints a note that the views are not final.
 The clock check needs a clock tree and fails until one exists.
 
-The checks serve both configurations of the block, chosen by ``DBF_CONFIG`` alone: ``dbf``, the product at R = 4, and ``dbf_r2``, the derivative at R = 2 (``make DBF_CONFIG=dbf_r2 checks``).
+The checks serve every configuration of the block, chosen by ``DBF_CONFIG`` alone: ``dbf``, the product's base at R = 4, ``dbf_eco1``, its metal revision, and ``dbf_r2``, the derivative at R = 2 (``make DBF_CONFIG=dbf_r2 checks``). A revision's checks read its final layout and the patched RTL and testbench in build/dbf_eco1.
 The configuration's sign-off file names its design description, which gives the RTL, its defines (``DBF_ROWS=2`` for the derivative) and the testbench, and the configuration's build folder ``build/CONFIG`` holds the layout that the checks read.
 A check that simulates the RTL reads it with the same defines as synthesis, and every limit below applies to both configurations alike.
 
@@ -192,7 +192,7 @@ The ports ``scan_en`` and ``test_mode`` are held by case analysis in every mode,
 Continuous integration
 ----------------------
 
-``make ci``, which ``.ci/run`` calls on a clean checkout, builds and checks both configurations side by side.
+``make ci``, which ``.ci/run`` calls on a clean checkout, builds and checks the three configurations side by side.
 Each configuration has six steps:
 
 .. list-table::
@@ -225,7 +225,7 @@ Each configuration has six steps:
 
 A metal revision's function step runs the lock, design and bench checks (``make bench``), and its flow step waits for the product's flow, writes the base's GDS and digest, and makes the metal change on it, which stops when the digest differs from the committed one. It has no early sign-off, because it has no placement of its own.
 
-Both function steps and both configurations' layout steps start together.
+The function steps and the layout steps of every configuration start together; the revision's metal change waits for the product's flow step, which then also writes the product's GDS.
 Within a configuration the layout steps follow one another, and early sign-off and equivalence run side by side at the end.
 Every step runs even when an earlier one failed, and a step that ends without a result counts as failed.
 A step writes its output to ``build/ci/CONFIG-STEP.log``.

@@ -64,8 +64,10 @@ Result
      - Figure
    * - router DRC markers, setup, hold
      - 0; +5.08 ps at SS and +8.80 ps at FF for the block, +113.5 ps on the revision's core paths
-   * - slew at SS on the revision's nets
-     - 100 pins over 320 ps, worst 791 ps: open, listed in signoff/pending
+   * - slew on the revision's nets
+     - in the metal stage's report 100 pins over 320 ps at SS, worst 791 ps; in sign-off (release run) 67 pins at SS, worst 705.5 ps at ``spare_g06_03_inv_0/A``, 6 at TT and 4 at FF: open, listed in signoff/pending
+   * - sign-off of the revision, release build
+     - ``SIGNOFF OPEN dbf_eco1 (not signed off): 29 passed; open: electrical``, frozen 8 of 8 (base layers, pins, pin order, outline, ports, M8, V8, M9: 0 changes), goals 7 of 7 (cells added, moved and removed 0), 1,718 nets rerouted (runs/release14.rst)
    * - registers changed in the base
      - 6, ``u_csr.csr_rdata`` bits 0, 1 and 4 to 7
    * - registers added, on bank flops
@@ -92,6 +94,6 @@ Registers paired one to one gave no answer, because the base's nine clock gate c
 Open
 ----
 
-The revision misses the slew limit at SS on about 100 of its own pins, and sign-off's electrical check is listed in signoff/pending for ``dbf_eco1``.
+The revision misses the slew limit on 67 of its own pins at SS (4 at FF), and sign-off's electrical check is listed in signoff/pending for ``dbf_eco1``.
 The cause is the number of spare cells that the change takes near the register unit, not the mix: the mapping rebuilds gates one by one from NAND2, NOR2 and inverters where the mix has no better cell, so 54 patched gates take 143 spare gates, and the register unit's read multiplexer for six bits is rebuilt from the patched synthesis (31 of the 54 gates) because its intermediate nets match none of the base's.
 Two ways would take far fewer cells and were not made in this release: a rectification that keeps each changed register's old data cone and adds only the difference (for ``STATUS`` bits 7 to 4, one AO21 a bit on the old data and a decode of the status read), and a mapper over whole cones.

@@ -108,3 +108,6 @@ eco1_metal C (two-corner session; end read from the output register in the same 
 eco1_metal D (two-corner session; last word registered twice beside the bank),metal ECO,104.94,,1.26,,0,
 eco1_metal E (on the release base; 19 buffers; revision paths +131.6 ps; 222 slew misses at SS up to 1.2 ns),metal ECO,5.08,0,8.80,,0,
 eco1_metal (release 1.4 revision: fanout limits and buffer trees, 89 buffers; revision paths +113.5 ps; 100 slew misses at SS up to 791 ps, open),metal ECO,5.08,0,8.80,,0,
+release14 dbf_eco1 record (clean clone of b5aaad0 built to 2a253d5's inputs; SIGNOFF OPEN dbf_eco1 29 passed, open electrical: 67 slew misses at SS; frozen 8 of 8; cells added moved removed 0; 1718 nets rerouted),sign-off,6.6,,8.5,,0,
+release14 dbf release (same build; SIGNOFF PASS dbf 30 passed; record 23 of 23),sign-off,6.6,,8.6,,0,
+ci14 (.ci/run on a clean clone of 2a253d5 with an empty HOME beside the revision's sign-off; 18 of 18 in 46 min 18 s),CI,,,,,0,

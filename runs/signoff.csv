@@ -20,6 +20,27 @@ dbf,setup_slack_ns,0.006638
 dbf,synth_cells,88077
 dbf,timed_endpoints,143615
 dbf,wire_length_um,2.32505e+06
+dbf_eco1,bench_ctu64_cycles,1030
+dbf_eco1,bench_ctu_cycles,3761
+dbf_eco1,bench_ctu_latency,3257
+dbf_eco1,bench_quarter_interval,15044
+dbf_eco1,bench_rows_per_cycle,4
+dbf_eco1,bench_window_from_ns,1165.2
+dbf_eco1,bench_window_to_ns,21584.4
+dbf_eco1,cell_area_um2,17959.5
+dbf_eco1,core_area_um2,105489
+dbf_eco1,ctu_cycles_times_rows,15044
+dbf_eco1,die_area_um2,108391
+dbf_eco1,excepted_endpoints,4308
+dbf_eco1,exceptions,13
+dbf_eco1,hold_slack_ns,0.008541
+dbf_eco1,max_delays_ns,15.709
+dbf_eco1,period_ns,0.709
+dbf_eco1,power_mw,184.893
+dbf_eco1,setup_slack_ns,0.006639
+dbf_eco1,synth_cells,88161
+dbf_eco1,timed_endpoints,143699
+dbf_eco1,wire_length_um,2.34456e+06
 dbf_r2,bench_ctu64_cycles,2052
 dbf_r2,bench_ctu_cycles,7470
 dbf_r2,bench_ctu_latency,6966

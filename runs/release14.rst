@@ -1,0 +1,139 @@
+Release 1.4
+===========
+
+Release 1.4 gives the product's base layout spare cells, releases that base with a digest of its base layers, and makes the first metal-only revision, eco1, on it.
+The derivative keeps release 1.3's layout.
+
+Builds
+------
+
+A clean clone of b5aaad0 with an empty build folder (``/var/cache/rel14-build``) built the product and the derivative side by side to GDS and views, then the revision on the product's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ECO DEF md5
+     - Note
+   * - ``dbf`` (base)
+     - 1ff1b75dec33e4eb894dcac80b745671
+     - the same as the development build whose views are committed; its digest equals handoff/dbf_base_layers.txt
+   * - ``dbf_eco1``
+     - fee5c84e6cc31923955c7e0624573e82
+     - the same as the development build; its timing models equal the committed handoff/dbf_eco1 views
+   * - ``dbf_r2``
+     - 9bfd655a5db091964b3ac27a33e6ce11
+     - release 1.3's, byte for byte
+
+The base's digest::
+
+    instances 8062c1bfe8ebd00fb27dfb6c11cfc0f1a30464e18d7600de531c9abc77b28581 313301
+    below_m1 0d522b4246fbcbae142311b70932e67a91a7d0c05a989253a4f6a2acfc5de76f 65766 shapes on 12 layers
+    m8_v8_m9 3f2f76334b51bc452f373d23fe074862d5fdb7f344beca0d714a49028c08b169 653 shapes on 5 layers
+
+With one field of the committed digest changed, the revision's stage stopped before the plan was made::
+
+    the base in build/dbf is not the released base: its digest differs from handoff/dbf_base_layers.txt
+    < below_m1 0d522b4246fbcbae142311b70932e67a91a7d0c05a989253a4f6a2acfc5de76f 65766 shapes on 12 layers
+    > below_m1 ffff2b4246fbcbae142311b70932e67a91a7d0c05a989253a4f6a2acfc5de76f 65766 shapes on 12 layers
+
+Sign-off runs
+-------------
+
+Each run was made on that build, one configuration after the other except where noted, with the own checks (``make -k checks``) beside the next run.
+
+The revision, ``signoff run signoff/dbf_eco1.toml -j 6 --record`` (01:03 to 02:20, beside CI)::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    12 of 12 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       24 of 24 items passed
+    SIGNOFF OPEN dbf_eco1 (not signed off): 29 passed; open: electrical; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision
+     - Base (development build, the same layout byte for byte)
+   * - setup at SS, func and bist
+     - +6.6 ps
+     - +6.6 ps
+   * - hold at FF
+     - +8.5 ps
+     - +8.6 ps
+   * - register clock-pin slew at TT
+     - 56.4 ps
+     - 56.4 ps
+   * - port skew, ``clk_core``
+     - 17.7 ps
+     - 18.1 ps
+   * - IR drop
+     - 1.02% (7.1 mV)
+     - 1.02% (7.2 mV)
+   * - power at TT
+     - 184.9 mW
+     - 185.2 mW
+   * - cells added, moved, removed, resized
+     - 0, 0, 0, 0
+     -
+   * - nets rerouted
+     - 1,718
+     -
+   * - slew over 320 ps
+     - 67 pins at SS (worst 705.5 ps), 6 at TT, 4 at FF, all on the revision's spare nets
+     - none
+
+The electrical check is the revision's one open item (signoff/pending, runs/eco1_metal.rst).
+Its record run wrote the revision's 21 rows into runs/signoff.csv.
+No ``--release`` run of the revision was made, because its open item would fail it.
+
+The revision's own checks all passed: scan with the 13 stitched flops (16 chains), BIST 24 of 24, four-state reset on the netlist and the patched RTL, SLVT 14.87%, gating 99.37%, power 1.3% idle and 35.3% quarter rate, SRAM select, macro clocks, and the models within 0.62 ps at SS and 0.48 ps at FF.
+The base's own checks all passed with the same figures but for the quarter rate (35.2%) and the models (0.63 and 0.49 ps).
+
+The base, ``signoff run signoff/dbf.toml -j 8 --release`` (02:12 to 03:02; beside the revision's run for its first 8 minutes)::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  lock         2 of 2 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS dbf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of the ``--record`` run on the development build (runs/spares_base.rst), which renewed the base's rows of runs/signoff.csv: setup +6.6 ps at SS, hold +8.6 ps at FF, clock slew 56.4 ps at TT, port skew 18.1 ps, IR 1.02%, power 185.2 mW.
+``make signoff`` itself, with ``--record`` on the clean build, was not run: its build half was run as above, and its sign-off half as these runs.
+
+The derivative's sign-off was not run again in this release, for lack of time after the other runs: its layout, ECO DEF 9bfd655a5db091964b3ac27a33e6ce11, is byte for byte the one that release 1.3's ``--release`` run passed (``SIGNOFF PASS dbf_r2: 30 passed``, runs/release13.rst), and its rows of runs/signoff.csv are release 1.3's.
+Its own checks were run on the release 1.4 build and all passed: scan, BIST, four-state reset, SLVT 17.97%, gating 99.49% with ``u_filter_halves`` now listed (1,302 flops behind the root gate of ``u_filter``), power 2.1% idle and 37.8% quarter rate of 49.73 mW, SRAM select, macro clocks, and the models within 1.00 ps at SS and 0.74 ps at FF.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 2a253d5 (01:03 to 01:50), beside the revision's sign-off run::
+
+    dbf-function                 passed                  953 s
+    dbf-flow                     passed                 1067 s
+    dbf-flow-gate                passed                    4 s
+    dbf-floorplan-check          passed                    2 s
+    dbf-early                    passed                  254 s
+    dbf-equivalence              passed                   84 s
+    dbf_eco1-function            passed                  681 s
+    dbf_eco1-synthesis           passed                   64 s
+    dbf_eco1-flow                passed                  277 s
+    dbf_eco1-flow-gate           passed                    3 s
+    dbf_eco1-floorplan-check     passed                    5 s
+    dbf_eco1-equivalence         passed                   95 s
+    dbf_r2-function              passed                  953 s
+    dbf_r2-flow                  passed                 2594 s
+    dbf_r2-flow-gate             passed                    3 s
+    dbf_r2-floorplan-check       passed                    2 s
+    dbf_r2-early                 passed                  179 s
+    dbf_r2-equivalence           passed                   61 s
+    whole run 2778 s
+    ci: 18 passed, 0 failed
+
+The whole run took 46 min 18 s beside a sign-off run, with the derivative's flow the longest path (43 min), so the aim of 30 minutes was not met on that loaded machine; CI was not run alone in this release.
+A first attempt on a clean clone of b5aaad0 failed five steps: the product's equivalence, because the job file was moved onto itself, and the revision's flow and the steps after it, because its make wrote the product's GDS while the product's early sign-off updated the same stamps.
+Both were fixed (a91a6db, 2a253d5) before this run.
