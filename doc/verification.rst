@@ -550,6 +550,21 @@ Where the specification leaves a choice, the testbench takes these readings:
   The reserved bits of mapped registers are not checked.
 * The record and tag picture numbers are sent on every word, not only with picture start.
 
+Revision eco1
+-------------
+
+The revision's testbench is the frozen one with the patch eco/eco1/tb.patch, applied in build/dbf_eco1 by ``make DBF_CONFIG=dbf_eco1 eco1-sources``.
+A checker in the scoreboard judges every read of ``STATUS`` in every run against the picture-end words that SAO took, with the latency and reset windows of Clocks, resets and crossings, section Pictures done, and every run ends with an exact read of the count.
+The new cases run inside three of the twelve runs (``pictures,picture_count``, ``resets,count_resets`` and ``bist,count_bist``), since sign-off takes at most twelve:
+
+* the first access after power-on, a last word held by SAO for 300 cycles while ``STATUS`` is read nine times, writes to ``STATUS`` that must leave the count, and 18 pictures back to back, which wrap the count;
+* a picture that must wait in the pending flag, made by stretching two ``clk_reg`` cycles after a last word, since at the nominal clocks none waits;
+* a core reset alone in every ``clk_core`` cycle from -6 to +52 around a last word, a register reset alone from -72 to +52 in steps of 2, both together, and a ``clk_reg`` edge placed 10 to 699 ps after the last word with a core reset at d = 6, 7 and 8, with either outcome accepted inside the windows and exactly one outside them;
+* a BIST run that passes and one stopped by a core reset, neither of which may step the count, and ``ID`` version 2.
+
+With the increment broken in a scratch copy of the patched RTL, 11 of the 12 runs failed (``idle`` has no picture); counting a last word when offered rather than taken failed only the new cases.
+Three pictures ending within one handshake cannot be made at the ports, because each picture starts with its own configuration handshake, so the pending flag's limit of one is not exercised, and the simulation has no metastability, so the window ends are reached through clock phase alone.
+
 Not covered
 -----------
 
