@@ -105,7 +105,14 @@ The base, ``signoff run signoff/dbf.toml -j 8 --release`` (02:12 to 03:02; besid
 Its figures equal those of the ``--record`` run on the development build (runs/spares_base.rst), which renewed the base's rows of runs/signoff.csv: setup +6.6 ps at SS, hold +8.6 ps at FF, clock slew 56.4 ps at TT, port skew 18.1 ps, IR 1.02%, power 185.2 mW.
 ``make signoff`` itself, with ``--record`` on the clean build, was not run: its build half was run as above, and its sign-off half as these runs.
 
-The derivative's sign-off was not run again in this release, for lack of time after the other runs: its layout, ECO DEF 9bfd655a5db091964b3ac27a33e6ce11, is byte for byte the one that release 1.3's ``--release`` run passed (``SIGNOFF PASS dbf_r2: 30 passed``, runs/release13.rst), and its rows of runs/signoff.csv are release 1.3's.
+The derivative, ``signoff run signoff/dbf_r2.toml -j 14 --release`` (03:02 to 03:37, alone)::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  lock         2 of 2 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS dbf_r2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its layout, ECO DEF 9bfd655a5db091964b3ac27a33e6ce11, is byte for byte release 1.3's, and the record check held its 23 figures against release 1.3's rows of runs/signoff.csv.
 Its own checks were run on the release 1.4 build and all passed: scan, BIST, four-state reset, SLVT 17.97%, gating 99.49% with ``u_filter_halves`` now listed (1,302 flops behind the root gate of ``u_filter``), power 2.1% idle and 37.8% quarter rate of 49.73 mW, SRAM select, macro clocks, and the models within 1.00 ps at SS and 0.74 ps at FF.
 
 Continuous integration

@@ -111,3 +111,4 @@ eco1_metal (release 1.4 revision: fanout limits and buffer trees, 89 buffers; re
 release14 dbf_eco1 record (clean clone of b5aaad0 built to 2a253d5's inputs; SIGNOFF OPEN dbf_eco1 29 passed, open electrical: 67 slew misses at SS; frozen 8 of 8; cells added moved removed 0; 1718 nets rerouted),sign-off,6.6,,8.5,,0,
 release14 dbf release (same build; SIGNOFF PASS dbf 30 passed; record 23 of 23),sign-off,6.6,,8.6,,0,
 ci14 (.ci/run on a clean clone of 2a253d5 with an empty HOME beside the revision's sign-off; 18 of 18 in 46 min 18 s),CI,,,,,0,
+release14 dbf_r2 release (same build; ECO DEF release 1.3's; SIGNOFF PASS dbf_r2 30 passed; record 23 of 23),sign-off,9.7,,4.9,,0,
