@@ -7,13 +7,22 @@ import argparse
 import gzip
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import defaultdict
 
-WIDTH = 6144                            # random patterns per signature, in three thirds
+RANDOM_WIDTH = 6144                     # random patterns per signature, in three thirds
+WIDTH = RANDOM_WIDTH                    # random patterns and the solver's witnesses
+COLUMNS = []                            # witnesses: source key to value, one dict a pattern
+WITNESSES = 8                           # solver witnesses a changed register, each with its one-input flips
+REFINEMENTS = 4                         # rounds of counterexamples for the rectification
+PLACEMENT_ROUNDS = 8                    # rounds that move each new cell towards its connections
 EXACT_SUPPORT = 20                      # inputs up to which a match is proved exhaustively
 BUFFER_REACH = 45.0                     # um, the longest new core-period wire without a spare buffer
 REGISTER_REACH = 60.0                   # um, the same for clk_reg logic, for slew alone
+BASE_REACH = 30.0                       # um, the most new wire that a base net drives without a buffer
+BESIDE = 12.0                           # um, a buffer this near a driver takes loads in any direction
 
 # LIBERTY
 # Pin directions and output functions of every cell in the given files. A
@@ -194,15 +203,26 @@ class Simulator:
     # A third of the patterns is uniform, a third has each source at 1 one
     # time in 16 and a third at 0 one time in 16, so that decodes of wide
     # registers (an address compare) are met too.
+    #
+    # The solver's witnesses follow as further patterns, a source that a
+    # witness leaves free taking a random value.
     def source(self, key):
         generator = random.Random(f"{self.seed}:{key}")
-        third = WIDTH // 3
+        third = RANDOM_WIDTH // 3
         uniform = generator.getrandbits(third)
         sparse = generator.getrandbits(third) & generator.getrandbits(third) & generator.getrandbits(third) & \
             generator.getrandbits(third)
         dense = generator.getrandbits(third) | generator.getrandbits(third) | generator.getrandbits(third) | \
             generator.getrandbits(third)
-        return uniform | sparse << third | dense << (2 * third)
+        value = uniform | sparse << third | dense << (2 * third)
+        if COLUMNS:
+            free = generator.getrandbits(len(COLUMNS))
+            for index, column in enumerate(COLUMNS):
+                bit = column.get(key)
+                if bit is not None:
+                    free = free & ~(1 << index) | bit << index
+            value |= free << RANDOM_WIDTH
+        return value
 
     def value(self, net):
         if net in self.values:
@@ -328,6 +348,139 @@ def truth_table(design, net, keys):
         WIDTH = saved
 
 
+# PROOFS
+# Cones of both designs go to the SMT solver z3 as Boolean definitions over
+# the shared source keys. An answer other than sat or unsat stops the script.
+class Solver:
+    def __init__(self):
+        path = shutil.which("z3")
+        if path is None:
+            raise RuntimeError("the SMT solver z3 is not installed")
+        self.process = subprocess.Popen([path, "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True)
+        self.keys = set()
+        self.defined = set()
+        self.queries = 0
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+        self.process.stdin.flush()
+
+    def answer(self):
+        text = ""
+        depth = 0
+        while True:
+            line = self.process.stdout.readline()
+            if not line:
+                raise RuntimeError("the SMT solver stopped")
+            text += line
+            depth += line.count("(") - line.count(")")
+            if depth <= 0 and text.strip():
+                return text.strip()
+
+    @staticmethod
+    def key(key):
+        return f"|{key}|"
+
+    @staticmethod
+    def symbol(prefix, net):
+        return f"|{prefix}/{net}|"
+
+    def declare(self, key):
+        if key not in self.keys:
+            self.keys.add(key)
+            self.send(f"(declare-const {self.key(key)} Bool)")
+
+    # Defines every net of a cone, sources first, and returns the net's term.
+    def cone(self, design, prefix, net):
+        order = []
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if (prefix, current) in self.defined:
+                continue
+            driver = design.driver.get(current)
+            source = None
+            if driver is None:
+                source = "false"
+            else:
+                name, pin = driver
+                if name == "port":
+                    source = f"port:{pin}"
+                else:
+                    master, connections = design.instances[name]
+                    kind = design.cells[master]["kind"]
+                    if kind == "flop":
+                        source = f"reg:{register_name(name)}"
+                        function = design.cells[master]["functions"].get(pin, "IQN")
+                        if not ("IQN" in function or pin.startswith("QN")):
+                            source = ("not", source)
+                    elif kind in ("gate", "macro"):
+                        source = f"{kind}:{name}/{pin}"
+            if source is not None:
+                if source == "false":
+                    term = "false"
+                elif isinstance(source, tuple):
+                    self.declare(source[1])
+                    term = f"(not {self.key(source[1])})"
+                else:
+                    self.declare(source)
+                    term = self.key(source)
+                self.send(f"(define-fun {self.symbol(prefix, current)} () Bool {term})")
+                self.defined.add((prefix, current))
+                continue
+            name, pin = driver
+            master, connections = design.instances[name]
+            sop = parse_sop(design.cells[master]["functions"][pin])
+            inputs = [] if sop in ("0", "1") else sorted({literal for product in sop for literal, _ in product})
+            if not expanded:
+                stack.append((current, True))
+                for input_pin in inputs:
+                    input_net = connections.get(input_pin)
+                    if input_net is not None and (prefix, input_net) not in self.defined:
+                        stack.append((input_net, False))
+                continue
+            if sop in ("0", "1"):
+                term = "true" if sop == "1" else "false"
+            else:
+                def literal(input_pin, negated):
+                    input_net = connections.get(input_pin)
+                    text = self.symbol(prefix, input_net) if input_net is not None else "false"
+                    return f"(not {text})" if negated else text
+                products = []
+                for product in sop:
+                    literals = [literal(input_pin, negated) for input_pin, negated in product]
+                    products.append(literals[0] if len(literals) == 1 else f"(and {' '.join(literals)})")
+                term = products[0] if len(products) == 1 else f"(or {' '.join(products)})"
+            self.send(f"(define-fun {self.symbol(prefix, current)} () Bool {term})")
+            self.defined.add((prefix, current))
+        return self.symbol(prefix, net)
+
+    def check(self, term, assumptions=()):
+        self.queries += 1
+        self.send("(push 1)")
+        self.send(f"(assert {term})")
+        if assumptions:
+            literals = [self.key(key) if value else f"(not {self.key(key)})" for key, value in assumptions]
+            self.send(f"(check-sat-assuming ({' '.join(literals)}))")
+        else:
+            self.send("(check-sat)")
+        result = self.answer()
+        if result not in ("sat", "unsat"):
+            raise RuntimeError(f"the SMT solver answered '{result}'")
+        model = None
+        if result == "sat":
+            keys = sorted(self.keys)
+            self.send(f"(get-value ({' '.join(self.key(key) for key in keys)}))")
+            values = dict(re.findall(r"\(\|([^|]*)\| (true|false)\)", self.answer()))
+            model = {key: int(values[key] == "true") for key in keys if key in values}
+        self.send("(pop 1)")
+        return result, model
+
+    def proves(self, term):
+        return self.check(f"(not {term})")[0] == "unsat"
+
+
 # PLACEMENT OF THE BASE
 def read_def_locations(path):
     locations = {}
@@ -420,6 +573,14 @@ PRIMITIVES = {
     "mux": ("AO22x1_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
     "xor2": ("XOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
     "buf": ("BUFx4f_ASAP7_75t_L", ["A"], "Y"),
+}
+
+# Spares that stand in for a kind, with joined pins: an AO22 is an AO21
+# with B1 and B2 joined, and a NAND2 or NOR2 an inverter. The penalty in um
+# keeps the kind's own cell where one is nearly as near.
+STAND_INS = {
+    "ao21": [("AO22x1_ASAP7_75t_R", ["A1", "A2", "B1+B2"], "Y", 10.0)],
+    "inv": [("NAND2x1_ASAP7_75t_R", ["A+B"], "Y", 10.0), ("NOR2x1_ASAP7_75t_R", ["A+B"], "Y", 10.0)],
 }
 
 
@@ -691,13 +852,50 @@ def main():
     say(f"registers changed {len(changed)}: {' '.join(changed)}")
     say(f"registers added {len(new_registers)}: {' '.join(new_registers)}")
 
+    # WITNESSES
+    # Random patterns seldom meet a decode behind a wide compare (a register
+    # address), so the solver finds inputs on which each changed register's
+    # data differs. Each witness, and each with one input flipped, becomes a
+    # pattern. A register without a witness reads a new register but keeps
+    # its function, and is left as it is.
+    global WIDTH
+    solver = Solver()
+    generator = random.Random(f"{arguments.seed}:witnesses")
+    patched_support = {}
+    base_support = {}
+    for name in list(changed):
+        patched_net = patched.instances[name][1]["D"]
+        base_net = base.instances[base_instance[name]][1]["D"]
+        difference = f"(xor {solver.cone(patched, 'p', patched_net)} {solver.cone(base, 'b', base_net)})"
+        keys = sorted(support(patched, patched_net, patched_support) | support(base, base_net, base_support))
+        found = 0
+        for _ in range(WITNESSES):
+            model = None
+            for share in (0.5, 0.25, 0.0):
+                fixed = [(key, generator.getrandbits(1)) for key in keys if generator.random() < share]
+                result, model = solver.check(difference, fixed)
+                if result == "sat":
+                    break
+            if model is None:
+                break
+            column = {key: model[key] for key in keys}
+            COLUMNS.append(column)
+            for key in keys:
+                COLUMNS.append(dict(column, **{key: 1 - column[key]}))
+            found += 1
+        if not found:
+            changed.remove(name)
+            say(f"{name} reads a new register and keeps its function (proved), so it is left as it is")
+    WIDTH = RANDOM_WIDTH + len(COLUMNS)
+    base_values = Simulator(base, arguments.seed)
+    patched_values = Simulator(patched, arguments.seed)
+    say(f"patterns {WIDTH}: {RANDOM_WIDTH} random and {len(COLUMNS)} from {solver.queries} solver queries")
+
     # BASE NETS BY SIGNATURE
     mask = (1 << WIDTH) - 1
     by_signature = defaultdict(list)
     for net in base.driver:
         by_signature[base_values.value(net)].append(net)
-    base_support = {}
-    patched_support = {}
 
     def location_of_net(net):
         name, pin = base.driver[net]
@@ -820,7 +1018,189 @@ def main():
         number, spare, x, y = sorted(banks[clock])[0]
         banks[clock].remove((number, spare, x, y))
         register_spares[name] = (spare, x, y)
+
+    # RECTIFICATION
+    # A changed register keeps its old data net and takes only the
+    # difference, where that is a base function G, or G gating one new
+    # register. G is a base net or the AND of two nets of the old cone,
+    # found by signature and proved by the solver, and so is the whole new
+    # function. A register that fits neither gets its patched cone.
+    new_keys = {f"reg:{register_name(name)}": name for name in new_registers}
+
+    def distance_to(net, place):
+        x, y = location_of_net(net)
+        return abs(x - place[0]) + abs(y - place[1])
+
+    def cone_nets(net):
+        nets = []
+        seen_nets = {net}
+        front = [net]
+        while front and len(nets) < 4000:
+            current = front.pop()
+            nets.append(current)
+            driver = base.driver.get(current)
+            if driver is None or driver[0] == "port":
+                continue
+            master, connections = base.instances[driver[0]]
+            if cells[master]["kind"] != "logic":
+                continue
+            for input_pin, input_net in connections.items():
+                if cells[master]["pins"].get(input_pin) == "input" and input_net not in seen_nets:
+                    seen_nets.add(input_net)
+                    front.append(input_net)
+        return nets
+
+    # The nets of the changed registers' old cones, and those driven within
+    # the reach of the register.
+    old_cones = set()
     for name in changed:
+        old_cones.update(cone_nets(base.instances[base_instance[name]][1]["D"]))
+
+    def nearby_nets(place):
+        nets = set(old_cones)
+        for net, (driver, pin) in base.driver.items():
+            if driver != "port" and driver in locations and \
+                    abs(locations[driver][0] - place[0]) + abs(locations[driver][1] - place[1]) <= REGISTER_REACH:
+                nets.add(net)
+        return sorted(nets)
+
+    def literal_term(net, inverted):
+        term = solver.cone(base, "b", net)
+        return f"(not {term})" if inverted else term
+
+
+    def nets_term(terms):
+        return [literal_term(net, inverted) for net, inverted in terms]
+
+    def rectify(name):
+        place = locations[base_instance[name]][:2]
+        patched_net = patched.instances[name][1]["D"]
+        old = base.instances[base_instance[name]][1]["D"]
+        new_term = solver.cone(patched, "p", patched_net)
+        old_term = solver.cone(base, "b", old)
+        difference = f"(xor {new_term} {old_term})"
+        fresh = sorted(key for key in support(patched, patched_net, patched_support) if key in new_keys)
+        if len(fresh) > 1:
+            return f"its difference reads {len(fresh)} new registers"
+        gate_key = fresh[0] if fresh else None
+        gate_value = None
+        if gate_key:
+            for value in (1, 0):
+                if solver.check(difference, [(gate_key, 1 - value)])[0] == "unsat":
+                    gate_value = value
+                    break
+            if gate_value is None:
+                return f"its difference is not gated by {gate_key}"
+        assumptions = [(gate_key, gate_value)] if gate_key else []
+        if gate_key:
+
+            class Gated(Simulator):
+                def source(self, key):
+                    return (mask if gate_value else 0) if key == gate_key else super().source(key)
+
+            wanted = Gated(patched, arguments.seed).value(patched_net) ^ base_values.value(old)
+        else:
+            wanted = patched_values.value(patched_net) ^ base_values.value(old)
+
+        # A failed proof's counterexample joins the patterns of the next round.
+        def holds(terms):
+            literals = nets_term(terms)
+            conjunction = literals[0] if len(literals) == 1 else f"(and {' '.join(literals)})"
+            result, model = solver.check(f"(xor {conjunction} {difference})", assumptions)
+            if result == "sat":
+                keys = set(support(patched, patched_net, patched_support)) | support(base, old, base_support)
+                for net, _ in terms:
+                    keys |= support(base, net, base_support)
+                counterexamples.append({key: model[key] for key in keys if key in model})
+            return result == "unsat"
+
+        choice = None
+        singles = [(inverted, net) for signature, inverted in ((wanted, False), (wanted ^ mask, True))
+                   for net in by_signature.get(signature, [])]
+        for inverted, net in sorted(singles, key=lambda entry: distance_to(entry[1], place))[:8]:
+            if holds([(net, inverted)]):
+                choice = [(net, inverted)]
+                break
+        # A select that an earlier register took is shared where it fits.
+        for earlier in chosen_before:
+            if choice is not None:
+                break
+            product = mask
+            for net, inverted in earlier:
+                product &= base_values.value(net) ^ (mask if inverted else 0)
+            if product == wanted and holds(list(earlier)):
+                choice = list(earlier)
+        # Else G is the AND of nearby nets that are 1 wherever G is: the
+        # net that is 0 on most of G's remaining zeros is taken first, the
+        # nearer of equals.
+        if choice is None:
+            covers = {}
+            for net in nearby_nets(place):
+                value = base_values.value(net)
+                for inverted in (False, True):
+                    signature = value ^ mask if inverted else value
+                    if wanted & ~signature & mask == 0 and signature not in covers:
+                        covers[signature] = (net, inverted)
+            zeros = ~wanted & mask
+            terms = []
+            while zeros and len(terms) < 8:
+                best = max(covers, key=lambda signature: (
+                    (zeros & ~signature).bit_count(), -distance_to(covers[signature][0], place)))
+                if not zeros & ~best:
+                    break
+                terms.append(covers[best])
+                zeros &= best
+            if not zeros and holds(terms):
+                choice = terms
+        if choice is None:
+            return "no base net or AND of nearby nets gives its difference"
+        chosen_before.setdefault(tuple(choice), None)
+
+        # Where the difference only sets or only clears the old value, an
+        # AND-OR or OR-AND takes it, else an XOR.
+        if solver.check(f"(and {old_term} {difference})")[0] == "unsat":
+            form = "set"
+        elif solver.check(f"(and (not {old_term}) {difference})")[0] == "unsat":
+            form = "clear"
+        else:
+            form = "flip"
+        select = nets_term(choice)
+        if gate_key:
+            select.append(solver.key(gate_key) if gate_value else f"(not {solver.key(gate_key)})")
+        select = select[0] if len(select) == 1 else f"(and {' '.join(select)})"
+        rebuilt = {"set": f"(or {old_term} {select})", "clear": f"(and {old_term} (not {select}))",
+                   "flip": f"(xor {old_term} {select})"}[form]
+        if not solver.proves(f"(= {rebuilt} {new_term})"):
+            raise RuntimeError(f"the rectification of {name} does not give the patched function")
+        rectified[name] = (old, choice, (new_keys[gate_key], gate_value) if gate_key else None, form)
+        return (f"old data {old}, {form} by {' and '.join(('!' if inverted else '') + net for net, inverted in choice)}"
+                f"{' and ' + ('' if gate_value else '!') + new_keys[gate_key] + '/QN' if gate_key else ''} (proved)")
+
+    # Rounds of search, each failed proof refining the patterns.
+    for refinement in range(REFINEMENTS + 1):
+        rectified = {}
+        chosen_before = {}
+        counterexamples = []
+        outcomes = {name: rectify(name) for name in changed}
+        if len(rectified) == len(changed) or not counterexamples or refinement == REFINEMENTS:
+            break
+        for column in counterexamples:
+            COLUMNS.append(column)
+            for key in column:
+                COLUMNS.append(dict(column, **{key: 1 - column[key]}))
+        WIDTH = RANDOM_WIDTH + len(COLUMNS)
+        mask = (1 << WIDTH) - 1
+        base_values = Simulator(base, arguments.seed)
+        patched_values = Simulator(patched, arguments.seed)
+        by_signature = defaultdict(list)
+        for net in base.driver:
+            by_signature[base_values.value(net)].append(net)
+        say(f"refinement {refinement + 1}: {len(counterexamples)} counterexamples, patterns {WIDTH}")
+    for name in changed:
+        say(f"{'rectified' if name in rectified else 'not rectified'} {name}: {outcomes[name]}")
+    for name in changed:
+        if name in rectified:
+            continue
         x, y, _ = locations[base_instance[name]]
         before = len(new_gates)
         resolve(patched.instances[name][1]["D"], (x, y))
@@ -889,6 +1269,49 @@ def main():
         check_mapping(mapper, first, output, function_sop, inputs)
         references[connections[output_pin]] = output
 
+    # The rectified registers' cells, a pair's AND built once for all.
+    def with_inverses(available):
+        for polarity, reference_ in list(available.items()):
+            if reference_ in mapper.inverted:
+                available[not polarity] = mapper.inverted[reference_]
+        return available
+
+    def build(function_sop, inputs):
+        first = len(mapper.nodes)
+        output = map_function(mapper, function_sop, inputs)
+        check_mapping(mapper, first, output, function_sop, inputs)
+        return with_inverses(output)
+
+    selects = {}
+    rectified_references = {}
+    for name, (old, choice, register, form) in sorted(rectified.items()):
+        key = tuple(choice)
+        if key not in selects:
+            if len(choice) == 1:
+                net, inverted = choice[0]
+                selects[key] = {not inverted: ("net", net)}
+            else:
+                letters = "abcd"[:len(choice)]
+                selects[key] = build([[(letter, False) for letter in letters]],
+                                     {letter: {not inverted: ("net", net)}
+                                      for letter, (net, inverted) in zip(letters, choice)})
+        inputs = {"o": {True: ("net", old)}, "g": with_inverses(dict(selects[key]))}
+        select = [("g", False)]
+        if register:
+            inputs["n"] = {True: ("register", register[0])}
+            select.append(("n", not register[1]))
+        if form == "set":
+            function_sop = [select, [("o", False)]]
+        elif form == "clear":
+            function_sop = [[("o", False), (letter, True)] for letter, _ in select]
+        elif len(select) == 1:
+            function_sop = [[("o", False), ("g", True)], [("o", True), ("g", False)]]
+        else:
+            function_sop = [[("o", False), ("g", True)], [("o", False), ("n", not select[1][1])],
+                            [("o", True), ("g", False), select[1]]]
+        output = build(function_sop, inputs)
+        rectified_references[name] = output[True] if output.get(True) is not None else mapper.invert(output[False])
+
     # PLACEMENT ESTIMATE
     # Each new cell goes to the mean of the places it connects to, repeated
     # until it settles; fixed places are base drivers, register pins and
@@ -897,7 +1320,8 @@ def main():
     sink_clocks = []
     for name in changed:
         x, y, _ = locations[base_instance[name]]
-        sinks.append((reference(patched.instances[name][1]["D"]), (base_instance[name], "D"), (x, y)))
+        data = rectified_references[name] if name in rectified else reference(patched.instances[name][1]["D"])
+        sinks.append((data, (base_instance[name], "D"), (x, y)))
         sink_clocks.append(clock_port(patched, patched.instances[name][1]["CLK"])[0])
     for name in new_registers:
         spare, x, y = register_spares[name]
@@ -973,17 +1397,95 @@ def main():
             if re.match(r"spare_g\d+_\d+_tielo$", name)}
     assigned = {}
 
-    def take(master, place):
-        if not free[master]:
-            raise RuntimeError(f"no spare {master} left")
-        best = min(free[master], key=lambda entry: abs(entry[1] - place[0]) + abs(entry[2] - place[1]))
-        free[master].remove(best)
-        return best
+    cell_pins = {}
+    cell_output = {}
 
-    order = sorted(range(len(mapper.nodes)), key=lambda index: (index not in core_nodes, -len(node_sinks[index])))
+    # A node takes the nearest spare of its kind or of a stand-in, a
+    # stand-in counting as further away by its penalty.
+    def take(kind, place):
+        options = []
+        for master, pins, output, penalty in [PRIMITIVES[kind] + (0.0,)] + STAND_INS.get(kind, []):
+            for entry in free[master]:
+                options.append((abs(entry[1] - place[0]) + abs(entry[2] - place[1]) + penalty, entry, master,
+                                pins, output))
+        if not options:
+            raise RuntimeError(f"no spare for {kind} left")
+        _, best, master, pins, output = min(options, key=lambda option: option[0])
+        free[master].remove(best)
+        return best, pins, output
+
+    order = sorted(range(len(mapper.nodes)), key=lambda index: (
+        index not in core_nodes, -len(node_sinks[index]) - len(fanout[index])))
     for index in order:
         kind, _ = mapper.nodes[index]
-        assigned[index] = take(PRIMITIVES[kind][0], positions[index])
+        assigned[index], cell_pins[index], cell_output[index] = take(kind, positions[index])
+
+    # Each cell then moves, in turn, to a spare near the mean of the cells,
+    # pins and registers that it connects to, free or held by a cell of a
+    # kind that can take its spare in turn, where that shortens the wires.
+    def connected_places(index):
+        places = []
+        for node_input in mapper.nodes[index][1]:
+            if node_input[0] == "node":
+                places.append(assigned[node_input[1]][1:])
+            elif fixed_place(node_input):
+                places.append(fixed_place(node_input))
+        places += [assigned[other][1:] for other in fanout[index]] + node_sinks[index]
+        return places
+
+    def cost(index, place):
+        return sum(abs(x - place[0]) + abs(y - place[1]) for x, y in connected_places(index))
+
+    def options(kind):
+        return {option[0]: option for option in [PRIMITIVES[kind] + (0.0,)] + STAND_INS.get(kind, [])}
+
+    def settle(index, entry, master):
+        _, pins, output, _ = options(mapper.nodes[index][0])[master]
+        assigned[index], cell_pins[index], cell_output[index] = entry, pins, output
+        holder[entry[0]] = index
+
+    masters = {entry[0]: master for master, entries in free.items() for entry in entries}
+    for index, entry in assigned.items():
+        masters[entry[0]] = next(option[0] for option in options(mapper.nodes[index][0]).values()
+                                 if option[1] == cell_pins[index])
+    holder = {entry[0]: index for index, entry in assigned.items()}
+    spares_by_name = {entry[0]: entry for entries in free.values() for entry in entries}
+    spares_by_name.update({entry[0]: entry for entry in assigned.values()})
+    for _ in range(PLACEMENT_ROUNDS):
+        for index in order:
+            places = connected_places(index)
+            if not places:
+                continue
+            target = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+            kind = mapper.nodes[index][0]
+            own = options(kind)
+            current = assigned[index]
+            nearest = sorted((entry for entry in spares_by_name.values() if masters[entry[0]] in own),
+                             key=lambda entry: abs(entry[1] - target[0]) + abs(entry[2] - target[1]))[:6]
+            for entry in nearest:
+                if entry[0] == current[0]:
+                    break
+                other = holder.get(entry[0])
+                penalty = own[masters[entry[0]]][3] - own[masters[current[0]]][3]
+                if other is None:
+                    if cost(index, entry[1:]) + penalty < cost(index, current[1:]):
+                        free[masters[entry[0]]].remove(entry)
+                        free[masters[current[0]]].append(current)
+                        del holder[current[0]]
+                        settle(index, entry, masters[entry[0]])
+                        break
+                    continue
+                theirs = options(mapper.nodes[other][0])
+                if masters[current[0]] not in theirs:
+                    continue
+                penalty += theirs[masters[current[0]]][3] - theirs[masters[entry[0]]][3]
+                before = cost(index, current[1:]) + cost(other, entry[1:])
+                after = cost(index, entry[1:]) + cost(other, current[1:])
+                if after + penalty < before:
+                    master_here, master_there = masters[current[0]], masters[entry[0]]
+                    settle(index, entry, master_there)
+                    settle(other, current, master_here)
+                    break
 
     # CONNECTIONS AND BUFFERS
     # A new wire longer than the reach gets spare buffers along its way, the
@@ -1009,7 +1511,7 @@ def main():
     loads = defaultdict(list)
     for index, (kind, node_inputs) in enumerate(mapper.nodes):
         spare, x, y = assigned[index]
-        for pin, node_input in zip(PRIMITIVES[kind][1], node_inputs):
+        for pin, node_input in zip(cell_pins[index], node_inputs):
             loads[node_input].append((spare, pin, (x, y)))
     for node_reference, (instance, pin), place in sinks:
         loads[node_reference].append((instance, pin, place))
@@ -1024,30 +1526,42 @@ def main():
 
         targets = sorted(targets, key=lambda load: distance(start, load[2]))
         limit = 2 if base_net else 4
+        own_reach = min(reach, BASE_REACH) if base_net else reach
         direct, rest, wire = [], [], 0.0
         for load in targets:
-            if len(direct) < limit and wire + distance(start, load[2]) <= reach:
+            if len(direct) < limit and wire + distance(start, load[2]) <= own_reach:
                 direct.append(load)
                 wire += distance(start, load[2])
             else:
                 rest.append(load)
-        for instance, pin, place in direct:
-            plan_lines.append(f"connect {instance} {pin} {net}")
+
+        # A buffer must lie on the way to the farthest load, within what the
+        # direct loads leave of the reach, or else beside the driver.
+        def on_the_way(entry, limit, target):
+            return distance(start, entry[1:]) <= limit and \
+                distance(entry[1:], target) < distance(start, target) - 5.0 and \
+                distance(start, entry[1:]) + distance(entry[1:], target) <= distance(start, target) + 10.0
+
+        candidates = []
+        if rest:
+            target = max(rest, key=lambda load: distance(start, load[2]))[2]
+            buffers_free = free["BUFx4f_ASAP7_75t_L"]
+            candidates = [entry for entry in buffers_free if on_the_way(entry, max(own_reach - wire, BESIDE), target)]
+            if not candidates:
+                candidates = [entry for entry in buffers_free if distance(start, entry[1:]) <= BESIDE]
+            if not candidates and len(rest) > 1:
+                candidates = [entry for entry in buffers_free if on_the_way(entry, 2 * own_reach - wire, target)]
+        for instance, pins, place in direct:
+            for pin in pins.split("+"):
+                plan_lines.append(f"connect {instance} {pin} {net}")
         if not rest:
             return 0
-        target = max(rest, key=lambda load: distance(start, load[2]))[2]
-        candidates = [entry for entry in free["BUFx4f_ASAP7_75t_L"]
-                      if distance(start, entry[1:]) <= reach
-                      and distance(entry[1:], target) < distance(start, target) - 5.0]
-        if not candidates:
-            candidates = [entry for entry in free["BUFx4f_ASAP7_75t_L"]
-                          if distance(start, entry[1:]) <= 2 * reach and len(rest) > 1
-                          and distance(entry[1:], target) < distance(start, target) - 5.0]
         if not candidates:
             say(f"long wire: {net} drives {len(rest)} more loads up to "
                 f"{max(distance(start, place) for _, _, place in rest):.1f} um away with no spare buffer on the way")
-            for instance, pin, place in rest:
-                plan_lines.append(f"connect {instance} {pin} {net}")
+            for instance, pins, place in rest:
+                for pin in pins.split("+"):
+                    plan_lines.append(f"connect {instance} {pin} {net}")
             return 0
         chosen = min(candidates, key=lambda entry: distance(entry[1:], target) + 2 * distance(start, entry[1:]))
         free["BUFx4f_ASAP7_75t_L"].remove(chosen)
@@ -1058,18 +1572,27 @@ def main():
         return 1 + drive(next_net, (chosen[1], chosen[2]), rest, reach, False)
 
     buffers = 0
-    for source, source_loads in loads.items():
+    # The nets with the most wire take the buffers first.
+    def star(source):
+        start = place_of(source) if source[0] != "const" else None
+        if start is None:
+            return 0.0
+        return sum(abs(place[0] - start[0]) + abs(place[1] - start[1]) for _, _, place in loads[source])
+
+    for source in sorted(loads, key=lambda source: -star(source)):
+        source_loads = loads[source]
         if source[0] == "const":
-            for instance, pin, place in source_loads:
+            for instance, pins, place in source_loads:
                 group = min(ties, key=lambda tie: abs(ties[tie][0] - place[0]) + abs(ties[tie][1] - place[1]))
-                plan_lines.append(f"tie {instance} {pin} {group} {source[1]}")
+                for pin in pins.split("+"):
+                    plan_lines.append(f"tie {instance} {pin} {group} {source[1]}")
             continue
         net = output_net(source)
         if source[0] != "net":
             plan_lines.append(f"net {net}")
             if source[0] == "node":
                 spare = assigned[source[1]][0]
-                plan_lines.append(f"connect {spare} {PRIMITIVES[mapper.nodes[source[1]][0]][2]} {net}")
+                plan_lines.append(f"connect {spare} {cell_output[source[1]]} {net}")
             else:
                 plan_lines.append(f"connect {register_spares[source[1]][0]} QN {net}")
         start = place_of(source)
@@ -1085,7 +1608,7 @@ def main():
         f" {buffers} buffers, {len(new_registers)} flops")
     for index, (kind, node_inputs) in enumerate(mapper.nodes):
         spare, x, y = assigned[index]
-        say(f"cell {spare} {kind} at {x:.1f} {y:.1f}")
+        say(f"cell {spare} {kind}{'' if spare.split('_')[-2] == kind else ' (stand-in)'} at {x:.1f} {y:.1f}")
     for name in new_registers:
         spare, x, y = register_spares[name]
         say(f"flop {spare} = {name} at {x:.1f} {y:.1f}")
