@@ -47,5 +47,6 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+	@z3 --version
 
 .PHONY: tool-versions eqcheck
