@@ -78,8 +78,8 @@ ci:
 .PHONY: all bench mutants function early signoff signoff-config ci
 
 # CI FLOW
-# The flow runs through detailed routing, and the gate holds its last
-# database to the CI rules.
+# The flow runs through CI_LAST_STAGE, by default the ECO after detailed
+# routing, and the gate holds that stage's database to the CI rules.
 CI_LAST_STAGE ?= eco
 
 ci-flow:

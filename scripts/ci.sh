@@ -27,16 +27,28 @@ step() {
 
 # LAYOUT OF ONE CONFIGURATION
 # The flow keeps its pinned thread count, so its layout is the one that a
-# release run makes. Early sign-off and equivalence both read the finished
-# layout and run side by side.
+# release run makes. Early sign-off and equivalence both read the last
+# database and run side by side. The derivative stops after the clock tree:
+# its routing and ECO take over half an hour at the pinned thread count, run
+# the product's scripts with its own settings, and are rebuilt by make
+# signoff.
+last_stage() {
+  case $1 in
+    dbf_r2) echo cts ;;
+    *) echo eco ;;
+  esac
+}
+
 layout() {
   local config=$1
+  local stage
+  stage=$(last_stage "$config")
   local base=""
   if [ "$config" = dbf ] && [[ " $configs " == *" dbf_eco"* ]]; then
     base=gds
   fi
-  step "$config-flow" make DBF_CONFIG="$config" ci-flow $base
-  step "$config-flow-gate" make DBF_CONFIG="$config" flow-gate
+  step "$config-flow" make DBF_CONFIG="$config" CI_LAST_STAGE="$stage" ci-flow $base
+  step "$config-flow-gate" make DBF_CONFIG="$config" CI_LAST_STAGE="$stage" flow-gate
   step "$config-floorplan-check" make DBF_CONFIG="$config" check-floorplan
   step "$config-early" make DBF_CONFIG="$config" early &
   step "$config-equivalence" make DBF_CONFIG="$config" equivalence

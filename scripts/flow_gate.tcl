@@ -60,22 +60,25 @@ foreach net {VDD VSS} {
     fail "check_power_grid $net: $message"
   }
 }
-set floating 0
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    set mterm [$term getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
-      incr floating
+# Cells placed after the floorplan join the supplies in the routing stage.
+set routed_stage [expr {$stage in {route eco}}]
+if {$routed_stage} {
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        incr floating
+      }
     }
   }
+  if {$floating > 0} {
+    fail "$floating supply pins on no net"
+  }
+  puts "floating supply pins $floating"
 }
-if {$floating > 0} {
-  fail "$floating supply pins on no net"
-}
-puts "floating supply pins $floating"
 
 # ROUTING
-set routed_stage [expr {$stage in {route eco}}]
 if {$routed_stage} {
   set unrouted 0
   foreach net [$block getNets] {

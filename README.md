@@ -246,7 +246,7 @@ The project needs the installed tools named in tools/README.rst and the sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for `dbf`, `dbf_eco1` and `dbf_r2` side by side: for the product and the derivative the testbench, coverage and mutants through sign-off beside the flow at full size through the ECO and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence; for the revision its bench, the patch and its synthesis, and once the product's flow has ended the base's digest, the metal change, its gate, the floorplan check and equivalence against the patched RTL |
+| `make ci` | the test command, for `dbf`, `dbf_eco1` and `dbf_r2` side by side: for the product and the derivative the testbench, coverage and mutants through sign-off beside the flow at full size (the product through the ECO, the derivative through the clock tree) and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence of the last netlist; for the revision its bench, the patch and its synthesis, and once the product's flow has ended the base's digest, the metal change, its gate, the floorplan check and equivalence against the patched RTL |
 | `make DBF_CONFIG=dbf_r2 <target>` | any target below for the derivative at R = 2, in build/dbf_r2 |
 | `make DBF_CONFIG=dbf_eco1 eco1-sources synth eco` | the metal revision eco1: its patches applied to a copy of the frozen RTL and testbench in build/dbf_eco1, the patched RTL synthesized, and the metal change made on build/dbf (which `make DBF_CONFIG=dbf gds` builds first); it stops when the base's digest differs from handoff/dbf_base_layers.txt |
 | `make base-digest` | the digest of the final layout's base layers (flow/base_digest.py) |
