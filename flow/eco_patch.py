@@ -1403,14 +1403,14 @@ def main():
     # A node takes the nearest spare of its kind or of a stand-in, a
     # stand-in counting as further away by its penalty.
     def take(kind, place):
-        options = []
+        choices = []
         for master, pins, output, penalty in [PRIMITIVES[kind] + (0.0,)] + STAND_INS.get(kind, []):
             for entry in free[master]:
-                options.append((abs(entry[1] - place[0]) + abs(entry[2] - place[1]) + penalty, entry, master,
+                choices.append((abs(entry[1] - place[0]) + abs(entry[2] - place[1]) + penalty, entry, master,
                                 pins, output))
-        if not options:
+        if not choices:
             raise RuntimeError(f"no spare for {kind} left")
-        _, best, master, pins, output = min(options, key=lambda option: option[0])
+        _, best, master, pins, output = min(choices, key=lambda choice: choice[0])
         free[master].remove(best)
         return best, pins, output
 
@@ -1444,10 +1444,7 @@ def main():
         assigned[index], cell_pins[index], cell_output[index] = entry, pins, output
         holder[entry[0]] = index
 
-    masters = {entry[0]: master for master, entries in free.items() for entry in entries}
-    for index, entry in assigned.items():
-        masters[entry[0]] = next(option[0] for option in options(mapper.nodes[index][0]).values()
-                                 if option[1] == cell_pins[index])
+    masters = {name: master for name, (_, _, master) in locations.items()}
     holder = {entry[0]: index for index, entry in assigned.items()}
     spares_by_name = {entry[0]: entry for entries in free.values() for entry in entries}
     spares_by_name.update({entry[0]: entry for entry in assigned.values()})
@@ -1486,6 +1483,14 @@ def main():
                     settle(index, entry, master_there)
                     settle(other, current, master_here)
                     break
+
+    # Every cell's spare must be of the master whose pins it is wired by.
+    for index, (kind, _) in enumerate(mapper.nodes):
+        master = locations[assigned[index][0]][2]
+        option = options(kind).get(master)
+        if option is None or option[1] != cell_pins[index] or option[2] != cell_output[index]:
+            raise RuntimeError(f"spare {assigned[index][0]} ({master}) cannot be the {kind} wired by "
+                               f"{cell_pins[index]}")
 
     # CONNECTIONS AND BUFFERS
     # A new wire longer than the reach gets spare buffers along its way, the
