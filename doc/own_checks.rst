@@ -206,10 +206,10 @@ Each configuration has six steps:
      - testbench, coverage and mutants through sign-off
    * - flow
      - ``make ci-flow``
-     - synthesis to the ECO on the routed layout, at the flow's pinned thread count, so that the layout is the one a release run makes
+     - synthesis to the ECO on the routed layout (the derivative to the clock tree), at the flow's pinned thread count, so that the layout is the one a release run makes
    * - flow-gate
      - ``make flow-gate``
-     - macros, placement, supplies, routing, router markers and slack of the ECO database
+     - macros and placement of the last database, and for a routed one its supplies, routing, router markers and slack; before routing, slack on placement estimates
    * - floorplan-check
      - ``make check-floorplan``
      - outline, macros, keep-outs, pin sides, routing layers, spare groups and banks, and scan chains of the placed layout (of the final layout for a metal revision)
@@ -222,6 +222,8 @@ Each configuration has six steps:
    * - synthesis (metal revision)
      - ``make DBF_CONFIG=dbf_eco1 synth``
      - the revision's patch applied to a copy of the frozen RTL and testbench, and the patched RTL synthesized
+
+The derivative's flow step stops after the clock tree (``CI_LAST_STAGE=cts``), because its routing and ECO take over half an hour at the pinned thread count. They run the stage scripts that the product's flow step runs through the ECO, with the derivative's settings, and ``make signoff`` rebuilds them from a clean checkout. The gate then holds the placement and the slack on estimates, and counts floating supply pins only on routed stages, since cells placed after the floorplan join the supplies in the routing stage.
 
 A metal revision's function step runs the lock, design and bench checks (``make bench``), and its flow step waits for the product's flow, writes the base's GDS and digest, and makes the metal change on it, which stops when the digest differs from the committed one. It has no early sign-off, because it has no placement of its own.
 
@@ -238,6 +240,7 @@ The parts of CI that follow the configuration were each seen to fail on a bad in
 
 * Equivalence, with the release netlist (``build/dbf/eco.v``) and its synthesized netlist proved against the RTL read with ``DBF_ROWS=2``: ``make equivalence EQUIVALENCE_DEFINES=DBF_ROWS=2 EQUIVALENCE_DIR=build/checks-own-r4-bad/equivalence`` passed the layout job and ended the RTL job not equivalent (exit 1) on bits 9 and 10 of ``u_csr.csr_rdata``, where the rows field of the ID register reads 4 in the netlist and 2 in the RTL. Without the define the same netlists passed both jobs in 54 s on two threads, and so did the first routed layout of the derivative against the RTL read with ``DBF_ROWS=2`` (47 s).
 * The floorplan check, on the release 1.4 base's spare-stage DEF with the 16 cells of group ``spare_g05_05`` taken out: it failed with "tile 5,5 has room for a group but lacks spare_g05_05_flop_0 ..." (runs/spares_base.rst).
+* The metal revision's mapper (``flow/eco_patch.py``), with the rectification of ``u_csr.csr_rdata[0]`` made to set the bit where it must clear it: the solver's proof of the whole new function failed and the stage stopped with "the rectification of u_csr.csr_rdata[0]$_DFFE_PP_ does not give the patched function". With a spare's master taken from the pins that it was wired by, as the first placement rounds did, it stopped with "spare spare_g02_03_nor2_1 (NOR2x1_ASAP7_75t_R) cannot be the nand2 wired by ['A', 'B']" (runs/eco1_metal.rst).
 * The metal revision's flow step, with one field of the committed base digest changed: it stopped with "the base in build/dbf is not the released base: its digest differs from handoff/dbf_base_layers.txt" before the plan was made (runs/release14.rst).
 * The flow gate, on ``build/checks-own-r4-bad/gate``, the release database with its timing summary changed to -12.0 ps of setup slack in ``func`` at SS. With a pending row ``dbf:slack``, ``make flow-gate`` passed for ``DBF_CONFIG=dbf`` and failed for ``DBF_CONFIG=dbf_r2`` with "setup slack -12.0 ps, not listed in signoff/pending". Without the row it failed for ``dbf`` as well.
 * The CI script, with a stand-in for make that failed the derivative's flow gate and killed its early sign-off: the run printed both logs, listed ``dbf_r2-flow-gate FAILED`` and ``dbf_r2-early FAILED (no result)``, ended with ``ci: 10 passed, 2 failed`` and exited 1.

@@ -1284,6 +1284,7 @@ def main():
 
     selects = {}
     rectified_references = {}
+    first_rectifying = len(mapper.nodes)
     for name, (old, choice, register, form) in sorted(rectified.items()):
         key = tuple(choice)
         if key not in selects:
@@ -1311,6 +1312,8 @@ def main():
                             [("o", True), ("g", False), select[1]]]
         output = build(function_sop, inputs)
         rectified_references[name] = output[True] if output.get(True) is not None else mapper.invert(output[False])
+    say(f"rectifying gates {len(mapper.nodes) - first_rectifying} for {len(rectified)} registers, "
+        f"patched cones' gates {first_rectifying}")
 
     # PLACEMENT ESTIMATE
     # Each new cell goes to the mean of the places it connects to, repeated

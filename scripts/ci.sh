@@ -56,15 +56,16 @@ layout() {
 }
 
 # METAL REVISION
-# A revision is patched and synthesized at once, and its metal change waits
-# for the product's final database and GDS, which the product's flow step
-# builds, so that no two makes update the product's stamps at once. The
-# base layers must match the released digest. Its function step runs the
-# lock, design and bench checks.
+# A revision is patched and synthesized first, since its function step
+# reads the same patched copy and two makes would write it at once. Its
+# metal change waits for the product's final database and GDS, which the
+# product's flow step builds, so that no two makes update the product's
+# stamps at once. The base layers must match the released digest. Its
+# function step runs the lock, design and bench checks.
 revision() {
   local config=$1
-  step "$config-function" nice -n 10 make DBF_CONFIG="$config" bench &
   step "$config-synthesis" make DBF_CONFIG="$config" synth
+  step "$config-function" nice -n 10 make DBF_CONFIG="$config" bench &
   while [ ! -s "$results/dbf-flow.result" ]; do
     sleep 10
   done
