@@ -532,10 +532,10 @@ The count changes at the third or fourth ``clk_reg`` edge after the ``clk_core``
 A register reset clears the count, and a core reset within the window of Clocks, resets and crossings, section Pictures done, may or may not count the picture whose last word came just before it; the driver should read the count again after any reset rather than carry its old value across.
 BIST and scan do not step it.
 
-The revision's registers sit on spare flops of the two banks, 6 on ``clk_core`` and 7 on ``clk_reg``, and its logic on 143 spare gates and 89 spare buffers (runs/eco1_metal.rst). Sign-off finds 67 of the revision's own spare pins over the 320 ps slew limit at SS (worst 705.5 ps), which stays open (signoff/pending).
+The revision's registers sit on spare flops of the two banks, 6 on ``clk_core`` and 7 on ``clk_reg``, and its logic on 63 spare gates and 16 spare buffers (runs/eco1_metal.rst). The six changed read-data registers of ``u_csr`` keep their base logic and take the difference through one gate each and two shared selects.
 The used flops are stitched into the chains of their domains, so chains 2, 14 and 15 are longer than in the base, and the chain description of the revision is ``build/dbf_eco1/reports/scan_chains_eco.txt``.
 The timing models of the revision (``handoff/dbf_eco1/``) keep the base's ports and arcs.
-The new logic loads the read data of ``u_csr``, so the clock-to-output of ``csr_rdata`` bits 1, 5 and 7 is later than in the base, by up to about 0.3 ns at SS, well inside the 2.25 ns output budget of the register port; every other arc is within the ordinary difference of two extractions.
+Every arc is within the ordinary difference of two extractions: the largest table entry of an output arc of the register port is at most 8.4 ps later than the base's at SS (``csr_rdata`` bit 3).
 Both views name the cell ``dbf``, so a top level takes the base or the revision, never both.
 
 Derivative at R = 2

@@ -31,16 +31,16 @@ dbf_eco1,cell_area_um2,17959.5
 dbf_eco1,core_area_um2,105489
 dbf_eco1,ctu_cycles_times_rows,15044
 dbf_eco1,die_area_um2,108391
-dbf_eco1,excepted_endpoints,4308
+dbf_eco1,excepted_endpoints,4296
 dbf_eco1,exceptions,13
-dbf_eco1,hold_slack_ns,0.008541
+dbf_eco1,hold_slack_ns,0.008558
 dbf_eco1,max_delays_ns,15.709
 dbf_eco1,period_ns,0.709
-dbf_eco1,power_mw,184.893
-dbf_eco1,setup_slack_ns,0.006639
+dbf_eco1,power_mw,184.862
+dbf_eco1,setup_slack_ns,0.006638
 dbf_eco1,synth_cells,88161
-dbf_eco1,timed_endpoints,143699
-dbf_eco1,wire_length_um,2.34456e+06
+dbf_eco1,timed_endpoints,143693
+dbf_eco1,wire_length_um,2.32833e+06
 dbf_r2,bench_ctu64_cycles,2052
 dbf_r2,bench_ctu_cycles,7470
 dbf_r2,bench_ctu_latency,6966
