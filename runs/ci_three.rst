@@ -29,8 +29,12 @@ Each run is ``HOME= .ci/run`` on a clean clone with an empty build folder.
      - the revision's sign-off run with ``-j 8``
      - 18 passed, 0 failed
      - 24 min 30 s
+   * - 2b4dd02 (the same steps)
+     - nothing
+     - 18 passed, 0 failed
+     - 19 min 22 s
 
-Steps of the run on c98300c, in seconds:
+Steps in seconds, alone on 2b4dd02 (beside the sign-off run on c98300c in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -40,33 +44,33 @@ Steps of the run on c98300c, in seconds:
      - ``dbf_eco1``
      - ``dbf_r2``
    * - function
-     - 1,012
-     - 806
-     - 1,009
+     - 618 (1,012)
+     - 477 (806)
+     - 625 (1,009)
    * - synthesis
-     - (in flow)
-     - 54
-     - (in flow)
+     - in the flow
+     - 54 (54)
+     - in the flow
    * - flow
-     - 1,153
-     - 181
-     - 304
+     - 934 (1,153)
+     - 132 (181)
+     - 317 (304)
    * - flow gate
-     - 4
-     - 4
-     - 10
+     - 3 (4)
+     - 2 (4)
+     - 8 (10)
    * - floorplan check
-     - 3
-     - 5
-     - 3
+     - 2 (3)
+     - 5 (5)
+     - 2 (3)
    * - early sign-off
-     - 251
+     - 181 (251)
      - none
-     - 291
+     - 209 (291)
    * - equivalence
-     - 71
-     - 123
-     - 98
+     - 50 (71)
+     - 87 (123)
+     - 62 (98)
 
-The longest path is the product's flow, then the revision's metal change, gate, floorplan check and equivalence: 1,153 + 181 + 4 + 5 + 123 = 1,466 s of the 1,469 s.
-The layouts that CI built equal the release build's stage by stage: the product's ECO DEF is 1ff1b75dec33e4eb894dcac80b745671, the derivative's clock-tree DEF 7999aa0b52a5ca70891ebab58e931f44, as in the release 1.4 build, and the revision's ECO DEF 07471e1cdd852cfe0c026fdcc60a72a3, as in the development build of the same commit.
+The longest path is the product's flow, then the revision's metal change, gate, floorplan check and equivalence: 934 + 132 + 2 + 5 + 87 = 1,160 s of the 1,161 s alone, and 1,466 s of 1,469 s beside the sign-off run.
+In both runs the layouts that CI built equal the release build's stage by stage: the product's ECO DEF is 1ff1b75dec33e4eb894dcac80b745671, the derivative's clock-tree DEF 7999aa0b52a5ca70891ebab58e931f44, as in the release 1.4 build, and the revision's ECO DEF 07471e1cdd852cfe0c026fdcc60a72a3, as in the development build of the same commit.

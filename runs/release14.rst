@@ -144,3 +144,52 @@ Continuous integration
 The whole run took 46 min 18 s beside a sign-off run, with the derivative's flow the longest path (43 min), so the aim of 30 minutes was not met on that loaded machine; CI was not run alone in this release.
 A first attempt on a clean clone of b5aaad0 failed five steps: the product's equivalence, because the job file was moved onto itself, and the revision's flow and the steps after it, because its make wrote the product's GDS while the product's early sign-off updated the same stamps.
 Both were fixed (a91a6db, 2a253d5) before this run.
+
+The revision rebuilt and released
+---------------------------------
+
+The first landing left the revision open on slew (67 spare pins over 320 ps at SS).
+The mapper now keeps each changed register's old data cone and takes only the difference, and places and buffers the spare cells by the rules in runs/eco1_metal.rst.
+The base and the derivative were not rebuilt: none of their stage inputs changed, and CI's build of commit c98300c gave the base's ECO DEF 1ff1b75dec33e4eb894dcac80b745671 and the derivative's clock-tree DEF 7999aa0b52a5ca70891ebab58e931f44, as in the release build.
+
+On the release build, updated to commit 7a1f861, ``make DBF_CONFIG=dbf_eco1 all views`` made the metal change again on the base's final database, with no stage of the base or the derivative run again; the build was then updated to commit 2b4dd02, which adds documents, run records and the revision's renewed rows of runs/signoff.csv, before its sign-off run.
+The revision's ECO DEF is 07471e1cdd852cfe0c026fdcc60a72a3, the same as in the development build and in CI's build, and its LEF and Liberty at SS, TT and FF equal the committed handoff/dbf_eco1 views.
+
+The development build's ``make DBF_CONFIG=dbf_eco1 signoff-config`` (05:14 to 06:38, beside CI) ran ``signoff run signoff/dbf_eco1.toml -j 8 --record``, which gave ``SIGNOFF PASS dbf_eco1: 30 passed; not applicable: antenna, levels, faults, record`` and renewed the revision's rows of runs/signoff.csv, and the own checks, which all passed.
+
+On the release build, ``signoff run signoff/dbf_eco1.toml -j 8 --release`` (06:39 to 07:43, beside the own checks for its first 13 minutes)::
+
+    PASS  lock         1 of 1 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  frozen       8 of 8 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS dbf_eco1: 31 passed; not applicable: antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision, first landing
+     - Revision, released
+   * - spare cells used
+     - 143 gates, 89 buffers, 13 flops
+     - 63 gates, 16 buffers, 13 flops
+   * - slew over 320 ps
+     - 67 pins at SS (worst 705.5 ps), 6 at TT, 4 at FF
+     - none (worst 290.1 ps at SS, on the base cell ``rebuffer39``)
+   * - nets rerouted
+     - 1,718
+     - 256
+   * - setup at SS, hold at FF
+     - +6.6 ps, +8.5 ps
+     - +6.6 ps, +8.6 ps
+   * - clock slew at TT, port skew
+     - 56.4 ps, 17.7 ps
+     - 56.4 ps, 18.1 ps
+   * - IR drop, power at TT
+     - 1.02%, 184.9 mW
+     - 1.02% (7.1 mV), 184.9 mW
+
+The revision's own checks on the release build (``make DBF_CONFIG=dbf_eco1 -k checks``, 06:39 to 06:53) all passed: scan with the 13 stitched flops (16 chains), BIST 24 of 24, four-state reset on the netlist and the patched RTL, SLVT 14.87%, gating 99.37%, power 1.3% idle and 35.2% quarter rate, SRAM select, macro clocks, and the models within 0.62 ps at SS and 0.49 ps at FF.

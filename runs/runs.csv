@@ -112,3 +112,14 @@ release14 dbf_eco1 record (clean clone of b5aaad0 built to 2a253d5's inputs; SIG
 release14 dbf release (same build; SIGNOFF PASS dbf 30 passed; record 23 of 23),sign-off,6.6,,8.6,,0,
 ci14 (.ci/run on a clean clone of 2a253d5 with an empty HOME beside the revision's sign-off; 18 of 18 in 46 min 18 s),CI,,,,,0,
 release14 dbf_r2 release (same build; ECO DEF release 1.3's; SIGNOFF PASS dbf_r2 30 passed; record 23 of 23),sign-off,9.7,,4.9,,0,
+eco1 rect1 (rectification of the six changed registers; 66 gates 30 buffers; metal stage: 10 slew misses at SS up to 412.8 ps),metal ECO,5.08,0,8.80,,0,
+eco1 rect2 (stand-ins and placement rounds; 63 gates 22 buffers; 4 slew misses up to 341.5 ps on base net _043483_),metal ECO,5.08,0,8.80,,0,
+eco1 rect3 (cells exchange spares; 63 gates 13 buffers; 5 slew misses up to 341.2 ps on one AO21x1 net),metal ECO,5.08,0,8.80,,0,
+eco1 rect4 (buffer wire counted and direct loads moved to the buffer; core reset through seven buffers out and back),metal ECO,-0.52,-0.52,8.80,,0,
+eco1 rect5 (buffers on the way or beside the driver; 13 slew misses up to 331.8 ps on two nets),metal ECO,5.08,0,8.80,,0,
+eco1 rect6 (longest nets take buffers first; no slew miss; one NOR2 spare wired as a NAND2 by the bookkeeping; not signed off),metal ECO,5.08,0,8.80,,0,
+eco1 rect7 (master read from the base layout; ECO DEF 07471e1c; no slew miss; EQUIVALENT),metal ECO,5.08,0,8.80,,0,
+eco1 dev signoff-config (development build of 7a1f861 with --record; SIGNOFF PASS dbf_eco1 30 passed; own checks pass),sign-off,6.6,,8.6,,0,
+ci15 beside (.ci/run on a clean clone of c98300c with an empty HOME beside the revision's sign-off; derivative through the clock tree; 18 of 18 in 24 min 30 s),CI,,,,,0,
+release14 dbf_eco1 release (release build with the revision rebuilt from 7a1f861 and signed off at 2b4dd02; SIGNOFF PASS dbf_eco1 31 passed; frozen 8 of 8; 256 nets rerouted; record 23 of 23; own checks pass),sign-off,6.6,,8.6,,0,
+ci15 alone (.ci/run on a clean clone of 2b4dd02 with an empty HOME alone; 18 of 18 in 19 min 22 s),CI,,,,,0,
