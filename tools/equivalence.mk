@@ -56,7 +56,7 @@ equivalence:
 	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_SYNTH) $(EQUIVALENCE_DIR)/inputs/synth.v
 	python3 tools/equivalence/drop_ports.py --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
 	python3 tools/equivalence/drop_spares.py $(EQUIVALENCE_DIR)/inputs/netlist.v $(EQUIVALENCE_DIR)/inputs/netlist.v \
-	  $(addprefix --names ,$(wildcard $(DBF_BUILD)/eco_plan.txt))
+	  $(addprefix --names ,$(wildcard $(if $(BASE_REPORT),$(BASE_BUILD)/eco_plan.txt) $(DBF_BUILD)/eco_plan.txt))
 
 # LAYOUT AGAINST SYNTHESIS
 # Spare cells whose outputs drive nothing have no partner in the

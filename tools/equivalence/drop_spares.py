@@ -10,14 +10,16 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a flat netlist without the spare cells whose outputs drive nothing.")
     parser.add_argument("netlist")
     parser.add_argument("copy")
-    parser.add_argument("--names", help="a metal revision's plan, whose 'register SPARE NAME' lines rename used spare flops")
+    parser.add_argument("--names", action="append", default=[],
+                        help="a metal revision's plan, whose 'register SPARE NAME' lines rename used spare flops; "
+                             "one for each revision below the netlist")
     args = parser.parse_args()
 
     # A used spare flop takes the name of the register that it implements,
     # so that the checker pairs it with the synthesized register.
     names = {}
-    if args.names:
-        with open(args.names) as plan:
+    for path in args.names:
+        with open(path) as plan:
             for line in plan:
                 words = line.split()
                 if words and words[0] == "register":
