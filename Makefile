@@ -37,9 +37,10 @@ early: $(DBF_BUILD)/spares.def
 # Each configuration has its logs in build/. Either the command or a check
 # failing fails the target. Each run renews its configuration's rows of
 # runs/signoff.csv, which is committed with the results that it records.
-# A metal revision (dbf_ecoN) is built on the product's final database, so
-# its build starts once the product's has ended.
-SIGNOFF_CONFIGS ?= dbf dbf_eco1 dbf_r2
+# A metal revision (dbf_ecoN) is built on the final database of the layout
+# below it, so the revisions are built in order once the product's base has
+# ended.
+SIGNOFF_CONFIGS ?= dbf dbf_eco1 dbf_eco2 dbf_r2
 SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 8
 
@@ -50,11 +51,11 @@ signoff:
 	  pids="$$pids $$!"; \
 	  if [ $$config = dbf ]; then base=$$!; fi; \
 	done; \
-	for config in $(filter dbf_eco%,$(SIGNOFF_CONFIGS)); do \
-	  { while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
-	    $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1; } & \
-	  pids="$$pids $$!"; \
-	done; \
+	{ while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
+	  for config in $(filter dbf_eco%,$(SIGNOFF_CONFIGS)); do \
+	    $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1 || exit 1; \
+	  done; } & \
+	pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(MAKE) --no-print-directory DBF_CONFIG=$$config signoff-config > build/signoff-$$config.log 2>&1 || status=1; \

@@ -185,9 +185,14 @@ class Design:
 
 
 # Synthesis appends the kind of its flop to a register's name, which may
-# differ between two runs over the same register.
+# differ between two runs over the same register. On a base that is itself
+# a revision, the spare flops that an earlier revision used carry its
+# registers' names.
+RENAMES = {}
+
+
 def register_name(instance):
-    return instance.split("$")[0]
+    return RENAMES.get(instance, instance.split("$")[0])
 
 
 # SIGNATURES
@@ -779,8 +784,18 @@ def main():
     parser.add_argument("--patched", required=True, help="the synthesized netlist of the patched RTL")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--base-report", help="the report of the revision that made the base, if any")
+    parser.add_argument("--shared-nets", action="store_true", help="change shared base nets before single registers")
+    parser.add_argument("--fanout-buffers", action="store_true", help="buffer a new net of many loads by groups")
     parser.add_argument("--seed", default="eco")
     arguments = parser.parse_args()
+
+    if arguments.base_report:
+        with open(arguments.base_report) as handle:
+            for line in handle:
+                flop = re.match(r"flop (\S+) = (\S+) at ", line)
+                if flop:
+                    RENAMES[flop.group(1)] = flop.group(2).split("$")[0]
 
     cells = read_liberty(arguments.liberty)
     base = Design(arguments.base, cells)
@@ -798,7 +813,8 @@ def main():
     # Register data inputs and output ports whose function differs, and new
     # registers. A register that the base has and the patch lacks cannot be
     # taken out in metal.
-    base_registers = {key: name for key, name in base.registers().items() if not name.startswith("spare_")}
+    base_registers = {key: name for key, name in base.registers().items()
+                      if not name.startswith("spare_") or name in RENAMES}
     patched_registers = patched.registers()
     changed = []
     new_registers = sorted(patched_registers[key] for key in set(patched_registers) - set(base_registers))
@@ -851,6 +867,26 @@ def main():
         raise RuntimeError(f"the patch changes output ports, which is not mapped: {changed_ports[:5]}")
     say(f"registers changed {len(changed)}: {' '.join(changed)}")
     say(f"registers added {len(new_registers)}: {' '.join(new_registers)}")
+
+    # A clock gate's enable is a target too, found by the solver, since an
+    # enable is the OR of many terms and random patterns seldom clear it.
+    changed_gates = []
+    new_register_keys = {f"reg:{register_name(name)}" for name in new_registers}
+    gate_solver = Solver()
+    for name, (master, connections) in sorted(patched.instances.items()):
+        if cells[master]["kind"] != "gate" or name not in base.instances:
+            continue
+        for pin, net in sorted(connections.items()):
+            base_net = base.instances[name][1].get(pin)
+            if cells[master]["pins"].get(pin) != "input" or pin in ("CLK", "SE") or base_net is None:
+                continue
+            if patched_values.value(net) == base_values.value(base_net) and \
+                    not support(patched, net, {}) & new_register_keys:
+                continue
+            difference = f"(xor {gate_solver.cone(patched, 'p', net)} {gate_solver.cone(base, 'b', base_net)})"
+            if gate_solver.check(difference)[0] == "sat":
+                changed_gates.append((name, pin))
+    say(f"clock gate pins changed {len(changed_gates)}: {' '.join(f'{name}/{pin}' for name, pin in changed_gates)}")
 
     # WITNESSES
     # Random patterns seldom meet a decode behind a wide compare (a register
@@ -1004,10 +1040,24 @@ def main():
             new_gates.append(name)
             stack.pop()
 
+    # A spare that an earlier revision wired, to any input other than a tie
+    # or to any load, is no longer free.
+    def used(name):
+        master, connections = base.instances[name]
+        for pin, net in connections.items():
+            direction = cells[master]["pins"].get(pin)
+            if direction == "output" and cells[master]["kind"] == "logic" and base.loads.get(net):
+                return True
+            if direction == "input" and pin not in ("CLK", "SE", "SI"):
+                driver = base.driver.get(net)
+                if driver is None or not re.search(r"_tie(lo|hi)(_\d+)?$", driver[0]):
+                    return True
+        return name in RENAMES
+
     banks = {}
     for name, (x, y, master) in locations.items():
         bank = re.match(r"spare_(core|reg)_bank_flop_(\d+)$", name)
-        if bank:
+        if bank and not used(name):
             banks.setdefault(f"clk_{bank.group(1)}", []).append((int(bank.group(2)), name, x, y))
     register_spares = {}
     for name in new_registers:
@@ -1056,10 +1106,12 @@ def main():
     for name in changed:
         old_cones.update(cone_nets(base.instances[base_instance[name]][1]["D"]))
 
+    tainted = set()
+
     def nearby_nets(place):
         nets = set(old_cones)
         for net, (driver, pin) in base.driver.items():
-            if driver != "port" and driver in locations and \
+            if driver != "port" and driver in locations and net not in tainted and \
                     abs(locations[driver][0] - place[0]) + abs(locations[driver][1] - place[1]) <= REGISTER_REACH:
                 nets.add(net)
         return sorted(nets)
@@ -1071,6 +1123,240 @@ def main():
 
     def nets_term(terms):
         return [literal_term(net, inverted) for net, inverted in terms]
+
+    # SHARED RECTIFICATION
+    # Where one base net reaches several changed registers, or a clock
+    # gate's enable, and a change of that net alone gives every pin that it
+    # reaches its patched function, the net is changed once: it becomes
+    # N & !G or N | G, with G a base net, a new register or the AND of up to
+    # three of them, and every load of N moves to the new net. The nets that
+    # N reaches change function, so no later match may take them.
+    patched_of = {base_name: name for name, base_name in base_instance.items()}
+
+    def forward(net, limit=400):
+        pins, nets, front = [], {net}, [net]
+        while front:
+            current = front.pop()
+            for name, pin in base.loads.get(current, []):
+                if name == "port":
+                    pins.append(("port", pin))
+                    continue
+                master, connections = base.instances[name]
+                if cells[master]["kind"] != "logic":
+                    pins.append((name, pin))
+                    continue
+                for output_pin, output_net in connections.items():
+                    if cells[master]["pins"].get(output_pin) == "output" and output_net not in nets:
+                        nets.add(output_net)
+                        front.append(output_net)
+            if len(pins) > limit:
+                return None, None
+        return pins, nets - {net}
+
+    def pin_nets(pin_entry):
+        name, pin = pin_entry
+        if name == "port":
+            return pin, pin
+        master, connections = base.instances[name]
+        if cells[master]["kind"] == "flop":
+            if name not in patched_of:
+                return connections.get(pin), None
+            return connections.get(pin), patched.instances[patched_of[name]][1].get(pin)
+        entry = patched.instances.get(name)
+        return connections.get(pin), entry[1].get(pin) if entry else None
+
+    class Forced(Simulator):
+        def __init__(self, net, value):
+            super().__init__(base, arguments.seed)
+            self.values[net] = value
+
+    targets = {(base_instance[name], "D"): name for name in changed}
+    targets.update({(name, pin): f"{name}/{pin}" for name, pin in changed_gates})
+    counts = defaultdict(int)
+    for (name, pin) in targets:
+        start = base.instances[name][1][pin]
+        depth = {start: 0}
+        front = [start]
+        while front:
+            current = front.pop()
+            counts[current] += 1
+            driver = base.driver.get(current)
+            if driver is None or driver[0] == "port" or depth[current] >= 6:
+                continue
+            master, connections = base.instances[driver[0]]
+            if cells[master]["kind"] != "logic":
+                continue
+            for input_pin, input_net in connections.items():
+                if cells[master]["pins"].get(input_pin) == "input" and input_net not in depth:
+                    depth[input_net] = depth[current] + 1
+                    front.append(input_net)
+    gate_nets = {base.instances[name][1][pin] for name, pin in changed_gates}
+    candidates = sorted((net for net, count in counts.items() if count >= 2 or net in gate_nets),
+                        key=lambda net: (-counts[net], len(base.loads.get(net, [])), net))[:300]
+    register_literals = []
+    for name in new_registers:
+        value = patched_values.source(f"reg:{register_name(name)}")
+        register_literals += [(value, ("register", name, False)), (value ^ mask, ("register", name, True))]
+
+    def literal_value(literal):
+        kind, ref, inverted = literal
+        value = base_values.value(ref) if kind == "net" else patched_values.source(f"reg:{register_name(ref)}")
+        return value ^ mask if inverted else value
+
+    def literal_smt(literal):
+        kind, ref, inverted = literal
+        term = solver.cone(base, "b", ref) if kind == "net" else solver.key(f"reg:{register_name(ref)}")
+        return f"(not {term})" if inverted else term
+
+    # Logic depth from registers and ports, so that G is taken from early
+    # nets rather than from the end of a path.
+    depths = {}
+
+    def depth_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            driver = base.driver.get(current)
+            if driver is None or driver[0] == "port" or cells[base.instances[driver[0]][0]]["kind"] != "logic":
+                depths[current] = 0
+                stack.pop()
+                continue
+            master, connections = base.instances[driver[0]]
+            inputs = [input_net for input_pin, input_net in connections.items()
+                      if cells[master]["pins"].get(input_pin) == "input"]
+            missing = [input_net for input_net in inputs if input_net not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[current] = 1 + max((depths[input_net] for input_net in inputs), default=0)
+            stack.pop()
+        return depths[net]
+
+    # Accepted changes, as each new net's signature and term. A later
+    # candidate is analysed and proved with them in place, and may not lie
+    # upstream of one, whose proof would no longer hold.
+    shared = []
+    fixed_targets = set()
+    accepted = {}
+
+    def select_value(terms):
+        value = mask
+        for literal in terms:
+            value &= literal_value(literal)
+        return value
+
+    def select_smt(terms):
+        select = [literal_smt(literal) for literal in terms]
+        return select[0] if len(select) == 1 else f"(and {' '.join(select)})"
+
+    def try_candidate(attempt, net, gate_phase):
+        pins, downstream = forward(net)
+        if pins is None or any(other in downstream for other in accepted):
+            return False
+        reached_targets = [pin_entry for pin_entry in pins if pin_entry in targets and pin_entry not in fixed_targets]
+        gate_pins = {(name, pin) for name, pin in changed_gates}
+        if not gate_phase:
+            if len(reached_targets) < 2 or any(pin_entry in fixed_targets for pin_entry in pins):
+                return False
+            pins = [pin_entry for pin_entry in pins if pin_entry not in gate_pins]
+            reached_targets = [pin_entry for pin_entry in reached_targets if pin_entry not in gate_pins]
+        elif not reached_targets:
+            return False
+        pairs = [pin_nets(pin_entry) for pin_entry in pins]
+        if any(patched_net is None for _, patched_net in pairs):
+            return False
+
+        class Overridden(Simulator):
+            def __init__(self, forced=None):
+                super().__init__(base, arguments.seed)
+                for other, (signature, _) in accepted.items():
+                    self.values[other] = signature
+                if forced is not None:
+                    self.values[net] = forced
+
+        low, high, plain = Overridden(0), Overridden(mask), Overridden()
+        good_low, good_high = mask, mask
+        for base_net, patched_net in pairs:
+            wanted = patched_values.value(patched_net)
+            good_low &= ~(low.value(base_net) ^ wanted)
+            good_high &= ~(high.value(base_net) ^ wanted)
+        if (good_low | good_high) & mask != mask:
+            return False
+        value = plain.value(net)
+        must_high, must_low = good_high & ~good_low & mask, good_low & ~good_high & mask
+        place = location_of_net(net)
+        options = [(signature, ("net", other, inverted)) for other in nearby_nets(place)
+                   if other not in tainted and other not in downstream and other != net and other not in accepted
+                   for signature, inverted in ((base_values.value(other), False),
+                                               (base_values.value(other) ^ mask, True))] + register_literals
+        for form in ("clear", "set"):
+            if form == "clear" and must_high & ~value:
+                continue
+            if form == "set" and must_low & value:
+                continue
+            ones, zeros = (must_low & value, must_high) if form == "clear" else (must_high & ~value, must_low)
+            covering = [(signature, literal) for signature, literal in options if not ones & ~signature]
+            terms, left = [], zeros
+            while left and len(terms) < 3 and covering:
+                signature, literal = max(covering, key=lambda entry: (
+                    (left & ~entry[0]).bit_count(),
+                    -depth_of(entry[1][1]) if entry[1][0] == "net" else 0,
+                    -distance_to(entry[1][1], place) if entry[1][0] == "net" else 0.0))
+                if not left & ~signature:
+                    break
+                terms.append(literal)
+                left &= signature
+            if left or not terms:
+                continue
+            # The proof's prefix holds every accepted change, and a second
+            # one the candidate's too.
+            before, after = f"r{attempt}", f"s{attempt}"
+            for prefix in (before, after):
+                for other, (_, term) in accepted.items():
+                    solver.send(f"(define-fun {solver.symbol(prefix, other)} () Bool {term})")
+                    solver.defined.add((prefix, other))
+            old_term = solver.cone(base, before, net)
+            select = select_smt(terms)
+            new_term = f"(and {old_term} (not {select}))" if form == "clear" else f"(or {old_term} {select})"
+            solver.send(f"(define-fun {solver.symbol(after, net)} () Bool {new_term})")
+            solver.defined.add((after, net))
+            if not all(solver.proves(f"(= {solver.cone(base, after, base_net)} "
+                                     f"{solver.cone(patched, 'p', patched_net)})") for base_net, patched_net in pairs):
+                continue
+            selected = select_value(terms)
+            accepted[net] = ((value & ~selected if form == "clear" else value | selected) & mask, new_term)
+            clock = None
+            for name, _ in reached_targets:
+                patched_name = patched_of.get(name, name)
+                clock = clock_port(patched, patched.instances[patched_name][1]["CLK"])[0]
+                if clock:
+                    break
+            shared.append((net, form, terms, clock))
+            fixed_targets.update(reached_targets)
+            tainted.update(downstream)
+            say(f"shared: {net} becomes {net} {'and not' if form == 'clear' else 'or'} "
+                f"{' and '.join(('!' if inverted else '') + (ref if kind == 'net' else ref + '/QN') for kind, ref, inverted in terms)}"
+                f" for {len(reached_targets)} targets of {len(pins)} pins (proved)")
+            return True
+        return False
+
+    if arguments.shared_nets:
+        for attempt, net in enumerate(candidates):
+            if net not in tainted and net not in gate_nets and set(targets) - fixed_targets:
+                try_candidate(attempt, net, False)
+        for attempt, (name, pin) in enumerate(changed_gates, start=len(candidates)):
+            if (name, pin) not in fixed_targets:
+                try_candidate(attempt, base.instances[name][1][pin], True)
+    unfixed_gates = [f"{name}/{pin}" for name, pin in changed_gates if (name, pin) not in fixed_targets]
+    if unfixed_gates:
+        raise RuntimeError(f"the patch changes clock gate pins that no shared change gives: {unfixed_gates}")
+    changed = [name for name in changed if (base_instance[name], "D") not in fixed_targets]
+    for signature in list(by_signature):
+        by_signature[signature] = [net for net in by_signature[signature] if net not in tainted]
+    old_cones -= tainted
 
     def rectify(name):
         place = locations[base_instance[name]][:2]
@@ -1194,7 +1480,8 @@ def main():
         patched_values = Simulator(patched, arguments.seed)
         by_signature = defaultdict(list)
         for net in base.driver:
-            by_signature[base_values.value(net)].append(net)
+            if net not in tainted:
+                by_signature[base_values.value(net)].append(net)
         say(f"refinement {refinement + 1}: {len(counterexamples)} counterexamples, patterns {WIDTH}")
     for name in changed:
         say(f"{'rectified' if name in rectified else 'not rectified'} {name}: {outcomes[name]}")
@@ -1312,7 +1599,31 @@ def main():
                             [("o", True), ("g", False), select[1]]]
         output = build(function_sop, inputs)
         rectified_references[name] = output[True] if output.get(True) is not None else mapper.invert(output[False])
-    say(f"rectifying gates {len(mapper.nodes) - first_rectifying} for {len(rectified)} registers, "
+    # Where an inverter drives a net, its input is the net's other polarity.
+    def both_polarities(reference_, positive):
+        available = {positive: reference_}
+        if reference_[0] == "net" and arguments.shared_nets:
+            driver = base.driver.get(reference_[1])
+            if driver and driver[0] != "port":
+                master, connections = base.instances[driver[0]]
+                if cells[master]["kind"] == "logic" and cells[master]["functions"].get(driver[1], "").strip() in ("(!A)", "!A"):
+                    available[not positive] = ("net", connections["A"])
+        return with_inverses(available)
+
+    shared_references = []
+    for net, form, terms, clock in shared:
+        letters = "abc"[:len(terms)]
+        inputs = {"o": both_polarities(("net", net), True)}
+        for letter, (kind, ref, inverted) in zip(letters, terms):
+            inputs[letter] = both_polarities((kind, ref), not inverted)
+        if form == "clear":
+            function_sop = [[("o", False), (letter, True)] for letter in letters]
+        else:
+            function_sop = [[(letter, False) for letter in letters], [("o", False)]]
+        output = build(function_sop, inputs)
+        shared_references.append(output[True] if output.get(True) is not None else mapper.invert(output[False]))
+    say(f"rectifying gates {len(mapper.nodes) - first_rectifying} for {len(rectified)} registers and "
+        f"{len(shared)} shared nets, "
         f"patched cones' gates {first_rectifying}")
 
     # PLACEMENT ESTIMATE
@@ -1330,6 +1641,13 @@ def main():
         spare, x, y = register_spares[name]
         sinks.append((reference(patched.instances[name][1]["D"]), (spare, "D"), (x, y)))
         sink_clocks.append(clock_port(patched, patched.instances[name][1]["CLK"])[0])
+    for (net, _, _, clock), data in zip(shared, shared_references):
+        for name, pin in base.loads.get(net, []):
+            if name == "port":
+                raise RuntimeError(f"shared net {net} drives the port {pin}")
+            x, y, _ = locations[name]
+            sinks.append((data, (name, pin), (x, y)))
+            sink_clocks.append(clock)
 
     # A cell whose signal reaches a clk_core register is timed at the core
     # period, so it is placed first and its wires get buffers.
@@ -1394,7 +1712,7 @@ def main():
     # SPARE ASSIGNMENT
     free = defaultdict(list)
     for name, (x, y, master) in locations.items():
-        if re.match(r"spare_g\d+_\d+_", name) and not name.endswith(("_tielo", "_tiehi")):
+        if re.match(r"spare_g\d+_\d+_", name) and not name.endswith(("_tielo", "_tiehi")) and not used(name):
             free[master].append((name, x, y))
     ties = {name[:-len("_tielo")]: (x, y) for name, (x, y, master) in locations.items()
             if re.match(r"spare_g\d+_\d+_tielo$", name)}
@@ -1532,6 +1850,32 @@ def main():
         def distance(place, other):
             return abs(place[0] - other[0]) + abs(place[1] - other[1])
 
+        # A new net with many loads, where the revision asks for it, drives
+        # spare buffers beside the way to each group of up to 16 loads, and
+        # each buffer drives its group directly, so that no load sits
+        # behind a chain of buffers.
+        if arguments.fanout_buffers and not base_net and len(targets) > 8:
+            groups = sorted(targets, key=lambda load: (load[2][0], load[2][1]))
+            size = -(-len(groups) // -(-len(groups) // 16))
+            count = 0
+            for first in range(0, len(groups), size):
+                group = groups[first:first + size]
+                centre = (sum(load[2][0] for load in group) / len(group), sum(load[2][1] for load in group) / len(group))
+                buffers_free = [entry for entry in free["BUFx4f_ASAP7_75t_L"] if distance(start, entry[1:]) <= reach]
+                if not buffers_free:
+                    raise RuntimeError(f"no spare buffer within {reach} um of the driver of {net}")
+                chosen = min(buffers_free, key=lambda entry: distance(start, entry[1:]) + distance(entry[1:], centre))
+                free["BUFx4f_ASAP7_75t_L"].remove(chosen)
+                next_net = f"eco_{chosen[0]}_y"
+                plan_lines.append(f"connect {chosen[0]} A {net}")
+                plan_lines.append(f"net {next_net}")
+                plan_lines.append(f"connect {chosen[0]} Y {next_net}")
+                for instance, pins, place in group:
+                    for pin in pins.split("+"):
+                        plan_lines.append(f"connect {instance} {pin} {next_net}")
+                count += 1
+            return count
+
         targets = sorted(targets, key=lambda load: distance(start, load[2]))
         limit = 2 if base_net else 4
         own_reach = min(reach, BASE_REACH) if base_net else reach
@@ -1620,6 +1964,9 @@ def main():
     for name in new_registers:
         spare, x, y = register_spares[name]
         say(f"flop {spare} = {name} at {x:.1f} {y:.1f}")
+    for spare, name in sorted(RENAMES.items()):
+        x, y, _ = locations[spare]
+        say(f"flop {spare} = {name} at {x:.1f} {y:.1f} (from the base)")
     with open(arguments.plan, "w") as handle:
         handle.write("\n".join(plan_lines) + "\n")
     with open(arguments.report, "w") as handle:

@@ -114,28 +114,35 @@ $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 else
 
 # METAL REVISION ON THE BASE
-# The revision starts from the product's final database, built beforehand
-# in its own folder, and changes only wires and vias on M1 to M7. The
+# The revision starts from the final database of the layout below it,
+# built beforehand in its own folder, and changes only wires and vias on M1
+# to M7. eco1 is made on the product's base and eco2 on eco1, whose used
+# spares and register names it reads from eco1's mapping report. The
 # patched netlist's new cones are mapped onto spares by flow/eco_patch.py,
 # and flow/metal_eco.tcl wires, stitches and routes them.
-BASE_BUILD = build/dbf
+ECO_BASE_dbf_eco1 = dbf
+ECO_BASE_dbf_eco2 = dbf_eco1
+BASE_BUILD = build/$(ECO_BASE_$(DBF_CONFIG))
+BASE_REPORT = $(if $(filter dbf_eco%,$(ECO_BASE_$(DBF_CONFIG))),$(BASE_BUILD)/reports/eco_patch.txt)
+ECO_OPTIONS_dbf_eco2 = --shared-nets --fanout-buffers
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
   $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-$(DBF_BUILD)/base.checked: $(BASE_BUILD)/final/base_layers.txt $(BASE_DIGEST)
+$(DBF_BUILD)/base.checked: build/dbf/final/base_layers.txt $(BASE_DIGEST)
 	@mkdir -p $(@D)
-	@cmp -s $^ || { echo "the base in $(BASE_BUILD) is not the released base: its digest differs from $(BASE_DIGEST)"; \
+	@cmp -s $^ || { echo "the base in build/dbf is not the released base: its digest differs from $(BASE_DIGEST)"; \
 	  diff $^; false; }
 	cp $< $@
 
 $(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/base.checked $(BASE_BUILD)/eco.odb $(BASE_BUILD)/eco.v \
-  $(BASE_BUILD)/reports/scan_chains_eco.txt $(DBF_BUILD)/synth/dbf.v flow/eco_patch.py flow/metal_eco.tcl \
+  $(BASE_BUILD)/reports/scan_chains_eco.txt $(BASE_REPORT) $(DBF_BUILD)/synth/dbf.v flow/eco_patch.py flow/metal_eco.tcl \
   flow/scan_chains.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
 $(STAMPS)/eco.md5: | $(DBF_BUILD)/base.checked $(DBF_BUILD)/synth/dbf.v
 $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS) $(DBF_BUILD)/reports
 	python3 flow/eco_patch.py --liberty $(ECO_LIBS) --base $(BASE_BUILD)/eco.v --base-def $(BASE_BUILD)/eco.def \
+	  $(if $(BASE_REPORT),--base-report $(BASE_REPORT)) $(ECO_OPTIONS_$(DBF_CONFIG)) \
 	  --patched $(DBF_BUILD)/synth/dbf.v --plan $(DBF_BUILD)/eco_plan.txt --report $(DBF_BUILD)/reports/eco_patch.txt \
 	  > $(LOGS)/eco_patch.log 2>&1 || { tail -30 $(LOGS)/eco_patch.log; false; }
 	DBF_BASE_BUILD=$(BASE_BUILD) DBF_ECO_PLAN=$(DBF_BUILD)/eco_plan.txt $(call run_stage,metal_eco)

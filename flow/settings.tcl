@@ -124,19 +124,19 @@ set aspect_ratio 1.6                  ;# width over height
 # own macro arrangement (doc/floorplan.rst).
 set config [expr {[info exists ::env(DBF_CONFIG)] ? $::env(DBF_CONFIG) : "dbf"}]
 switch $config {
-  dbf - dbf_eco1 {
+  dbf - dbf_eco1 - dbf_eco2 {
     set frozen_core_width 410.40      ;# RTL freeze at e6082c2
     set frozen_core_height 257.04
     set macro_arrangement back_to_back
     set gate_copy_reach 120           ;# um, a register this far from its inferred gate may get a copy
     set spare_cells 1
   }
-  dbf_r2 {
+  dbf_r2 - dbf_eco2_r2 {
     set frozen_core_width 402.624     ;# RTL of 494d982, run r2_floorplan
     set frozen_core_height 252.72
     set macro_arrangement face_to_face
     set gate_copy_reach 120           ;# um, a register this far from its inferred gate may get a copy
-    set spare_cells 0                 ;# off: the layout of release 1.3 stands
+    set spare_cells 0                 ;# off: a revision places the cells that it needs
   }
   default {
     error "no floorplan settings for configuration '$config'"
