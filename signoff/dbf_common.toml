@@ -96,4 +96,4 @@ reason = "the shadow configuration is held from the request until the core has t
 scheme = "qualified"
 from = ["u_bist.complete", "u_bist.fail"]
 to = ["u_csr.bist_pass_q", "u_csr.bist_fail_q"]
-reason = "BIST results are held while the synchronized busy level is low, and read only after it falls"
+reason = "the BIST result changes only when a test starts or ends, and the register unit captures it once the synchronized busy has fallen and holds start low until then; a core reset keeps it in eco2 and the derivative, and clears it in the base and eco1, which can lose a passing result in the 15 ns before the capture"
