@@ -602,8 +602,16 @@ BIST start and result
 
 ``BIST_CONTROL`` start is the request, and ``u_bist.busy`` is the acknowledge.
 The register unit clears start when it sees busy, and ``u_bist`` drops busy only after the test has ended and start is low.
-``u_bist`` sets ``complete`` and ``fail`` before it drops busy and keeps them until the next start.
-The register unit captures them at the falling edge of the synchronized busy into ``BIST_STATUS`` and ``BIST_FAIL``.
+``u_bist`` sets ``complete`` and ``fail`` before it drops busy and keeps them until the next start, through a core reset too.
+A core reset during a test drops busy with ``complete`` still low.
+The register unit captures them at the falling edge of the synchronized busy into ``BIST_STATUS`` and ``BIST_FAIL``, and keeps start low until that capture, so the word cannot change while it is read.
+
+A register reset does not stop a test.
+A test that the register unit sees running during its reset, or in the three ``clk_reg`` cycles after it, is carried across the reset in ``bist_busy_seen_q``, and its result is captured once the reset and those three cycles have passed.
+The three cycles come from the register reset delayed in ``reg_reset_tail_q``, on the ungated clock.
+They cover the synchronizers: a core reset that starts before the register reset ends reaches ``STATUS`` bit 3 at most about two ``clk_reg`` cycles after the register unit leaves reset.
+A core reset that the register unit sees in that span drops the carried test, and ``BIST_STATUS`` stays at 0, because a test that overlapping resets stop cannot be told from a random start state after the power-on resets.
+A core reset that starts up to about two ``clk_reg`` cycles after the register reset ends may therefore also count as overlapping.
 
 Status
 ~~~~~~

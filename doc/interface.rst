@@ -4,6 +4,7 @@ Interface
 Bradingo-DBF takes reconstructed sample segments and mode records of one decoder core, and sends deblocked segments to the SAO stage.
 Every transfer uses a valid/ready handshake in ``clk_core``, and the register port uses a request/acknowledge handshake in ``clk_reg``.
 A transfer happens on a rising clock edge at which both valid and ready are high.
+A source may lower valid before its word is taken; only transfers count.
 
 Ports
 -----
@@ -30,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - register clock, 200 MHz, asynchronous to ``clk_core``
+     - register clock, 200 MHz or slower, asynchronous to ``clk_core``; below about 28 MHz ``pictures_done`` can miss a picture (Clocks, resets and crossings, section Pending bound)
    * - ``rst_reg_n``
      - in
      - 1
@@ -169,6 +170,7 @@ Within a CTU the sample words arrive component by component (Y, Cb, Cr).
 Within a component they arrive strip by strip from the top, where a strip is 4 rows, and from left to right within a strip.
 A partial CTU at the right or bottom edge of the picture sends only the words that start inside the picture.
 The working store holds one CTU, so this order is an integration requirement on the reconstruction stage.
+A source must offer each input's next word or record without waiting for a transfer on the other input.
 
 .. list-table:: Input tag ``smp_in_tag``
    :header-rows: 1
@@ -196,7 +198,7 @@ The working store holds one CTU, so this order is an integration requirement on 
      - 0
 
 The block checks each tag against the position that it expects next.
-A word with an unexpected tag is dropped, sets ``STATUS.sample_order``, and the sample input then drops words until the next picture start.
+A word with an unexpected tag is dropped, sets ``STATUS.sample_order``, and the sample input then drops words, without setting it again, until the next picture start.
 
 Mode records
 ------------
@@ -279,10 +281,12 @@ Bi-prediction is not described by the record: the reconstruction stage sends one
 Output
 ------
 
-Output words are 4x8 segments in the sample word layout, except chroma rows H-4 and H-3 of each CTU, where H is the CTU's chroma height, which leave as words of 2 rows by 16 samples.
+Output words are 4x8 segments in the sample word layout, except chroma rows H-4 and H-3 of each CTU, where H is the chroma height of the CTU's part inside the picture, which leave as words of 2 rows by 16 samples.
+Where H is 4 modulo 8, rows H-4 to H-1 leave as one 4x8 word.
 Chroma rows H-2 and H-1 wait for the CTU below and also leave as 2x16 words.
 In those words sample (r, c) is in bits ``8*(16r+c)+7`` to ``8*(16r+c)``.
 Every sample of the picture leaves exactly once.
+Only words that start inside the picture are sent.
 The order of output words is free within a picture, and the tag gives each word's place.
 Every word of a picture leaves before any word of the next picture.
 
@@ -358,7 +362,9 @@ The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
 It then lowers ``csr_req``.
 Because ``csr_req`` is registered first, ``csr_ack`` rises at the second ``clk_reg`` edge after ``csr_req`` rises and falls at the second edge after ``csr_req`` falls.
 A read returns ``csr_rdata`` while ``csr_ack`` is high.
+A request that a register reset catches before ``csr_ack`` rises is answered after the reset, and a write then takes effect.
 Addresses not in the table read as 0 and ignore writes.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +396,7 @@ Addresses not in the table read as 0 and ignore writes.
    * - 0x0014
      - ``STATUS``
      - read, write 1 to clear bits 1 and 2
-     - [0] core busy, [1] sample_order, [2] record_order, [3] core in reset, [7:4] ``pictures_done`` (revision eco1, 0 in the base)
+     - [0] core busy (a picture in progress, a word or record held in the core, or a BIST running), [1] sample_order, [2] record_order, [3] core in reset, [7:4] ``pictures_done`` (revisions eco1 and eco2, 0 in the base)
    * - 0x0020
      - ``BIST_CONTROL``
      - read, write
@@ -411,9 +417,13 @@ With enable at 0 the core waits at the next picture start, and a picture in flig
 ``STATUS`` bits 0 and 3 are live through a synchronizer and lag the core by two or three ``clk_reg`` cycles.
 For ``STATUS`` bits 1 and 2 a new event wins over a write of 1 in the same cycle.
 A write of 1 to ``BIST_CONTROL.start`` requests a test, and start reads 1 until the test begins.
-A write while a test runs is ignored.
+A write while a test runs, or before its result has reached ``BIST_STATUS``, is ignored.
 ``BIST_STATUS.done`` clears when a test begins, and pass is 1 only if the test ran to its end with no fail flag.
 A core reset during the test gives done 1 and pass 0.
+A core reset that overlaps a register reset leaves ``BIST_STATUS`` at 0.
+A core reset after the end of a test keeps its result.
+A register reset alone does not stop a test: ``BIST_STATUS`` reads 0 during the reset, and the result appears when the test ends, at the earliest three ``clk_reg`` cycles after the reset (Clocks, resets and crossings, section BIST start and result).
+The base layout and eco1 lose the result of a test that ends during a register reset, and can report pass 0 for a passing test that a core reset follows within about 15 ns.
 
 Pictures done (revision eco1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
