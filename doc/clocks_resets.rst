@@ -612,6 +612,8 @@ The three cycles come from the register reset delayed in ``reg_reset_tail_q``, o
 They cover the synchronizers: a core reset that starts before the register reset ends reaches ``STATUS`` bit 3 at most about two ``clk_reg`` cycles after the register unit leaves reset.
 A core reset that the register unit sees in that span drops the carried test, and ``BIST_STATUS`` stays at 0, because a test that overlapping resets stop cannot be told from a random start state after the power-on resets.
 A core reset that starts up to about two ``clk_reg`` cycles after the register reset ends may therefore also count as overlapping.
+A register reset that reaches the register unit only after the capture clears the result, as it clears every register.
+A core reset that ``u_bist`` sees only after the test's last cycle, three or four ``clk_core`` cycles after ``rst_core_n`` falls, keeps the result of the test.
 
 Status
 ~~~~~~
@@ -721,7 +723,7 @@ Each leg is a capture in a synchronizer that may miss the first edge, one more s
      - 34.3 ns, which is 48.3 ``clk_core`` cycles or 6.9 ``clk_reg`` cycles
 
 The interface sets no smallest picture beyond sizes in multiples of 8 luma samples, so we measured the shortest interval between the last words of two pictures.
-A directed simulation of the RTL at R = 4 with the nominal clocks sends 40 pictures back to back, with both inputs at full rate and ``smp_out_ready`` held high (``make DBF_CONFIG=dbf_eco1 eco1-shortest-picture``, which runs the cases below).
+A directed simulation of the RTL at R = 4 with the nominal clocks sends 40 pictures back to back, with both inputs at full rate and ``smp_out_ready`` held high (``make DBF_CONFIG=dbf_eco1 shortest-picture``, which runs the cases below).
 It gives the same figures on the base RTL and on the revision's.
 
 .. list-table::

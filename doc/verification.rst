@@ -553,7 +553,7 @@ Where the specification leaves a choice, the testbench takes these readings:
 Revision eco1
 -------------
 
-The revision's testbench is the frozen one with the patch eco/eco1/tb.patch, applied in build/dbf_eco1 by ``make DBF_CONFIG=dbf_eco1 eco1-sources``.
+The revision's testbench is the frozen one with the patch eco/eco1/tb.patch, applied in build/dbf_eco1 by ``make DBF_CONFIG=dbf_eco1 patched-sources``.
 A checker in the scoreboard judges every read of ``STATUS`` in every run against the picture-end words that SAO took, with the latency and reset windows of Clocks, resets and crossings, section Pictures done, and every run ends with an exact read of the count.
 The new cases run inside three of the twelve runs (``pictures,picture_count``, ``resets,count_resets`` and ``bist,count_bist``), since sign-off takes at most twelve:
 
@@ -565,11 +565,28 @@ The new cases run inside three of the twelve runs (``pictures,picture_count``, `
 With the increment broken in a scratch copy of the patched RTL, 11 of the 12 runs failed (``idle`` has no picture); counting a last word when offered rather than taken failed only the new cases.
 Three pictures ending within one handshake cannot be made at the ports, because each picture starts with its own configuration handshake, so the pending flag's limit of one is not exercised, and the simulation has no metastability, so the window ends are reached through clock phase alone.
 
+Revision eco2
+-------------
+
+The revisions eco2 (the product) and eco2_r2 (the derivative) take the patch eco/eco2/tb.patch after their RTL patches, so eco2's testbench is eco1's with it, and eco2_r2's the frozen one with it.
+The new cases are in the run ``bist``, which then simulates 318,112 ``clk_core`` cycles (58 tests) instead of 15,545.
+Each test ends at a fixed ``clk_core`` edge after the ``csr_ack`` of its start write, the start synchronizer's two cycles and the unit's 5,135 (Test, section Run time), and the first test checks at the ports that its result is captured two to ten ``clk_reg`` cycles after that edge, so the other cases are placed by it:
+
+* a register reset of the minimum length, and one of 1,500 ``clk_core`` cycles, released at every ``clk_reg`` edge from three before the end of a test to seven after it, each read back to back: done may not read 1 before the earliest capture, and then must read done 1, pass 1 and ``BIST_FAIL`` 0 on ten further reads, with start at 0;
+* a core reset alone asserted in every ``clk_core`` cycle from the end of a test to three past the capture, 23 tests, each keeping done 1 and pass 1;
+* both resets overlapping, core first, register first and one inside the other, once in the middle of a test and once a cycle after its end, each leaving ``BIST_STATUS`` and ``BIST_FAIL`` at 0;
+* a write of start at the second ``clk_reg`` edge after the end and at the capture edge, which must be ignored while the result is kept;
+* the power-on resets over a captured result, after which ``BIST_STATUS`` and ``BIST_FAIL`` read 0 and the next test runs normally.
+
+On the released RTL and on eco1 the first register-reset case fails (done reads 1 before the earliest capture when the release comes at the end), and in a copy that does not stop at the first failure 32 cases fail: the register resets released 1 to 7 edges after the end lose the result, the core resets 0 to 14 cycles after the end give pass 0, and the write at the capture edge starts a second test.
+With the patch every case passes, also with a random start state (``--two-state=random:N`` for N = 1 to 8), other seeds and other clock periods.
+A register reset that reaches the register unit after the capture clears the result, and a core reset that reaches ``u_bist`` after its last cycle keeps it, as Clocks, resets and crossings, section BIST start and result, states; the sweeps stop short of both.
+
 Not covered
 -----------
 
-* A reset in each cycle of the BIST start and result handshakes, and of the order-error and status crossings.
-  Each BIST case costs a full test of 5,135 cycles, so the runs hold one core reset and one register reset during a test.
+* A reset in each cycle of the BIST start handshake, and of the order-error and status crossings.
+  Each BIST case costs a full test of 5,135 cycles; the result handshake is swept only in eco2's cases.
 * Scan shift and capture, and ``test_mode``; these are checked by their own scripts on the netlist.
 * ``STATUS`` core busy during a picture, which only lags the core by design.
 * The testbench overrides no parameter, so each configuration runs only at its own R.
