@@ -37,25 +37,30 @@ early: $(DBF_BUILD)/spares.def
 # Each configuration has its logs in build/. Either the command or a check
 # failing fails the target. Each run renews its configuration's rows of
 # runs/signoff.csv, which is committed with the results that it records.
-# A metal revision (dbf_ecoN) is built on the final database of the layout
-# below it, so the revisions are built in order once the product's base has
-# ended.
-SIGNOFF_CONFIGS ?= dbf dbf_eco1 dbf_eco2 dbf_r2
+# A revision (dbf_ecoN, or dbf_ecoN_r2 for the derivative) is built on the
+# final database of the layout below it, so each layout's revisions are
+# built in order once that layout's build has ended.
+SIGNOFF_CONFIGS ?= dbf dbf_eco1 dbf_eco2 dbf_r2 dbf_eco2_r2
 SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	@mkdir -p build; status=0; pids=""; base=""; \
+	@mkdir -p build; status=0; pids=""; \
 	for config in $(filter-out dbf_eco%,$(SIGNOFF_CONFIGS)); do \
 	  $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
-	  if [ $$config = dbf ]; then base=$$!; fi; \
+	  eval "base_$$config=$$!"; \
 	done; \
-	{ while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
-	  for config in $(filter dbf_eco%,$(SIGNOFF_CONFIGS)); do \
-	    $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1 || exit 1; \
-	  done; } & \
-	pids="$$pids $$!"; \
+	for layout in dbf dbf_r2; do \
+	  if [ $$layout = dbf ]; then revisions="$(filter-out %_r2,$(filter dbf_eco%,$(SIGNOFF_CONFIGS)))"; \
+	  else revisions="$(filter %_r2,$(filter dbf_eco%,$(SIGNOFF_CONFIGS)))"; fi; \
+	  eval "base=\$${base_$$layout:-}"; \
+	  { while [ -n "$$base" ] && kill -0 $$base 2>/dev/null; do sleep 20; done; \
+	    for config in $$revisions; do \
+	      $(MAKE) --no-print-directory DBF_CONFIG=$$config all views > build/build-$$config.log 2>&1 || exit 1; \
+	    done; } & \
+	  pids="$$pids $$!"; \
+	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(MAKE) --no-print-directory DBF_CONFIG=$$config signoff-config > build/signoff-$$config.log 2>&1 || status=1; \

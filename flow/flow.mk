@@ -113,18 +113,27 @@ $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 
 else
 
-# METAL REVISION ON THE BASE
+# REVISION ON A FINAL DATABASE
 # The revision starts from the final database of the layout below it,
-# built beforehand in its own folder, and changes only wires and vias on M1
-# to M7. eco1 is made on the product's base and eco2 on eco1, whose used
-# spares and register names it reads from eco1's mapping report. The
-# patched netlist's new cones are mapped onto spares by flow/eco_patch.py,
-# and flow/metal_eco.tcl wires, stitches and routes them.
+# built beforehand in its own folder. eco1 is made on the product's base and
+# eco2 on eco1, whose used spares and register names it reads from eco1's
+# mapping report; both change only wires and vias on M1 to M7. eco2_r2 is
+# the same change on the derivative, which has no spares, so it first
+# places cells of the spare mix beside the registers that it changes
+# (flow/eco_cells.tcl). The patched netlist's new cones are mapped onto
+# spares by flow/eco_patch.py, and flow/metal_eco.tcl wires, stitches and
+# routes them.
 ECO_BASE_dbf_eco1 = dbf
 ECO_BASE_dbf_eco2 = dbf_eco1
+ECO_BASE_dbf_eco2_r2 = dbf_r2
 BASE_BUILD = build/$(ECO_BASE_$(DBF_CONFIG))
 BASE_REPORT = $(if $(filter dbf_eco%,$(ECO_BASE_$(DBF_CONFIG))),$(BASE_BUILD)/reports/eco_patch.txt)
+BASE_CHECK = $(if $(filter dbf dbf_eco%,$(ECO_BASE_$(DBF_CONFIG))),$(DBF_BUILD)/base.checked)
 ECO_OPTIONS_dbf_eco2 = --shared-nets --fanout-buffers
+ECO_OPTIONS_dbf_eco2_r2 = --shared-nets --fanout-buffers
+ECO_CELL_ANCHORS_dbf_eco2_r2 = u_bist.* u_csr.*
+ECO_CELL_ANCHORS = $(ECO_CELL_ANCHORS_$(DBF_CONFIG))
+ECO_STAGE_ENV_dbf_eco2_r2 = DBF_ECO_SCAN_SAME_NET=1
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
   $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -135,17 +144,32 @@ $(DBF_BUILD)/base.checked: build/dbf/final/base_layers.txt $(BASE_DIGEST)
 	  diff $^; false; }
 	cp $< $@
 
-$(STAMPS)/eco.md5: STAGE_INPUTS = $(DBF_BUILD)/base.checked $(BASE_BUILD)/eco.odb $(BASE_BUILD)/eco.v \
-  $(BASE_BUILD)/reports/scan_chains_eco.txt $(BASE_REPORT) $(DBF_BUILD)/synth/dbf.v flow/eco_patch.py flow/metal_eco.tcl \
+# CELLS FOR A REVISION OF A LAYOUT WITHOUT SPARES
+ifneq ($(ECO_CELL_ANCHORS),)
+MAPPED_BUILD = $(DBF_BUILD)/cells
+$(STAMPS)/cells.md5: STAGE_INPUTS = $(BASE_BUILD)/eco.odb $(BASE_BUILD)/reports/scan_chains_eco.txt flow/eco_cells.tcl \
+  $(SETTINGS) $(CONSTRAINTS)
+$(STAMPS)/cells.md5: STAGE_WORDS = anchors $(ECO_CELL_ANCHORS)
+$(MAPPED_BUILD)/eco.odb: $(STAMPS)/cells.md5
+	@mkdir -p $(LOGS) $(DBF_BUILD)/reports
+	DBF_BASE_BUILD=$(BASE_BUILD) DBF_ECO_CELL_ANCHORS='$(ECO_CELL_ANCHORS)' $(call run_stage,eco_cells)
+$(MAPPED_BUILD)/eco.v $(MAPPED_BUILD)/eco.def $(MAPPED_BUILD)/reports/scan_chains_eco.txt: $(MAPPED_BUILD)/eco.odb ;
+else
+MAPPED_BUILD = $(BASE_BUILD)
+endif
+
+$(STAMPS)/eco.md5: STAGE_INPUTS = $(BASE_CHECK) $(MAPPED_BUILD)/eco.odb $(MAPPED_BUILD)/eco.v \
+  $(MAPPED_BUILD)/reports/scan_chains_eco.txt $(BASE_REPORT) $(DBF_BUILD)/synth/dbf.v flow/eco_patch.py flow/metal_eco.tcl \
   flow/scan_chains.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS)
-$(STAMPS)/eco.md5: | $(DBF_BUILD)/base.checked $(DBF_BUILD)/synth/dbf.v
+$(STAMPS)/eco.md5: | $(BASE_CHECK) $(DBF_BUILD)/synth/dbf.v $(if $(ECO_CELL_ANCHORS),$(MAPPED_BUILD)/eco.odb)
 $(DBF_BUILD)/eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS) $(DBF_BUILD)/reports
-	python3 flow/eco_patch.py --liberty $(ECO_LIBS) --base $(BASE_BUILD)/eco.v --base-def $(BASE_BUILD)/eco.def \
+	python3 flow/eco_patch.py --liberty $(ECO_LIBS) --base $(MAPPED_BUILD)/eco.v --base-def $(MAPPED_BUILD)/eco.def \
 	  $(if $(BASE_REPORT),--base-report $(BASE_REPORT)) $(ECO_OPTIONS_$(DBF_CONFIG)) \
 	  --patched $(DBF_BUILD)/synth/dbf.v --plan $(DBF_BUILD)/eco_plan.txt --report $(DBF_BUILD)/reports/eco_patch.txt \
 	  > $(LOGS)/eco_patch.log 2>&1 || { tail -30 $(LOGS)/eco_patch.log; false; }
-	DBF_BASE_BUILD=$(BASE_BUILD) DBF_ECO_PLAN=$(DBF_BUILD)/eco_plan.txt $(call run_stage,metal_eco)
+	DBF_BASE_BUILD=$(MAPPED_BUILD) DBF_ECO_PLAN=$(DBF_BUILD)/eco_plan.txt $(ECO_STAGE_ENV_$(DBF_CONFIG)) \
+	  $(call run_stage,metal_eco)
 	$(MAKE) --no-print-directory timing TIMING_STAGE=eco
 
 endif

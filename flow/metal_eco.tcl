@@ -99,7 +99,10 @@ puts "ECO plan: $moves pins connected, [dict size $registers] spare flops used"
 # SCAN
 # A used spare flop goes into the chain of its domain just ahead of the
 # nearest chained flop, taking that flop's scan input net, and drives the
-# flop's scan input itself. Its scan enable joins that flop's.
+# flop's scan input itself. Its scan enable joins that flop's. A revision
+# whose bank hangs on a leaf of a built tree takes the nearest flop on the
+# same leaf, since a flop of another leaf can be a gate's insertion delay
+# apart and miss scan hold.
 proc clock_domain {net} {
   while {![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
@@ -122,12 +125,15 @@ dict for {instance name} $registers {
   lassign [$spare getLocation] spare_x spare_y
   set best ""
   set best_distance 0
+  set spare_clock [[$spare findITerm CLK] getNet]
+  set same_net [expr {[info exists ::env(DBF_ECO_SCAN_SAME_NET)] && $::env(DBF_ECO_SCAN_SAME_NET)}]
   for {set index 0} {$index < [llength $chains]} {incr index} {
     if {($index < 14 ? "clk_core" : "clk_reg") ne $domain} continue
     set chain [lindex $chains $index]
     for {set position 1} {$position < [llength $chain]} {incr position} {
       set flop [lindex $chain $position]
       if {[dict exists $registers [string map {\\ ""} [$flop getName]]]} continue
+      if {$same_net && [[$flop findITerm CLK] getNet] ne $spare_clock} continue
       lassign [$flop getLocation] x y
       set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
       if {$best eq "" || $distance < $best_distance} {

@@ -2,7 +2,7 @@
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure. A step that cannot run counts as failed.
 set -u
-configs=${CI_CONFIGS:-dbf dbf_eco1 dbf_r2}
+configs=${CI_CONFIGS:-dbf dbf_eco1 dbf_eco2 dbf_r2 dbf_eco2_r2}
 results=build/ci
 rm -rf "$results"
 mkdir -p "$results"
@@ -55,18 +55,38 @@ layout() {
   wait
 }
 
-# METAL REVISION
+# REVISION
 # A revision is patched and synthesized first, since its function step
 # reads the same patched copy and two makes would write it at once. Its
-# metal change waits for the product's final database and GDS, which the
-# product's flow step builds, so that no two makes update the product's
-# stamps at once. The base layers must match the released digest. Its
-# function step runs the lock, design and bench checks.
+# layout waits for the flow step of the layout below it, so that no two
+# makes update that layout's stamps at once. The product's base layers must
+# match the released digest. The delivered revisions, eco2 and eco2_r2, run
+# coverage and mutants on their patched RTL; eco1, which eco2 is made on,
+# runs the bench. eco2_r2 is made on the derivative's final layout, which CI
+# does not build, so its layout is left to make signoff.
+revision_base() {
+  case $1 in
+    dbf_eco1) echo dbf ;;
+    dbf_eco2) echo dbf_eco1 ;;
+    *) echo "" ;;
+  esac
+}
+
 revision() {
   local config=$1
+  local base
+  base=$(revision_base "$config")
+  local target=function
+  if [ "$config" = dbf_eco1 ]; then
+    target=bench
+  fi
   step "$config-synthesis" make DBF_CONFIG="$config" synth
-  step "$config-function" nice -n 10 make DBF_CONFIG="$config" bench &
-  while [ ! -s "$results/dbf-flow.result" ]; do
+  step "$config-function" nice -n 10 make DBF_CONFIG="$config" "$target" &
+  if [ -z "$base" ]; then
+    wait
+    return
+  fi
+  while [ ! -s "$results/$base-flow.result" ]; do
     sleep 10
   done
   step "$config-flow" make DBF_CONFIG="$config" ci-flow
@@ -101,6 +121,7 @@ failures=""
 summary=""
 for config in $configs; do
   case $config in
+    dbf_eco*_r2) names="function synthesis" ;;
     dbf_eco*) names="function synthesis flow flow-gate floorplan-check equivalence" ;;
     *) names="function flow flow-gate floorplan-check early equivalence" ;;
   esac
