@@ -582,6 +582,11 @@ On the released RTL and on eco1 the first register-reset case fails (done reads 
 With the patch every case passes, also with a random start state (``--two-state=random:N`` for N = 1 to 8), other seeds and other clock periods.
 A register reset that reaches the register unit after the capture clears the result, and a core reset that reaches ``u_bist`` after its last cycle keeps it, as Clocks, resets and crossings, section BIST start and result, states; the sweeps stop short of both.
 
+Seven mutants of the new logic were applied by hand in scratch copies and run with ``+test=bist``.
+Five fail it: a carry that ignores the core reset, a capture inside the three cycles after the reset, start taken in the capture cycle, a core reset that clears the held result, and a carry that the register reset clears.
+Two pass, and both differ from the design only where a synchronizer resolves late, which a simulation without metastability never does: a tail of two cycles instead of three, and a register-unit clock that may stop during the tail.
+In the simulation ``core_in_reset_q`` and ``u_bist.busy`` change at the same ``clk_core`` edge and cross in the same two ``clk_reg`` edges, so the register unit sees a core reset at the end of its own at the second cycle of the tail at the latest, and sees busy fall in the same cycle.
+
 Not covered
 -----------
 
