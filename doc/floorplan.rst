@@ -191,6 +191,10 @@ Spare gates are marked so that no later repair touches them, and the flops are l
 The product's base has 110 groups and both banks, 1,796 cells of 233.16 um2, 1.27% of the standard-cell area of the final layout (runs/spares_base.rst).
 ``make check-floorplan`` holds the grid (a whole group in every tile that has room) and the banks (16 spare flops on each ungated clock within 30 um of their anchors).
 
+The derivative has no spares, so its revision eco2_r2 places the cells that it needs on the derivative's final layout (``flow/eco_cells.tcl``): a group of the same mix at the centroid of the BIST and register units' cells in each tile that holds some, six groups, and a bank of 16 flops on each ungated clock at the centroid of its anchors, 130 cells of 23.82 um2.
+Every standing cell is locked while the new ones are legalized into the fill, the fill is placed again, and the stage stops if a standing cell moved.
+A bank hangs on the leaf net of the nearest scan flop that its ungated clock reaches through buffers alone, so its flops share that leaf's insertion delay.
+
 Clock tree
 ----------
 

@@ -538,6 +538,19 @@ The timing models of the revision (``handoff/dbf_eco1/``) keep the base's ports 
 Every arc is within the ordinary difference of two extractions: the largest table entry of an output arc of the register port is at most 8.4 ps later than the base's at SS (``csr_rdata`` bit 3).
 Both views name the cell ``dbf``, so a top level takes the base or the revision, never both.
 
+Revision eco2
+~~~~~~~~~~~~~
+
+The product is the revision eco2, made on eco1 in metal alone (M1 to M7 and their vias), so its other layers are the base's and the base's digest holds for it.
+It repairs the BIST result crossing (Clocks, resets and crossings, section BIST start and result): a test whose end falls inside a register reset, and a passing test that a core reset follows before the register side has captured the result, now report done 1 and pass 1.
+A driver that polls ``BIST_STATUS`` as section Memory BIST describes therefore also sees done after a register reset alone, and a test that both resets stop leaves ``BIST_STATUS`` at 0, so after overlapping resets the driver starts the test again.
+No register field changes, and ``ID`` reads version 2 as in eco1, so the register port does not tell the two revisions apart.
+
+The revision takes 19 spare gates, 12 spare buffers and 3 flops of the ``clk_reg`` bank (runs/eco2_bist_crossing.rst).
+Three base nets each change once for every register that they reach: the capture enable of the register unit's 26 result registers, the load of ``u_bist``'s 25 result flops, and the register unit's clock-gate enable.
+The three flops join chains 14 and 15 beside their nearest chained flops, and the chain description is ``build/dbf_eco2/reports/scan_chains_eco.txt``.
+Its LEF is the base's, and its Liberty views (``handoff/dbf_eco2/``) are rebuilt from its extraction with the base's ports.
+
 Derivative at R = 2
 -------------------
 
@@ -545,6 +558,11 @@ The derivative ``dbf_r2`` is the same block at two rows per cycle: the same top 
 Everything above holds for it except the figures in this section, which come from its release 1.3 build (run ``release13``) unless a row names another run.
 Its hand-off views are ``handoff/dbf_r2/dbf.lef`` and ``handoff/dbf_r2/dbf_SS.lib``, ``dbf_TT.lib`` and ``dbf_FF.lib``, and the rest is in ``build/dbf_r2/views/`` after ``make DBF_CONFIG=dbf_r2 views``.
 Both views name the cell ``dbf``, so a top level takes one configuration or the other, never both under that name.
+
+The derivative's delivered layout is its revision eco2_r2, the repair of eco2 made on the layout of release 1.4 (ECO DEF 9bfd655a5db091964b3ac27a33e6ce11).
+The derivative has no spares, so the revision first places 130 cells of the spare mix in the fill beside the BIST and register units (Floorplan, section Spare cells), and then wires 22 gates, 5 buffers and 3 bank flops of them; no standing cell moves, and the ports, pins, outline and M8 to M9 are the derivative's.
+``ID`` reads version 1 with R = 2, as before.
+Its views are in ``handoff/dbf_eco2_r2/``, and the figures of this section hold for it unless the README's table gives another.
 
 Outline
 ~~~~~~~

@@ -7,7 +7,7 @@ Every check reads the final layout's netlist and database.
 While the flow has not reached the end, a check reads the last stage that exists and prints a note that the views are not final.
 The clock check needs a clock tree and fails until one exists.
 
-The checks serve every configuration of the block, chosen by ``DBF_CONFIG`` alone: ``dbf``, the product's base at R = 4, ``dbf_eco1``, its metal revision, and ``dbf_r2``, the derivative at R = 2 (``make DBF_CONFIG=dbf_r2 checks``). A revision's checks read its final layout and the patched RTL and testbench in build/dbf_eco1.
+The checks serve every configuration of the block, chosen by ``DBF_CONFIG`` alone: ``dbf``, the product's base at R = 4, ``dbf_eco1`` and ``dbf_eco2``, its metal revisions (eco2, made on eco1, is the product), ``dbf_r2``, the derivative at R = 2 (``make DBF_CONFIG=dbf_r2 checks``), and ``dbf_eco2_r2``, the derivative's revision, which is the derivative delivered. A revision's checks read its final layout and the patched RTL and testbench in its own build folder.
 The configuration's sign-off file names its design description, which gives the RTL, its defines (``DBF_ROWS=2`` for the derivative) and the testbench, and the configuration's build folder ``build/CONFIG`` holds the layout that the checks read.
 A check that simulates the RTL reads it with the same defines as synthesis, and every limit below applies to both configurations alike.
 
@@ -219,15 +219,15 @@ Each configuration has six steps:
    * - equivalence
      - ``make equivalence``
      - the last layout netlist, without its unused spare cells, against the synthesized one register by register (registers free for a metal revision), and the synthesized netlist against the RTL read with the configuration's defines
-   * - synthesis (metal revision)
-     - ``make DBF_CONFIG=dbf_eco1 synth``
-     - the revision's patch applied to a copy of the frozen RTL and testbench, and the patched RTL synthesized
+   * - synthesis (revision)
+     - ``make DBF_CONFIG=dbf_eco2 synth``
+     - the revision's patches applied in order to a copy of the frozen RTL and testbench, and the patched RTL synthesized
 
 The derivative's flow step stops after the clock tree (``CI_LAST_STAGE=cts``), because its routing and ECO take over half an hour at the pinned thread count. They run the stage scripts that the product's flow step runs through the ECO, with the derivative's settings, and ``make signoff`` rebuilds them from a clean checkout. The gate then holds the placement and the slack on estimates, and counts floating supply pins only on routed stages, since cells placed after the floorplan join the supplies in the routing stage.
 
-A metal revision's function step runs the lock, design and bench checks (``make bench``), and its flow step waits for the product's flow, writes the base's GDS and digest, and makes the metal change on it, which stops when the digest differs from the committed one. It has no early sign-off, because it has no placement of its own.
+The delivered revisions, ``dbf_eco2`` and ``dbf_eco2_r2``, run the same function step as the layouts, testbench, coverage and mutants on their patched RTL (``make function``), and ``dbf_eco1``, on which eco2 is made, runs the lock, design and bench checks (``make bench``). A revision's flow step waits for the flow step of the layout below it: eco1's for the product's, which also writes the base's GDS and digest, and eco2's for eco1's; the metal change stops when the base's digest differs from the committed one. A revision has no early sign-off, because it has no placement of its own. ``dbf_eco2_r2`` is made on the derivative's final layout, which CI does not build, so CI runs its synthesis and function steps only, and ``make signoff`` builds its layout.
 
-The function steps and the layout steps of every configuration start together; the revision's metal change waits for the product's flow step, which then also writes the product's GDS.
+The function steps and the layout steps of every configuration start together; each revision's metal change waits for the flow step below it.
 Within a configuration the layout steps follow one another, and early sign-off and equivalence run side by side at the end.
 Every step runs even when an earlier one failed, and a step that ends without a result counts as failed.
 A step writes its output to ``build/ci/CONFIG-STEP.log``.
@@ -241,6 +241,9 @@ The parts of CI that follow the configuration were each seen to fail on a bad in
 * Equivalence, with the release netlist (``build/dbf/eco.v``) and its synthesized netlist proved against the RTL read with ``DBF_ROWS=2``: ``make equivalence EQUIVALENCE_DEFINES=DBF_ROWS=2 EQUIVALENCE_DIR=build/checks-own-r4-bad/equivalence`` passed the layout job and ended the RTL job not equivalent (exit 1) on bits 9 and 10 of ``u_csr.csr_rdata``, where the rows field of the ID register reads 4 in the netlist and 2 in the RTL. Without the define the same netlists passed both jobs in 54 s on two threads, and so did the first routed layout of the derivative against the RTL read with ``DBF_ROWS=2`` (47 s).
 * The floorplan check, on the release 1.4 base's spare-stage DEF with the 16 cells of group ``spare_g05_05`` taken out: it failed with "tile 5,5 has room for a group but lacks spare_g05_05_flop_0 ..." (runs/spares_base.rst).
 * The metal revision's mapper (``flow/eco_patch.py``), with the rectification of ``u_csr.csr_rdata[0]`` made to set the bit where it must clear it: the solver's proof of the whole new function failed and the stage stopped with "the rectification of u_csr.csr_rdata[0]$_DFFE_PP_ does not give the patched function". With a spare's master taken from the pins that it was wired by, as the first placement rounds did, it stopped with "spare spare_g02_03_nor2_1 (NOR2x1_ASAP7_75t_R) cannot be the nand2 wired by ['A', 'B']" (runs/eco1_metal.rst).
+* The mapper's change of a shared net, with the proof of each candidate made on the opposite form (an OR where the change is an AND with a negated select): no candidate was proved, and the stage stopped with "the patch changes clock gate pins that no shared change gives: ['u_csr_clock_gate.u_cell/ENA']" (runs/eco2_bist_crossing.rst).
+* The cells stage of eco2_r2, with the standing cells left unlocked while the new ones were legalized: it stopped with "placing the revision's cells moved 118 standing cells".
+* The stitching of a used bank flop beside a flop of its own leaf, on a bank hung on the leaf of a register that is in no chain: it stopped with "no chain of clk_reg for spare_reg_bank_flop_0" (runs/eco2_bist_crossing.rst).
 * The metal revision's flow step, with one field of the committed base digest changed: it stopped with "the base in build/dbf is not the released base: its digest differs from handoff/dbf_base_layers.txt" before the plan was made (runs/release14.rst).
 * The flow gate, on ``build/checks-own-r4-bad/gate``, the release database with its timing summary changed to -12.0 ps of setup slack in ``func`` at SS. With a pending row ``dbf:slack``, ``make flow-gate`` passed for ``DBF_CONFIG=dbf`` and failed for ``DBF_CONFIG=dbf_r2`` with "setup slack -12.0 ps, not listed in signoff/pending". Without the row it failed for ``dbf`` as well.
 * The CI script, with a stand-in for make that failed the derivative's flow gate and killed its early sign-off: the run printed both logs, listed ``dbf_r2-flow-gate FAILED`` and ``dbf_r2-early FAILED (no result)``, ended with ``ci: 10 passed, 2 failed`` and exited 1.
