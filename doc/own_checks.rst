@@ -212,7 +212,7 @@ Each configuration has six steps:
      - macros and placement of the last database, and for a routed one its supplies, routing, router markers and slack; before routing, slack on placement estimates
    * - floorplan-check
      - ``make check-floorplan``
-     - outline, macros, keep-outs, pin sides, routing layers, spare groups and banks, and scan chains of the placed layout (of the final layout for a metal revision)
+     - outline, macros, keep-outs, pin sides, routing layers, spare groups and banks (for eco2_r2 the full bank on each ungated clock that it places itself), and scan chains of the placed layout (of the final layout for a metal revision)
    * - early
      - ``make early``
      - early sign-off of the constraints and taps on the placed layout
@@ -243,6 +243,7 @@ The parts of CI that follow the configuration were each seen to fail on a bad in
 * The metal revision's mapper (``flow/eco_patch.py``), with the rectification of ``u_csr.csr_rdata[0]`` made to set the bit where it must clear it: the solver's proof of the whole new function failed and the stage stopped with "the rectification of u_csr.csr_rdata[0]$_DFFE_PP_ does not give the patched function". With a spare's master taken from the pins that it was wired by, as the first placement rounds did, it stopped with "spare spare_g02_03_nor2_1 (NOR2x1_ASAP7_75t_R) cannot be the nand2 wired by ['A', 'B']" (runs/eco1_metal.rst).
 * The mapper's change of a shared net, with the proof of each candidate made on the opposite form (an OR where the change is an AND with a negated select): no candidate was proved, and the stage stopped with "the patch changes clock gate pins that no shared change gives: ['u_csr_clock_gate.u_cell/ENA']" (runs/eco2_bist_crossing.rst).
 * The cells stage of eco2_r2, with the standing cells left unlocked while the new ones were legalized: it stopped with "placing the revision's cells moved 118 standing cells".
+* The floorplan check's rule for a revision that places its own spares, run on the derivative's spare-stage DEF, which has none: it failed with "FAIL spare_cells: 2 problems", one for each bank.
 * The stitching of a used bank flop beside a flop of its own leaf, on a bank hung on the leaf of a register that is in no chain: it stopped with "no chain of clk_reg for spare_reg_bank_flop_0" (runs/eco2_bist_crossing.rst).
 * The metal revision's flow step, with one field of the committed base digest changed: it stopped with "the base in build/dbf is not the released base: its digest differs from handoff/dbf_base_layers.txt" before the plan was made (runs/release14.rst).
 * The flow gate, on ``build/checks-own-r4-bad/gate``, the release database with its timing summary changed to -12.0 ps of setup slack in ``func`` at SS. With a pending row ``dbf:slack``, ``make flow-gate`` passed for ``DBF_CONFIG=dbf`` and failed for ``DBF_CONFIG=dbf_r2`` with "setup slack -12.0 ps, not listed in signoff/pending". Without the row it failed for ``dbf`` as well.

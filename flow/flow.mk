@@ -230,7 +230,7 @@ channels: $(DBF_BUILD)/place.odb
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan:
-	$(RUN_LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check-floorplan.log 2>&1 || (tail -20 $(LOGS)/check-floorplan.log; false)
+	$(if $(ECO_CELL_ANCHORS),DBF_ECO_CELL_ANCHORS='$(ECO_CELL_ANCHORS)') $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check-floorplan.log 2>&1 || (tail -20 $(LOGS)/check-floorplan.log; false)
 	@tail -3 $(LOGS)/check-floorplan.log
 
 synth: $(DBF_BUILD)/synth/dbf.v

@@ -374,6 +374,29 @@ if {$spare_cells} {
       lappend problems "$clock has $bank spare flops on its ungated clock by its anchors, not $spare_bank_size"
     }
   }
+} elseif {[info exists ::env(DBF_ECO_CELL_ANCHORS)]} {
+  # A revision of a layout without spares places its own groups beside its
+  # anchors and a full bank on each ungated clock (flow/eco_cells.tcl).
+  set placed 0
+  foreach clock {clk_core clk_reg} {
+    set bank 0
+    foreach inst [$block getInsts] {
+      if {![string match "spare_[string map {clk_ ""} $clock]_bank_flop_*" [$inst getName]]} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {[clock_root $net] eq $clock && ![clock_gated $net]} {
+        incr bank
+      }
+    }
+    if {$bank != $spare_bank_size} {
+      lappend problems "$clock has $bank spare flops placed by the revision on its ungated clock, not $spare_bank_size"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr placed
+    }
+  }
+  puts "spare cells: $placed placed by the revision around $::env(DBF_ECO_CELL_ANCHORS)"
 } else {
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
