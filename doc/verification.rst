@@ -579,7 +579,7 @@ Each test ends at a fixed ``clk_core`` edge after the ``csr_ack`` of its start w
 * the power-on resets over a captured result, after which ``BIST_STATUS`` and ``BIST_FAIL`` read 0 and the next test runs normally.
 
 On the released RTL and on eco1 the first register-reset case fails (done reads 1 before the earliest capture when the release comes at the end), and in a copy that does not stop at the first failure 32 cases fail: the register resets released 1 to 7 edges after the end lose the result, the core resets 0 to 14 cycles after the end give pass 0, and the write at the capture edge starts a second test.
-With the patch every case passes, also with a random start state (``--two-state=random:N`` for N = 1 to 8), other seeds and other clock periods.
+With the patch every case passes, also with other seeds and other clock periods, and from random start states: ``make DBF_CONFIG=dbf_eco2 bist-random-start`` (and the same for ``dbf_eco2_r2``) runs ``bist`` with every register of the block starting from each of four random two-state values instead of X, so that the power-on resets meet a test that seems to be running, and fails unless each run ends in ``BENCH PASS``. With the released RTL under the same testbench it failed on its first state, at the first register-reset case.
 A register reset that reaches the register unit after the capture clears the result, and a core reset that reaches ``u_bist`` after its last cycle keeps it, as Clocks, resets and crossings, section BIST start and result, states; the sweeps stop short of both.
 
 Seven mutants of the new logic were applied by hand in scratch copies and run with ``+test=bist``.

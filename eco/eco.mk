@@ -45,6 +45,32 @@ bench mutants function: $(ECO_SOURCES)
 
 endif
 
+ifneq ($(filter eco2,$(ECO_PATCHES)),)
+
+# BIST FROM RANDOM START STATES
+# The testbench's bist run with every register of the block starting from
+# one of BIST_START_STATES random states rather than X, so that the
+# power-on resets are seen to clear a test that seems to be running.
+BIST_START_DIR = $(DBF_BUILD)/bist_random_start
+BIST_START_STATES ?= 1 2 3 4
+
+bist-random-start: $(ECO_SOURCES)
+	@$(design_read)
+	@mkdir -p $(BIST_START_DIR)
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(CHECK_RTL) models/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS) \
+	  $(CHECK_BENCH) > $(BIST_START_DIR)/sources.f
+	@for state in $(BIST_START_STATES); do \
+	  log=$(BIST_START_DIR)/state-$$state.log; \
+	  $(call check_simulation,$(BIST_START_DIR)/sources.f,dbf_tb) $(call random_start,$$state) +test=bist \
+	    > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep -qx 'BENCH PASS' $$log || { tail -n 20 $$log; echo "state $$state: no BENCH PASS in $$log"; exit 1; }; \
+	  echo "random start state $$state: BENCH PASS"; \
+	done
+
+.PHONY: bist-random-start
+
+endif
+
 ifneq ($(filter eco1,$(ECO_PATCHES)),)
 
 # SHORTEST PICTURE

@@ -251,9 +251,9 @@ The project needs the installed tools named in tools/README.rst and the sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for `dbf`, `dbf_eco1` and `dbf_r2` side by side: for the product and the derivative the testbench, coverage and mutants through sign-off beside the flow at full size (the product through the ECO, the derivative through the clock tree) and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence of the last netlist; for the revision its bench, the patch and its synthesis, and once the product's flow has ended the base's digest, the metal change, its gate, the floorplan check and equivalence against the patched RTL |
+| `make ci` | the test command, for `dbf`, `dbf_eco1`, `dbf_eco2`, `dbf_r2` and `dbf_eco2_r2` side by side: for the base and the derivative the testbench, coverage and mutants through sign-off beside the flow at full size (the base through the ECO, the derivative through the clock tree) and its gate, then the floorplan check, the early sign-off run on the placed layout and equivalence of the last netlist; for each revision its patches and synthesis, then its function step (testbench, coverage and mutants for the delivered revisions eco2 and eco2_r2, the bench for eco1), and for eco1 and eco2, once the flow below has ended, the metal change, its gate, the floorplan check and equivalence against the patched RTL |
 | `make DBF_CONFIG=dbf_r2 <target>` | any target below for the derivative at R = 2, in build/dbf_r2 |
-| `make DBF_CONFIG=dbf_eco1 eco1-sources synth eco` | the metal revision eco1: its patches applied to a copy of the frozen RTL and testbench in build/dbf_eco1, the patched RTL synthesized, and the metal change made on build/dbf (which `make DBF_CONFIG=dbf gds` builds first); it stops when the base's digest differs from handoff/dbf_base_layers.txt |
+| `make DBF_CONFIG=dbf_eco2 patched-sources synth eco` | a revision: its patches applied in order to a copy of the frozen RTL and testbench in its build folder (eco1's, then eco2's), the patched RTL synthesized, and the change made on the final database below it (build/dbf_eco1 for eco2, build/dbf for eco1, build/dbf_r2 for eco2_r2, each built first by its own `make ... gds`); a product revision stops when the base's digest differs from handoff/dbf_base_layers.txt |
 | `make base-digest` | the digest of the final layout's base layers (flow/base_digest.py) |
 | `make bench`, `make mutants`, `make function` | the testbench runs, with mutants and coverage, through sign-off |
 | `make synth floorplan scan place spares cts route eco gds` | the flow stage by stage, each from the database of the stage before and only when an input's content changed |
@@ -261,7 +261,7 @@ The project needs the installed tools named in tools/README.rst and the sign-off
 | `make handoff` | copies the fresh LEF and Liberty models into handoff/ (handoff/dbf_r2/ for the derivative), which sign-off's rebuilt check compares with every new build |
 | `make checks` | the project's own checks (doc/own_checks.rst) |
 | `make power-by-unit` | the power runs' activity split by unit, clock, register gating and clock tree, judging nothing |
-| `make signoff` | for the three configurations: every stage from a clean checkout and the views (the product and the derivative side by side, the revision once the product's base is built), then for each the whole sign-off run with `--record` and the own checks, one after the other |
+| `make signoff` | for the five configurations: every stage from a clean checkout and the views (the base and the derivative side by side, each layout's revisions in order once it is built), then for each the whole sign-off run with `--record` and the own checks, one after the other |
 
 ## Documents
 
