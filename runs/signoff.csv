@@ -41,6 +41,27 @@ dbf_eco1,setup_slack_ns,0.006638
 dbf_eco1,synth_cells,88161
 dbf_eco1,timed_endpoints,143693
 dbf_eco1,wire_length_um,2.32833e+06
+dbf_eco2,bench_ctu64_cycles,1030
+dbf_eco2,bench_ctu_cycles,3761
+dbf_eco2,bench_ctu_latency,3257
+dbf_eco2,bench_quarter_interval,15044
+dbf_eco2,bench_rows_per_cycle,4
+dbf_eco2,bench_window_from_ns,1165.2
+dbf_eco2,bench_window_to_ns,21584.4
+dbf_eco2,cell_area_um2,17959.5
+dbf_eco2,core_area_um2,105489
+dbf_eco2,ctu_cycles_times_rows,15044
+dbf_eco2,die_area_um2,108391
+dbf_eco2,excepted_endpoints,4302
+dbf_eco2,exceptions,13
+dbf_eco2,hold_slack_ns,0.008556
+dbf_eco2,max_delays_ns,15.709
+dbf_eco2,period_ns,0.709
+dbf_eco2,power_mw,184.867
+dbf_eco2,setup_slack_ns,0.006638
+dbf_eco2,synth_cells,88047
+dbf_eco2,timed_endpoints,143713
+dbf_eco2,wire_length_um,2.3303e+06
 dbf_r2,bench_ctu64_cycles,2052
 dbf_r2,bench_ctu_cycles,7470
 dbf_r2,bench_ctu_latency,6966
