@@ -10,14 +10,12 @@ gds = "build/dbf_eco2_r2/final/dbf.gds"
 # REVISION OF THE DERIVATIVE
 # The derivative has no spares, so the revision places cells of the spare
 # mix in the fill beside the registers that it changes, on the derivative's
-# final layout, and wires them. No cell of the layout moves; the fill is
-# placed again around the new cells.
+# final layout, and wires them. No cell of the layout moves.
 [frozen]
 start = "build/dbf_r2/final/dbf.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
 layers = ["M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "eco2_r2 is the BIST result crossing of eco2 on the derivative's release 1.4 layout: cells are added in the fill and wired on M1 to M7, every standing cell, pin and the upper grid stay, and only the fill and decaps around the new cells are placed again"
+reason = "eco2_r2 is the BIST result crossing of eco2 on the derivative's release 1.4 layout: cells are added in the fill and wired on M1 to M7, and every standing cell, pin and the upper grid stay"
 
 [[goal]]
 figure = "cells_moved"
