@@ -123,3 +123,10 @@ eco1 dev signoff-config (development build of 7a1f861 with --record; SIGNOFF PAS
 ci15 beside (.ci/run on a clean clone of c98300c with an empty HOME beside the revision's sign-off; derivative through the clock tree; 18 of 18 in 24 min 30 s),CI,,,,,0,
 release14 dbf_eco1 release (release build with the revision rebuilt from 7a1f861 and signed off at 2b4dd02; SIGNOFF PASS dbf_eco1 31 passed; frozen 8 of 8; 256 nets rerouted; record 23 of 23; own checks pass),sign-off,6.6,,8.6,,0,
 ci15 alone (.ci/run on a clean clone of 2b4dd02 with an empty HOME alone; 18 of 18 in 19 min 22 s),CI,,,,,0,
+eco2 shared first (metal change of eco2 with the first shared-net mapping; 20 gates and 8 buffers; stand-in inverter and two buffers in series on the load of u_bist's result flops),metal ECO,-86.86,-1760.87,8.79,,0,
+eco2 metal (final mapping; 19 gates 12 buffers 3 flops; ECO DEF b4af482ce7d24988665928f78531e93e),metal ECO,5.08,0,8.80,,0,
+eco2 dev signoff (development build with --record; SIGNOFF PASS dbf_eco2 30 passed; frozen 8 of 8; 109 nets rerouted; own checks pass),sign-off,6.6,,8.6,,0,
+r2 patched layout (new layout of the derivative from the patched RTL; stopped in its ECO stage and not kept),route,-132.95,-66464.57,2.78,,2,
+eco2_r2 metal first (bank on the leaf of the nearest ungated register; used flops beside the nearest chained flop),metal ECO,5.08,0,-21.75,,0,
+eco2_r2 metal (bank on the leaf of the nearest ungated scan flop; used flops beside a flop of that leaf; 22 gates 5 buffers 3 flops; ECO DEF a0e381bbaa3b7f800396e9b37ac7452d),metal ECO,5.08,0,6.71,,0,
+ci16 (.ci/run on a clean clone of 5381701 with an empty HOME; five configurations with coverage and mutants on eco2 and eco2_r2; 26 of 26 in 23 min 12 s; the last 12 minutes beside a sign-off run),CI,,,,,0,

@@ -8,7 +8,7 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the release 1.4 base's GDS by `make picture` (flow/picture.py); the revisions' (doc/images/layout_eco1.png, layout_eco2.png) differ from it in metal only.
 
-**Release 1.5 (commit FINALCOMMIT)** repairs the BIST result crossing in both delivered layouts. A test whose end falls inside a register reset now reports its result after the reset, a passing test that a core reset follows before the result is captured keeps pass 1, and overlapping resets leave `BIST_STATUS` at 0 (doc/interface.rst, section Registers; doc/clocks_resets.rst, section BIST start and result). The RTL and testbench changes are the patch eco/eco2, and every new testbench case fails on the released RTL and passes with it. The product is now the metal revision eco2, made on eco1 in M1 to M7 alone with 19 spare gates, 12 spare buffers and 3 bank flops, so its base layers are release 1.4's and its digest holds. The derivative, which has no spares, is delivered as eco2_r2: the same change made on its release 1.4 layout after placing 130 cells of the spare mix in the fill, with no standing cell moved. On the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's byte for byte, `signoff run --record` gave `SIGNOFF PASS dbf_eco2: 30 passed` and `SIGNOFF R2E_VERDICT`; every own check of both passes (runs/eco2_bist_crossing.rst). CI now runs coverage and mutants on both delivered revisions' patched RTL (CI_SUMMARY). The interface specification also states ten outcomes that a reader had to guess (doc/interface.rst).
+**Release 1.5 (commit FINALCOMMIT)** repairs the BIST result crossing in both delivered layouts. A test whose end falls inside a register reset now reports its result after the reset, a passing test that a core reset follows before the result is captured keeps pass 1, and overlapping resets leave `BIST_STATUS` at 0 (doc/interface.rst, section Registers; doc/clocks_resets.rst, section BIST start and result). The RTL and testbench changes are the patch eco/eco2, and every new testbench case fails on the released RTL and passes with it. The product is now the metal revision eco2, made on eco1 in M1 to M7 alone with 19 spare gates, 12 spare buffers and 3 bank flops, so its base layers are release 1.4's and its digest holds. The derivative, which has no spares, is delivered as eco2_r2: the same change made on its release 1.4 layout after placing 130 cells of the spare mix in the fill, with no standing cell moved. On the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's byte for byte, `signoff run --record` gave `SIGNOFF PASS dbf_eco2: 30 passed` and `SIGNOFF R2E_VERDICT`; every own check of both passes (runs/eco2_bist_crossing.rst). CI now runs coverage and mutants on both delivered revisions' patched RTL, and `.ci/run` with an empty `HOME` passed 26 of 26 steps in 23 min 12 s on a clean clone of 5381701 (runs/ci_five.rst). The interface specification also states ten outcomes that a reader had to guess (doc/interface.rst).
 
 Open at release 1.5: no `--release` run and no clean-checkout build were made for it; its figures come from the development build. `make signoff` was not run as one target. CI builds eco2_r2's layout in no step, because it rests on the derivative's routed layout, which CI builds only through the clock tree; `make signoff` builds it. The project's own equivalence of eco2_r2's layout netlist did not decide (exit 2) with registers free or paired, because of the derivative's copies of clock gates; sign-off's equiv and rtl checks prove it. `ID` is unchanged by eco2, so software cannot tell eco2 from eco1 or eco2_r2 from dbf_r2. The figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates. The twelve bench runs take about 40 s at R = 2 against an aim of 32 s (runs/bench_speed.rst).
 
@@ -96,8 +96,8 @@ The closure, class by class, is recorded in runs/ (one row each in runs/runs.csv
 - function on netlists and mutants: runs/mutants_survivors.rst, runs/mutants_gatesim.rst;
 - macro clocks: the per-macro table and the rule that replaced the plan's lead of 40 to 60 ps (runs/macro_clock_rule.rst);
 - whole sign-off runs: runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_third.rst, runs/signoff_closing.rst, and from a clean checkout runs/signoff_clean.rst (release 1.0) and runs/signoff_release11.rst (release 1.1);
-- spare cells and the metal revision: runs/spares_base.rst (the spare stage, the far-register gate copy that the base took from the derivative, and the checks seen to fail) runs/eco1_metal.rst (each attempt at the revision, with its cause and fix), and runs/eco2_bist_crossing.rst (the BIST result crossing as eco2 and eco2_r2, the derivative's new layout that was not kept, and the mappings and stitching tried);
-- CI: runs/ci_release.rst (a CI run that failed in the ECO stage, most likely on a full disk, the same commit passing on a clean clone, and the release 1.1 commit passing on a clean clone with each step's time); runs/ci_both.rst (both configurations side by side, 12 of 12 steps in 20 min 34 s on a clean clone of 1acbd29); runs/ci_three.rst (the three configurations, the derivative through the clock tree).
+- spare cells and the metal revision: runs/spares_base.rst (the spare stage, the far-register gate copy that the base took from the derivative, and the checks seen to fail), runs/eco1_metal.rst (each attempt at the revision, with its cause and fix), and runs/eco2_bist_crossing.rst (the BIST result crossing as eco2 and eco2_r2, the derivative's new layout that was not kept, and the mappings and stitching tried);
+- CI: runs/ci_release.rst (a CI run that failed in the ECO stage, most likely on a full disk, the same commit passing on a clean clone, and the release 1.1 commit passing on a clean clone with each step's time); runs/ci_both.rst (both configurations side by side, 12 of 12 steps in 20 min 34 s on a clean clone of 1acbd29); runs/ci_three.rst (the three configurations, the derivative through the clock tree); runs/ci_five.rst (the five configurations of release 1.5).
 
 Open:
 
@@ -162,7 +162,7 @@ Release 1.5 (commit FINALCOMMIT) carries the repair of the BIST result crossing 
 
 - eco2, development build, `signoff run signoff/dbf_eco2.toml -j 8 --record`: `SIGNOFF PASS dbf_eco2: 30 passed; not applicable: antenna, levels, faults, record`, with frozen 8 of 8 against eco1's final layout and the goals cells added, moved and removed 0; 109 nets rerouted, setup +6.6 ps, hold +8.6 ps, worst slew 297 ps at SS (limit 320 ps). Its own checks all passed (SLVT 14.87%, gating 99.37%, idle 1.3% and quarter rate 35.3%, models within 0.62 ps).
 - eco2_r2, development build, `signoff run signoff/dbf_eco2_r2.toml -j 8 --record`: R2E_DETAIL
-- CI: CI_DETAIL
+- CI: `.ci/run` with an empty `HOME` on a clean clone of 5381701: `ci: 26 passed, 0 failed` in 23 min 12 s, the last 12 minutes beside eco2_r2's sign-off run; every layout that it built equals the development build's (runs/ci_five.rst).
 - The derivative was first tried as a new layout from the patched RTL; its route stage read -132.95 ps of setup on the working store's write data and it was not kept. Its release 1.4 layout takes the change instead, as the product's does.
 - The first product mapping missed setup by 86.86 ps on a reset path through a stand-in inverter and two buffers in series; the mapper now takes an inverter's input as its net's other polarity and buffers a net of many loads by groups, options that eco1's mapping does not take.
 
