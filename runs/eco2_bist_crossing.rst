@@ -97,4 +97,42 @@ The project's own equivalence of the revision's layout netlist to its synthesize
 Sign-off
 --------
 
-The results of the sign-off runs and own checks are given in the README and in runs/signoff.csv.
+Both runs were made on the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's, with ``-j 8 --record``; their rows are in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco2
+     - eco2_r2
+   * - verdict
+     - ``SIGNOFF PASS dbf_eco2: 30 passed``
+     - ``SIGNOFF PASS dbf_eco2_r2: 30 passed``
+   * - frozen
+     - 8 of 8 against eco1 (base layers, pins, pin order, outline, ports, M8, V8, M9)
+     - 8 of 8 against the derivative (placement, pins, pin order, outline, ports, M8, V8, M9)
+   * - cells added, moved, removed
+     - 0, 0, 0
+     - 124, 0, 0
+   * - nets rerouted
+     - 109
+     - 135
+   * - setup (SS), hold (FF)
+     - +6.6 ps, +8.6 ps
+     - +9.7 ps, +4.9 ps
+   * - worst slew at SS (limit 320 ps)
+     - 297 ps, ``spare_g02_04_nor2_1/A``
+     - 296.6 ps, ``clkbuf_split_11/A``
+   * - port skew, clock slew at TT
+     - 18.0 ps, 56.4 ps
+     - 23.9 ps, 58.8 ps
+   * - coverage, mutants
+     - 98.8% and 97.6%, 27 of 30 and 16 of 20
+     - 98.8% and 97.5%, 28 of 30 and 16 of 20
+   * - IR drop, power at TT
+     - 1.02%, 184.9 mW
+     - 1.01%, 162.3 mW
+
+The first run of eco2_r2 failed only its frozen check, on ``except = ["FILLER_*"]``, which matched no change, since the fill placed again around the new cells is no change that the check counts; the exception was taken out and the whole run made again.
+An earlier run of eco2 was ended by the kernel's out-of-memory killer when a second sign-off run shared the machine with it, and was made again alone.
+Every own check of both passed (``make -k checks``).

@@ -130,3 +130,4 @@ r2 patched layout (new layout of the derivative from the patched RTL; stopped in
 eco2_r2 metal first (bank on the leaf of the nearest ungated register; used flops beside the nearest chained flop),metal ECO,5.08,0,-21.75,,0,
 eco2_r2 metal (bank on the leaf of the nearest ungated scan flop; used flops beside a flop of that leaf; 22 gates 5 buffers 3 flops; ECO DEF a0e381bbaa3b7f800396e9b37ac7452d),metal ECO,5.08,0,6.71,,0,
 ci16 (.ci/run on a clean clone of 5381701 with an empty HOME; five configurations with coverage and mutants on eco2 and eco2_r2; 26 of 26 in 23 min 12 s; the last 12 minutes beside a sign-off run),CI,,,,,0,
+eco2_r2 dev signoff (development build with --record after a first run failed only frozen on an unused fill exception; SIGNOFF PASS dbf_eco2_r2 30 passed; frozen 8 of 8; 124 cells added; 135 nets rerouted; own checks pass),sign-off,9.7,,4.9,,0,

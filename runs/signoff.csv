@@ -62,6 +62,27 @@ dbf_eco2,setup_slack_ns,0.006638
 dbf_eco2,synth_cells,88047
 dbf_eco2,timed_endpoints,143713
 dbf_eco2,wire_length_um,2.3303e+06
+dbf_eco2_r2,bench_ctu64_cycles,2052
+dbf_eco2_r2,bench_ctu_cycles,7470
+dbf_eco2_r2,bench_ctu_latency,6966
+dbf_eco2_r2,bench_quarter_interval,29880
+dbf_eco2_r2,bench_rows_per_cycle,2
+dbf_eco2_r2,bench_window_from_ns,1454.5
+dbf_eco2_r2,bench_window_to_ns,42012.2
+dbf_eco2_r2,cell_area_um2,15964
+dbf_eco2_r2,core_area_um2,101751
+dbf_eco2_r2,ctu_cycles_times_rows,14940
+dbf_eco2_r2,die_area_um2,104601
+dbf_eco2_r2,excepted_endpoints,4290
+dbf_eco2_r2,exceptions,13
+dbf_eco2_r2,hold_slack_ns,0.00486
+dbf_eco2_r2,max_delays_ns,15.709
+dbf_eco2_r2,period_ns,0.709
+dbf_eco2_r2,power_mw,162.322
+dbf_eco2_r2,setup_slack_ns,0.009727
+dbf_eco2_r2,synth_cells,76053
+dbf_eco2_r2,timed_endpoints,135913
+dbf_eco2_r2,wire_length_um,2.22416e+06
 dbf_r2,bench_ctu64_cycles,2052
 dbf_r2,bench_ctu_cycles,7470
 dbf_r2,bench_ctu_latency,6966

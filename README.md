@@ -8,7 +8,7 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the release 1.4 base's GDS by `make picture` (flow/picture.py); the revisions' (doc/images/layout_eco1.png, layout_eco2.png) differ from it in metal only.
 
-**Release 1.5 (commit FINALCOMMIT)** repairs the BIST result crossing in both delivered layouts. A test whose end falls inside a register reset now reports its result after the reset, a passing test that a core reset follows before the result is captured keeps pass 1, and overlapping resets leave `BIST_STATUS` at 0 (doc/interface.rst, section Registers; doc/clocks_resets.rst, section BIST start and result). The RTL and testbench changes are the patch eco/eco2, and every new testbench case fails on the released RTL and passes with it. The product is now the metal revision eco2, made on eco1 in M1 to M7 alone with 19 spare gates, 12 spare buffers and 3 bank flops, so its base layers are release 1.4's and its digest holds. The derivative, which has no spares, is delivered as eco2_r2: the same change made on its release 1.4 layout after placing 130 cells of the spare mix in the fill, with no standing cell moved. On the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's byte for byte, `signoff run --record` gave `SIGNOFF PASS dbf_eco2: 30 passed` and `SIGNOFF R2E_VERDICT`; every own check of both passes (runs/eco2_bist_crossing.rst). CI now runs coverage and mutants on both delivered revisions' patched RTL, and `.ci/run` with an empty `HOME` passed 26 of 26 steps in 23 min 12 s on a clean clone of 5381701 (runs/ci_five.rst). The interface specification also states ten outcomes that a reader had to guess (doc/interface.rst).
+**Release 1.5 (commit 5381701)** repairs the BIST result crossing in both delivered layouts. A test whose end falls inside a register reset now reports its result after the reset, a passing test that a core reset follows before the result is captured keeps pass 1, and overlapping resets leave `BIST_STATUS` at 0 (doc/interface.rst, section Registers; doc/clocks_resets.rst, section BIST start and result). The RTL and testbench changes are the patch eco/eco2, and every new testbench case fails on the released RTL and passes with it. The product is now the metal revision eco2, made on eco1 in M1 to M7 alone with 19 spare gates, 12 spare buffers and 3 bank flops, so its base layers are release 1.4's and its digest holds. The derivative, which has no spares, is delivered as eco2_r2: the same change made on its release 1.4 layout after placing 130 cells of the spare mix in the fill, with no standing cell moved. On the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's byte for byte, `signoff run --record` gave `SIGNOFF PASS dbf_eco2: 30 passed` and `SIGNOFF PASS dbf_eco2_r2: 30 passed`; every own check of both passes (runs/eco2_bist_crossing.rst). CI now runs coverage and mutants on both delivered revisions' patched RTL, and `.ci/run` with an empty `HOME` passed 26 of 26 steps in 23 min 12 s on a clean clone of 5381701 (runs/ci_five.rst). The interface specification also states ten outcomes that a reader had to guess (doc/interface.rst). The commits after 5381701 change only the README, run records and runs/signoff.csv.
 
 Open at release 1.5: no `--release` run and no clean-checkout build were made for it; its figures come from the development build. `make signoff` was not run as one target. CI builds eco2_r2's layout in no step, because it rests on the derivative's routed layout, which CI builds only through the clock tree; `make signoff` builds it. The project's own equivalence of eco2_r2's layout netlist did not decide (exit 2) with registers free or paired, because of the derivative's copies of clock gates; sign-off's equiv and rtl checks prove it. `ID` is unchanged by eco2, so software cannot tell eco2 from eco1 or eco2_r2 from dbf_r2. The figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates. The twelve bench runs take about 40 s at R = 2 against an aim of 32 s (runs/bench_speed.rst).
 
@@ -123,7 +123,19 @@ The derivative `dbf_r2` is the same block at two rows per cycle: the same top mo
 
 The derivative is delivered as its revision `dbf_eco2_r2` (signoff/dbf_eco2_r2.toml with the same locked limits, designs/dbf_eco2_r2.json, build/dbf_eco2_r2, handoff/dbf_eco2_r2/): the BIST result crossing of eco2 made on the derivative's release 1.4 layout, after 130 cells of the spare mix were placed in its fill beside the BIST and register units (doc/floorplan.rst, section Spare cells). Its figures below come from its sign-off run with `--record` on the development build (run `eco2_r2 dev signoff`) and its own checks there; the table after them holds the derivative's release 1.3 figures, which the revision keeps unless this one gives another.
 
-R2E_TABLE
+| Figure | Limit | dbf_eco2_r2 | Run |
+|---|---|---|---|
+| worst-case CTU, `ctu_cycles` x R | at most 15,360 | 7,470 x 2 = 14,940 | sign-off bench |
+| CTU latency | measured plus 10% | 6,966 cycles, bound 7,662 | sign-off bench |
+| synthesized cells of the patched RTL | at most 98,600 | 76,053 (sign-off counts 75,898) | sign-off size |
+| revision | no standing cell moved or removed; pins, pin order, outline, ports and M8 to M9 kept | 0 moved or removed, 124 added, 135 nets rerouted | sign-off frozen and goals |
+| setup and hold slack, extracted, 5% OCV | at least 0 | +9.7 ps (SS), +4.9 ps (FF) | sign-off slack |
+| register clock-pin slew at TT, port skew | at most 60 ps, 35.45 ps | 58.8 ps; 23.9 ps, 0 of 934 port registers over | sign-off clocks |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | no pin over; worst slew 296.6 ps at SS | sign-off electrical |
+| static IR drop, power on the workload | at most 2.4%, (figure) | 1.01% (7.1 mV), 162.3 mW at TT | sign-off ir, power |
+| line and branch coverage, mutants | at least 90%; 26 of 30, 14 of 20 | 98.8% and 97.5%; 28 of 30, 16 of 20 | sign-off coverage, mutants |
+| routing, DRC, LVS, equivalence, RTL match, crossings, bench and netlist simulation | pass | pass; `bist` also from four random start states | sign-off; `make DBF_CONFIG=dbf_eco2_r2 bist-random-start` |
+| own checks | as for `dbf_r2` | all pass: SLVT 17.95%, gating 99.32%, idle 2.1% and quarter rate 37.8% of 49.77 mW, 16 chains with the 3 used bank flops, 24 of 24 macros, models within 1.00 ps at SS and 0.74 ps at FF | `make DBF_CONFIG=dbf_eco2_r2 checks` |
 
 Every figure comes from the release 1.3 run on a clean checkout of 4680061 (run `release13`, runs/release13.rst) unless the row names another run. Release 1.4's clean build gave its ECO DEF byte for byte (runs/release14.rst).
 
@@ -158,10 +170,10 @@ Every figure comes from the release 1.3 run on a clean checkout of 4680061 (run 
 
 ## Release 1.5
 
-Release 1.5 (commit FINALCOMMIT) carries the repair of the BIST result crossing as the revision eco2 of the product and eco2_r2 of the derivative, the interface specification's new outcomes, and CI's coverage and mutants on both revisions (runs/eco2_bist_crossing.rst). The base, eco1 and the derivative are release 1.4's layouts, unchanged; the development build rebuilt each of them byte for byte (ECO DEFs 1ff1b75dec33e4eb894dcac80b745671, 07471e1cdd852cfe0c026fdcc60a72a3 and 9bfd655a5db091964b3ac27a33e6ce11), and eco1 with the changed mapper too.
+Release 1.5 (commit 5381701) carries the repair of the BIST result crossing as the revision eco2 of the product and eco2_r2 of the derivative, the interface specification's new outcomes, and CI's coverage and mutants on both revisions (runs/eco2_bist_crossing.rst). The base, eco1 and the derivative are release 1.4's layouts, unchanged; the development build rebuilt each of them byte for byte (ECO DEFs 1ff1b75dec33e4eb894dcac80b745671, 07471e1cdd852cfe0c026fdcc60a72a3 and 9bfd655a5db091964b3ac27a33e6ce11), and eco1 with the changed mapper too.
 
 - eco2, development build, `signoff run signoff/dbf_eco2.toml -j 8 --record`: `SIGNOFF PASS dbf_eco2: 30 passed; not applicable: antenna, levels, faults, record`, with frozen 8 of 8 against eco1's final layout and the goals cells added, moved and removed 0; 109 nets rerouted, setup +6.6 ps, hold +8.6 ps, worst slew 297 ps at SS (limit 320 ps). Its own checks all passed (SLVT 14.87%, gating 99.37%, idle 1.3% and quarter rate 35.3%, models within 0.62 ps).
-- eco2_r2, development build, `signoff run signoff/dbf_eco2_r2.toml -j 8 --record`: R2E_DETAIL
+- eco2_r2, development build, `signoff run signoff/dbf_eco2_r2.toml -j 8 --record`: `SIGNOFF PASS dbf_eco2_r2: 30 passed; not applicable: antenna, levels, faults, record`, with frozen 8 of 8 against the derivative's final layout (placement, pins, pin order, outline, ports and M8 to M9 unchanged) and no cell moved; 124 cells added as the check counts them and 135 nets rerouted; setup +9.7 ps and hold +4.9 ps as release 1.3's, worst slew 296.6 ps at SS. A first run failed only its frozen check, on a fill exception that matched no change; the configuration no longer has it. Its own checks all passed (SLVT 17.95%, gating 99.32%, idle 2.1% and quarter rate 37.8%, models within 1.00 ps).
 - CI: `.ci/run` with an empty `HOME` on a clean clone of 5381701: `ci: 26 passed, 0 failed` in 23 min 12 s, the last 12 minutes beside eco2_r2's sign-off run; every layout that it built equals the development build's (runs/ci_five.rst).
 - The derivative was first tried as a new layout from the patched RTL; its route stage read -132.95 ps of setup on the working store's write data and it was not kept. Its release 1.4 layout takes the change instead, as the product's does.
 - The first product mapping missed setup by 86.86 ps on a reset path through a stand-in inverter and two buffers in series; the mapper now takes an inverter's input as its net's other polarity and buffers a net of many loads by groups, options that eco1's mapping does not take.
