@@ -8,7 +8,7 @@ It is one flat block (top module `dbf`) in ASAP7 with 24 SRAM macros, at 1.41 GH
 
 The picture is drawn from the release 1.4 base's GDS by `make picture` (flow/picture.py); the revisions' (doc/images/layout_eco1.png, layout_eco2.png) differ from it in metal only.
 
-**Release 1.5 (commit 5381701)** repairs the BIST result crossing in both delivered layouts. A test whose end falls inside a register reset now reports its result after the reset, a passing test that a core reset follows before the result is captured keeps pass 1, and overlapping resets leave `BIST_STATUS` at 0 (doc/interface.rst, section Registers; doc/clocks_resets.rst, section BIST start and result). The RTL and testbench changes are the patch eco/eco2, and every new testbench case fails on the released RTL and passes with it. The product is now the metal revision eco2, made on eco1 in M1 to M7 alone with 19 spare gates, 12 spare buffers and 3 bank flops, so its base layers are release 1.4's and its digest holds. The derivative, which has no spares, is delivered as eco2_r2: the same change made on its release 1.4 layout after placing 130 cells of the spare mix in the fill, with no standing cell moved. On the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's byte for byte, `signoff run --record` gave `SIGNOFF PASS dbf_eco2: 30 passed` and `SIGNOFF PASS dbf_eco2_r2: 30 passed`; every own check of both passes (runs/eco2_bist_crossing.rst). CI now runs coverage and mutants on both delivered revisions' patched RTL, and `.ci/run` with an empty `HOME` passed 26 of 26 steps in 23 min 12 s on a clean clone of 5381701 (runs/ci_five.rst). The interface specification also states ten outcomes that a reader had to guess (doc/interface.rst). The commits after 5381701 change only the README, run records and runs/signoff.csv.
+**Release 1.5 (commit 5381701)** repairs the BIST result crossing in both delivered layouts. A test whose end falls inside a register reset now reports its result after the reset, a passing test that a core reset follows before the result is captured keeps pass 1, and overlapping resets leave `BIST_STATUS` at 0 (doc/interface.rst, section Registers; doc/clocks_resets.rst, section BIST start and result). The RTL and testbench changes are the patch eco/eco2; the new register-reset and core-reset cases fail on the released RTL and on eco1 (32 cases), the overlapping-reset and power-on cases pass on both as they should, and every case passes with the patch. The product is now the metal revision eco2, made on eco1 in M1 to M7 alone with 19 spare gates, 12 spare buffers and 3 bank flops, so its base layers are release 1.4's and its digest holds. The derivative, which has no spares, is delivered as eco2_r2: the same change made on its release 1.4 layout after placing 130 cells of the spare mix in the fill, with no standing cell moved. On the development build, whose base, eco1 and derivative ECO DEFs are release 1.4's byte for byte, `signoff run --record` gave `SIGNOFF PASS dbf_eco2: 30 passed` and `SIGNOFF PASS dbf_eco2_r2: 30 passed`; every own check of both passes (runs/eco2_bist_crossing.rst). CI now runs coverage and mutants on both delivered revisions' patched RTL, and `.ci/run` with an empty `HOME` passed 26 of 26 steps in 23 min 12 s on a clean clone of 5381701 (runs/ci_five.rst). The interface specification also states ten outcomes that a reader had to guess (doc/interface.rst). The commits after 5381701 change only the README, run records and runs/signoff.csv.
 
 Open at release 1.5: no `--release` run and no clean-checkout build were made for it; its figures come from the development build. `make signoff` was not run as one target. CI builds eco2_r2's layout in no step, because it rests on the derivative's routed layout, which CI builds only through the clock tree; `make signoff` builds it. The project's own equivalence of eco2_r2's layout netlist did not decide (exit 2) with registers free or paired, because of the derivative's copies of clock gates; sign-off's equiv and rtl checks prove it. `ID` is unchanged by eco2, so software cannot tell eco2 from eco1 or eco2_r2 from dbf_r2. The figures on macro paths and the macro power rest on the typical-only SRAM views and are estimates. The twelve bench runs take about 40 s at R = 2 against an aim of 32 s (runs/bench_speed.rst).
 
